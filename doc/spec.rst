@@ -1,0 +1,201 @@
+mudet specification
+===================
+
+mudet is the uplink MU-MIMO detector of the access-point baseband. It receives the FFT output of four receive chains on its west edge, estimates a 4x2 channel for each tone from the two HE-LTF symbols of a trigger-based PPDU, factorizes that channel by sorted QR, and detects the data tones of two users that share one resource unit. Soft bits leave on the east edge as 6-bit LLRs. The SoC holds two copies, one per 160 MHz radio, and a copy is told apart only by its ``ring_id`` strap.
+
+The block is hardened flat as one level, ``mudet``, with the top module of the same name. The ports, the configuration registers and the behaviour seen at them are specified in the interface document (mudet interface, all sections). This document gives the internal organization that the RTL, the reference model and the layout follow.
+
+.. contents::
+   :local:
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+   * - tone input
+     - ``u_tone_in``
+     - west port registers, slot grid and bin order check, tag decode, unit and pilot classification
+   * - training front end
+     - ``u_train``
+     - despreads HE-LTF 2 against the stored HE-LTF 1 into the 4x2 channel
+   * - register file
+     - ``u_rf``
+     - 32 entries of 24 bits, six read and three write ports, one clock gate per entry
+   * - MAC lanes
+     - ``u_lane[0..LANES-1]``
+     - four real multipliers and two accumulators each
+   * - reciprocal square root
+     - ``u_rsqrt``
+     - 1/sqrt of a column norm or of the Gram determinant, two issues per tone
+   * - sequencer
+     - ``u_seq``
+     - the 7-cycle slot schedule of the lanes, register file entries, scalar unit
+   * - QR store
+     - ``u_qr``
+     - six SRAMs, the 232-bit QR word of each bin
+   * - tone buffer
+     - ``u_tbuf``
+     - three SRAMs, HE-LTF 1 in training and one symbol of normalized records in data
+   * - pilot tracker
+     - ``u_track``
+     - phase error per pilot and user, weighted sums, loop filter
+   * - detector
+     - ``u_det``
+     - phasor, derotation, slicing, cancellation, max-log LLRs
+   * - LLR output
+     - ``u_llr_out``
+     - east port registers
+   * - ring node and configuration
+     - ``u_ring``, ``u_cfg``
+     - ring protocol, configuration and status registers, the crossing between the clocks
+
+``LANES`` is the sizing parameter of the top. Every value from 3 to 6 is a working design.
+
+Tone timing
+-----------
+
+A symbol arrives as bins 0 to 2047 in ascending order, one tone every 7 cycles. Tones lie on a fixed grid of 7 cycles that is set by the first accepted tone after reset. A cycle of the grid is called a slot, and slot 0 is the cycle in which ``u_tone_in`` presents an accepted tone to the other units, two cycles after the tone was at the west port. Every memory access and every lane operation has a fixed slot.
+
+A symbol ends with its last tone and its resource unit with the last tone inside the outer bound of its last range (``b_last``). The unit starts at the outer bound of its first range (``b_first``). The LLRs of bin k leave the east port L = 7 (b_last - b_first) + D cycles after the tone of bin k was at the west port. D is a constant of the design, given in `Latency`_.
+
+Number formats
+--------------
+
+Every rounding in the block is to nearest with ties away from zero, written round(). Every narrowing to a signed or unsigned width saturates to that width's range, written sat(). Both are applied in the order stated, and the reference model in ``model/`` applies them in the same places, so that the RTL is bit-exact against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - value
+   * - received sample y, channel h
+     - signed 12 bits, I and Q
+     - integer
+   * - Q entry
+     - signed 10 bits, I and Q
+     - q / 512
+   * - r11, r22
+     - unsigned 12 bits
+     - round(r / 2), r in sample LSBs
+   * - r12
+     - signed 12 bits, I and Q
+     - round(r12 / 2), r12 in sample LSBs
+   * - 1/r11, 1/r22
+     - exponent e (4 bits) and mantissa m (8 bits)
+     - m 2^-(5+e), with m from 128 to 255
+   * - normalized z of each user
+     - signed 16 bits, I and Q
+     - z / 2048
+   * - cancel coefficient r12/r11
+     - signed 12 bits, I and Q
+     - c / 256
+   * - LLR
+     - signed 6 bits
+     - from -31 to 31
+
+Memory words
+------------
+
+All nine macros are ``fakeram7_2048x39``, addressed by bin. Each macro sits behind ``mem_2048x39``, which gates its clock with the access enable and captures its read data.
+
+QR word, six macros in order from bit 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 159:0
+     - Q, entry j = 4 column + chain at bits 20j+19 to 20j, I in the upper half; column 0 is the weaker user
+   * - 171:160
+     - r11
+   * - 183:172
+     - r22
+   * - 195:184
+     - r12, I
+   * - 207:196
+     - r12, Q
+   * - 219:208
+     - 1/r11, exponent in bits 219:216
+   * - 231:220
+     - 1/r22, exponent in bits 231:228
+   * - 232
+     - order: 1 when user 1 is the stronger user
+   * - 233
+     - zero
+
+Tone buffer word, three macros. During training it holds HE-LTF 1 as received (bits 95:0, the layout of ``tone_data``). During data it holds the normalized record of ``mudet_pkg::record_t``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - normalized z of the stronger user, I in 15:0
+   * - 63:32
+     - normalized z of the weaker user, I in 47:32
+   * - 87:64
+     - cancel coefficient, I in 75:64
+   * - 99:88
+     - r of the stronger user (r22)
+   * - 111:100
+     - r of the weaker user (r11)
+   * - 112
+     - order
+   * - 113
+     - pilot tone
+   * - 114
+     - parity of the data symbol that wrote the word
+   * - 116:115
+     - zero
+
+Internal interfaces
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - timing
+   * - ``u_tone_in``
+     - all
+     - ``tone`` (``tone_t``), ``slot``
+     - ``tone.valid`` in slot 0, two cycles after the west port
+   * - ``u_cfg``
+     - all
+     - ``cfg`` (``cfg_t``)
+     - active configuration, loaded when a packet starts
+   * - front end
+     - ``u_track``
+     - ``pilot`` (``pilot_record_t``)
+     - FRONT_LATENCY (13) cycles after the pilot tone was at the west port
+   * - ``u_tbuf``
+     - ``u_det``
+     - read port
+     - request in slot 5, data three cycles later
+   * - ``u_det``
+     - ``u_llr_out``
+     - LLR word, bin and user valids
+     - one cycle before the east port
+
+.. include:: spec/factorization.rst
+
+.. include:: spec/rsqrt.rst
+
+.. include:: spec/detector.rst
+
+.. include:: spec/ring.rst
+
+Latency
+-------
+
+.. include:: spec/latency.rst
