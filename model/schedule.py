@@ -1,0 +1,180 @@
+"""Final pass placement of the factorization for each LANES value.
+
+Writes rtl/mudet_schedule_pkg.sv. The fixed part of the 7-cycle slot
+schedule (register file writes, norms and correlation on lanes 0 and 1,
+the data path on lanes 0 to 2) is part of the sequencer; this script places
+the projection and scaling operation of each chain on a lane and a cycle so
+that no lane, accumulator or read port is used twice in one slot phase.
+"""
+
+import argparse
+import itertools
+import os
+
+SLOT = 7
+CHAINS = 4
+READ_PORTS = 6
+
+PROJECTION_FIRST = 25
+SCALE_FIRST = 27
+LAST_READ = 33
+PREFETCH_PHASE = 3
+
+NORM_FIRST = 6
+
+
+def fixed_use(lanes):
+    """Operation, accumulator write and read port use of the fixed part."""
+    operations = set()
+    writes = set()
+    reads = {phase: 0 for phase in range(SLOT)}
+    for chain in range(CHAINS):
+        cycle = NORM_FIRST + chain
+        for lane in (0, 1):
+            operations.add((lane, cycle % SLOT))
+            writes.add((lane, (cycle + 3) % SLOT))
+        reads[cycle % SLOT] += 2
+    return operations, writes, reads
+
+
+def place(lanes):
+    operations, writes, reads = fixed_use(lanes)
+    placements = []
+
+    def candidates():
+        for projection_cycle in range(PROJECTION_FIRST, LAST_READ - 3):
+            for scale_cycle in range(max(projection_cycle + 4, SCALE_FIRST), LAST_READ + 1):
+                for projection_lane in range(lanes):
+                    for scale_lane in range(lanes):
+                        yield projection_lane, projection_cycle, scale_lane, scale_cycle
+
+    options = list(candidates())
+    options.sort(key=lambda item: (item[3], item[1], item[0] != item[2], item[0], item[2]))
+
+    def fits(option, operations, writes, reads):
+        projection_lane, projection_cycle, scale_lane, scale_cycle = option
+        projection_slot = (projection_lane, projection_cycle % SLOT)
+        scale_slot = (scale_lane, scale_cycle % SLOT)
+        write_slot = (projection_lane, (projection_cycle + 3) % SLOT)
+        if projection_slot == scale_slot:
+            return False
+        if projection_slot in operations or scale_slot in operations or write_slot in writes:
+            return False
+        # the accumulator must hold the residual until the scaling reads it
+        for cycle in range(projection_cycle + 4, scale_cycle):
+            if (projection_lane, cycle % SLOT) in writes:
+                return False
+        extra = {phase: 0 for phase in range(SLOT)}
+        extra[projection_cycle % SLOT] += 2
+        extra[scale_cycle % SLOT] += 1
+        return all(reads[phase] + extra[phase] <= READ_PORTS for phase in range(SLOT))
+
+    def holds(placements, writes):
+        for projection_lane, projection_cycle, scale_lane, scale_cycle in placements:
+            for cycle in range(projection_cycle + 4, scale_cycle):
+                if (projection_lane, cycle % SLOT) in writes:
+                    return False
+        return True
+
+    def search(chain, operations, writes, reads):
+        if chain == CHAINS:
+            scale_cycles = [option[3] for option in placements]
+            if max(scale_cycles) - min(scale_cycles) > SLOT - 1:
+                return False
+            if (max(scale_cycles) + 5) % SLOT == PREFETCH_PHASE:
+                return False
+            return holds(placements, writes)
+        for option in options:
+            if not fits(option, operations, writes, reads):
+                continue
+            projection_lane, projection_cycle, scale_lane, scale_cycle = option
+            placements.append(option)
+            new_reads = dict(reads)
+            new_reads[projection_cycle % SLOT] += 2
+            new_reads[scale_cycle % SLOT] += 1
+            if search(chain + 1,
+                      operations | {(projection_lane, projection_cycle % SLOT), (scale_lane, scale_cycle % SLOT)},
+                      writes | {(projection_lane, (projection_cycle + 3) % SLOT)},
+                      new_reads):
+                return True
+            placements.pop()
+        return False
+
+    if not search(0, operations, writes, reads):
+        raise SystemExit("no schedule for %d lanes" % lanes)
+    return placements
+
+
+def read_ports(placements):
+    """Read port of each access: norms on ports 0 and 1, then the first free port of the phase."""
+    used = {phase: 2 if phase in ((NORM_FIRST + chain) % SLOT for chain in range(CHAINS)) else 0
+            for phase in range(SLOT)}
+    ports = []
+    for projection_lane, projection_cycle, scale_lane, scale_cycle in placements:
+        projection_phase = projection_cycle % SLOT
+        scale_phase = scale_cycle % SLOT
+        weak_port = used[projection_phase]
+        strong_port = used[projection_phase] + 1
+        used[projection_phase] += 2
+        scale_port = used[scale_phase]
+        used[scale_phase] += 1
+        ports.append((weak_port, strong_port, scale_port))
+    return ports
+
+
+def render(range_of_lanes):
+    lines = [
+        "// generated by model/schedule.py, do not edit",
+        "package mudet_schedule_pkg;",
+        "",
+    ]
+    tables = {}
+    for lanes in range_of_lanes:
+        placements = place(lanes)
+        tables[lanes] = (placements, read_ports(placements))
+
+    def array(name, pick):
+        rows = []
+        for lanes in range_of_lanes:
+            placements, ports = tables[lanes]
+            values = [pick(placements[chain], ports[chain]) for chain in range(CHAINS)]
+            rows.append("'{" + ", ".join(str(value) for value in reversed(values)) + "}")
+        lines.append("  localparam int %s [%d:%d][CHAINS-1:0] = '{%s};" % (
+            name, range_of_lanes[-1], range_of_lanes[0], ", ".join(reversed(rows))))
+
+    lines.append("  localparam int CHAINS = %d;" % CHAINS)
+    lines.append("")
+    lines.append("  // per LANES value and chain")
+    array("PROJECTION_LANE", lambda placement, port: placement[0])
+    array("PROJECTION_CYCLE", lambda placement, port: placement[1])
+    array("SCALE_LANE", lambda placement, port: placement[2])
+    array("SCALE_CYCLE", lambda placement, port: placement[3])
+    array("WEAK_PORT", lambda placement, port: port[0])
+    array("STRONG_PORT", lambda placement, port: port[1])
+    array("SCALE_PORT", lambda placement, port: port[2])
+    lines.append("")
+    lines.append("  // cycle of the QR store write, per LANES value")
+    writes = ["%d" % (max(placement[3] for placement in tables[lanes][0]) + 5) for lanes in reversed(range_of_lanes)]
+    lines.append("  localparam int QR_WRITE_CYCLE [%d:%d] = '{%s};" % (range_of_lanes[-1], range_of_lanes[0], ", ".join(writes)))
+    lines.append("")
+    lines.append("endpackage")
+    return "\n".join(lines) + "\n", tables
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "mudet_schedule_pkg.sv"))
+    parser.add_argument("--show", action="store_true", help="print the placement of each LANES value")
+    arguments = parser.parse_args()
+    text, tables = render([3, 4, 5, 6])
+    if arguments.show:
+        for lanes, (placements, ports) in tables.items():
+            print("LANES %d" % lanes)
+            for chain, (placement, port) in enumerate(zip(placements, ports)):
+                print("  chain %d: projection lane %d cycle %d, scaling lane %d cycle %d, ports %s" % ((chain,) + placement + (port,)))
+    with open(arguments.out, "w") as handle:
+        handle.write(text)
+
+
+if __name__ == "__main__":
+    main()

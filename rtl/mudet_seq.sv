@@ -1,0 +1,951 @@
+module mudet_seq
+  import mudet_pkg::*;
+  import mudet_schedule_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic clk,
+  input  logic rst,
+  input  tone_t tone,
+  input  logic [2:0] slot,
+  input  logic [23:0] channel [8],
+  output logic [2:0] write_enable,
+  output logic [4:0] write_address [3],
+  output logic [23:0] write_data [3],
+  output logic [4:0] read_address [6],
+  input  logic [23:0] read_data [6],
+  output logic lane_load [LANES],
+  output logic signed [15:0] lane_x [LANES][4],
+  output logic signed [12:0] lane_y [LANES][4],
+  output logic [3:0] lane_negate [LANES],
+  output logic [1:0] lane_mode [LANES],
+  output logic signed [11:0] lane_init [LANES][2],
+  output logic [3:0] lane_init_shift [LANES],
+  output logic [1:0][5:0] lane_out_shift [LANES],
+  output logic [1:0] lane_out_width [LANES],
+  output logic [5:0] lane_bypass_shift [LANES],
+  input  logic signed [29:0] lane_acc_re [LANES],
+  input  logic signed [29:0] lane_acc_im [LANES],
+  input  logic signed [15:0] lane_bypass_re [LANES],
+  input  logic signed [15:0] lane_bypass_im [LANES],
+  input  logic signed [15:0] lane_out [LANES][4],
+  output logic rsqrt_issue,
+  output logic [51:0] rsqrt_value,
+  input  logic [11:0] rsqrt_mantissa,
+  input  logic [4:0] rsqrt_shift,
+  output logic qr_read,
+  output logic qr_write,
+  output logic [10:0] qr_address,
+  output logic [233:0] qr_write_data,
+  input  logic [233:0] qr_read_data,
+  output logic record_write,
+  output logic [10:0] record_address,
+  output record_t record_data,
+  output pilot_record_t pilot
+);
+
+  localparam logic [1:0] KIND_NONE = 2'd0;
+  localparam logic [1:0] KIND_TRAIN = 2'd1;
+  localparam logic [1:0] KIND_DATA = 2'd2;
+
+  localparam logic [1:0] MODE_OUT = 2'd0;
+  localparam logic [1:0] MODE_CLEAR = 2'd1;
+  localparam logic [1:0] MODE_ACCUMULATE = 2'd2;
+
+  localparam logic [1:0] WIDTH_10 = 2'd0;
+  localparam logic [1:0] WIDTH_12 = 2'd1;
+  localparam logic [1:0] WIDTH_16 = 2'd2;
+
+  localparam int QR_WRITE = QR_WRITE_CYCLE[LANES];
+
+  function automatic int last_read();
+    int cycle;
+    cycle = 0;
+    for (int r = 0; r < CHAINS; r++) begin
+      if (SCALE_CYCLE[LANES][r] > cycle) cycle = SCALE_CYCLE[LANES][r];
+      if (PROJECTION_CYCLE[LANES][r] > cycle) cycle = PROJECTION_CYCLE[LANES][r];
+    end
+    return cycle;
+  endfunction
+
+  localparam int LAST_READ = last_read();
+
+  // tone grid and tones in flight
+  logic [2:0] grid;
+  logic [1:0] kind [8];
+  logic [1:0] current_kind;
+  logic train_recent;
+  logic data_recent;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grid <= '0;
+    end else if (slot == 3'd6) begin
+      grid <= grid + 1'b1;
+    end
+  end
+
+  always_comb begin
+    train_recent = 1'b0;
+    for (int j = 1; j < 6; j++) begin
+      if (kind[3'(grid - 3'(j))] == KIND_TRAIN) train_recent = 1'b1;
+    end
+    data_recent = kind[3'(grid - 3'd1)] == KIND_DATA;
+  end
+
+  // a tone of the other kind would meet the tones in flight on the lanes, so it waits out their drain
+  always_comb begin
+    current_kind = KIND_NONE;
+    if (tone.valid && tone.in_unit && tone.tag == TAG_LTF2 && !data_recent) current_kind = KIND_TRAIN;
+    if (tone.valid && tone.in_unit && tone.tag == TAG_DATA && !train_recent) current_kind = KIND_DATA;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 8; k++) kind[k] <= KIND_NONE;
+    end else if (slot == 3'd0) begin
+      kind[grid] <= current_kind;
+    end
+  end
+
+  function automatic logic [1:0] kind_of(input int offset);
+    if (offset / 7 == 0 && offset % 7 == 0) return current_kind;
+    return kind[3'(grid - 3'(offset / 7))];
+  endfunction
+
+  function automatic logic train_at(input int offset);
+    return slot == 3'(offset % 7) && kind_of(offset) == KIND_TRAIN;
+  endfunction
+
+  function automatic logic data_at(input int offset);
+    return slot == 3'(offset % 7) && kind_of(offset) == KIND_DATA;
+  endfunction
+
+  function automatic logic [1:0] group_of(input int offset);
+    return 2'(grid - 3'(offset / 7));
+  endfunction
+
+  function automatic logic half_of(input int offset);
+    return grid[0] ^ 1'((offset / 7) % 2);
+  endfunction
+
+  // QR prefetch of the next bin
+  logic [10:0] next_bin;
+  logic [10:0] fetched_bin;
+  logic fetch_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_bin <= '0;
+      fetch_pending <= 1'b0;
+    end else begin
+      if (tone.valid) begin
+        next_bin <= tone.bin + 1'b1;
+      end
+      if (tone.valid) begin
+        fetch_pending <= 1'b1;
+      end else if (slot == 3'd3) begin
+        fetch_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (qr_read) begin
+      fetched_bin <= next_bin;
+    end
+  end
+
+  // training context, one per tone group
+  logic [10:0] train_bin [8];
+  logic train_order [4];
+  logic [11:0] train_mantissa [4];
+  logic [3:0] train_shift [4];
+  logic signed [15:0] train_projection_i [4];
+  logic signed [15:0] train_projection_q [4];
+  logic [11:0] train_mantissa2 [4];
+  logic [4:0] train_shift2 [4];
+  logic [11:0] train_r11 [4];
+  logic [11:0] train_r22 [4];
+  logic [11:0] train_r12_i [4];
+  logic [11:0] train_r12_q [4];
+  logic [11:0] train_inv_r11 [4];
+  logic [11:0] train_inv_r22 [4];
+
+  always_ff @(posedge clk) begin
+    if (train_at(0)) begin
+      train_bin[grid] <= tone.bin;
+    end
+  end
+
+  // data context, one per half
+  logic [10:0] data_bin [2];
+  logic data_pilot [2];
+  logic [4:0] data_pilot_index [2];
+  logic data_parity [2];
+  logic [11:0] data_r11 [2];
+  logic [11:0] data_r22 [2];
+  logic signed [11:0] data_r12_i [2];
+  logic signed [11:0] data_r12_q [2];
+  logic [11:0] data_inv_r11 [2];
+  logic [11:0] data_inv_r22 [2];
+  logic data_order [2];
+  logic data_match [2];
+
+  always_ff @(posedge clk) begin
+    if (data_at(0)) begin
+      data_bin[half_of(0)] <= tone.bin;
+      data_pilot[half_of(0)] <= tone.pilot;
+      data_pilot_index[half_of(0)] <= tone.pilot_index;
+      data_parity[half_of(0)] <= tone.parity ^ (fetched_bin != tone.bin);
+      data_match[half_of(0)] <= fetched_bin == tone.bin;
+      data_r11[half_of(0)] <= qr_read_data[171:160];
+      data_r22[half_of(0)] <= qr_read_data[183:172];
+      data_r12_i[half_of(0)] <= qr_read_data[195:184];
+      data_r12_q[half_of(0)] <= qr_read_data[207:196];
+      data_inv_r11[half_of(0)] <= qr_read_data[219:208];
+      data_inv_r22[half_of(0)] <= qr_read_data[231:220];
+      data_order[half_of(0)] <= qr_read_data[232];
+    end
+  end
+
+  // norms and correlation
+  logic [25:0] norm_a;
+  logic [25:0] norm_b;
+  logic signed [26:0] cross_i;
+  logic signed [26:0] cross_q;
+  logic order_now;
+
+  assign norm_a = lane_acc_re[0][25:0];
+  assign norm_b = lane_acc_im[0][25:0];
+  assign cross_i = lane_acc_re[1][26:0];
+  assign cross_q = lane_acc_im[1][26:0];
+  assign order_now = norm_b > norm_a;
+
+  logic [25:0] scalar_norm_a;
+  logic [25:0] scalar_norm_b;
+  logic signed [26:0] scalar_cross_i;
+  logic signed [26:0] scalar_cross_q;
+  logic [25:0] scalar_n1;
+  logic [25:0] scalar_n2;
+  logic signed [26:0] scalar_p_i;
+  logic signed [26:0] scalar_p_q;
+
+  always_ff @(posedge clk) begin
+    if (train_at(13)) begin
+      scalar_norm_a <= norm_a;
+      scalar_norm_b <= norm_b;
+      scalar_cross_i <= cross_i;
+      scalar_cross_q <= cross_q;
+      scalar_n1 <= order_now ? norm_a : norm_b;
+      scalar_n2 <= order_now ? norm_b : norm_a;
+      scalar_p_i <= cross_i;
+      scalar_p_q <= order_now ? cross_q : -cross_q;
+      train_order[group_of(13)] <= order_now;
+    end
+  end
+
+  // first reciprocal square root and the Gram determinant
+  logic n1_zero;
+  logic [25:0] n1_used;
+  logic [3:0] n1_shift;
+
+  assign n1_zero = scalar_n1 == '0;
+  assign n1_used = n1_zero ? 26'd1 : scalar_n1;
+
+  always_comb begin
+    n1_shift = '0;
+    for (int b = 0; b < 26; b++) begin
+      if (n1_used[b]) n1_shift = 4'(b / 2);
+    end
+  end
+
+  logic signed [53:0] product_norms;
+  logic signed [53:0] product_cross_i;
+  logic signed [53:0] product_cross_q;
+
+  mudet_multiply #(.A_WIDTH(27), .B_WIDTH(27), .SLICES(4)) u_norms (
+    .clk(clk),
+    .enable(train_at(14)),
+    .a({1'b0, scalar_norm_a}),
+    .b({1'b0, scalar_norm_b}),
+    .product(product_norms)
+  );
+
+  mudet_multiply #(.A_WIDTH(27), .B_WIDTH(27), .SLICES(4)) u_cross_i (
+    .clk(clk),
+    .enable(train_at(14)),
+    .a(scalar_cross_i),
+    .b(scalar_cross_i),
+    .product(product_cross_i)
+  );
+
+  mudet_multiply #(.A_WIDTH(27), .B_WIDTH(27), .SLICES(4)) u_cross_q (
+    .clk(clk),
+    .enable(train_at(14)),
+    .a(scalar_cross_q),
+    .b(scalar_cross_q),
+    .product(product_cross_q)
+  );
+
+  logic scalar_n1_zero;
+  logic [25:0] scalar_n1_used;
+  logic [3:0] scalar_shift;
+
+  always_ff @(posedge clk) begin
+    if (train_at(14)) begin
+      scalar_n1_zero <= n1_zero;
+      scalar_n1_used <= n1_used;
+      scalar_shift <= n1_shift;
+    end
+  end
+
+  // p and n1 brought to the scale of their square root
+  logic signed [15:0] p_short_i;
+  logic signed [15:0] p_short_q;
+  logic [13:0] n1_short;
+  logic signed [15:0] scalar_p_short_i;
+  logic signed [15:0] scalar_p_short_q;
+  logic [13:0] scalar_n1_short;
+  logic [37:0] n1_scaled;
+
+  mudet_round_shift #(.IN_WIDTH(28), .OUT_WIDTH(16), .SHIFT_WIDTH(4)) u_p_short_i (
+    .value({scalar_p_i, 1'b0}),
+    .shift(scalar_shift),
+    .result(p_short_i)
+  );
+
+  mudet_round_shift #(.IN_WIDTH(28), .OUT_WIDTH(16), .SHIFT_WIDTH(4)) u_p_short_q (
+    .value({scalar_p_q, 1'b0}),
+    .shift(scalar_shift),
+    .result(p_short_q)
+  );
+
+  assign n1_scaled = {scalar_n1_used, 12'd0} >> {scalar_shift, 1'b0};
+  assign n1_short = n1_scaled[13:0];
+
+  always_ff @(posedge clk) begin
+    if (train_at(15)) begin
+      scalar_p_short_i <= p_short_i;
+      scalar_p_short_q <= p_short_q;
+      scalar_n1_short <= n1_short;
+    end
+  end
+
+  logic [51:0] gram;
+  logic [51:0] scalar_gram_raw;
+  logic [51:0] scalar_gram;
+  logic scalar_gram_zero;
+
+  assign gram = 52'(product_norms - product_cross_i - product_cross_q);
+
+  always_ff @(posedge clk) begin
+    if (train_at(16)) begin
+      scalar_gram_raw <= gram;
+    end
+  end
+
+  logic [51:0] gram_used;
+  logic gram_zero;
+
+  assign gram_used = scalar_n1_zero ? 52'(scalar_n2) : scalar_gram_raw;
+  assign gram_zero = gram_used == '0;
+
+  always_ff @(posedge clk) begin
+    if (train_at(17)) begin
+      scalar_gram <= gram_used;
+      scalar_gram_zero <= gram_zero;
+    end
+  end
+
+  always_comb begin
+    rsqrt_issue = 1'b0;
+    rsqrt_value = 52'(n1_used);
+    if (train_at(14)) begin
+      rsqrt_issue = 1'b1;
+    end
+    if (train_at(17)) begin
+      rsqrt_issue = 1'b1;
+      rsqrt_value = gram_zero ? 52'd1 : gram_used;
+    end
+  end
+
+  // results of 1/sqrt(n1)
+  logic [11:0] scalar_mantissa;
+  logic [8:0] mantissa_short;
+  logic [11:0] inv_r11;
+
+  assign mantissa_short = 9'(({1'b0, rsqrt_mantissa} + 13'd8) >> 4);
+  assign inv_r11 = mantissa_short[8] ? {4'(rsqrt_shift + 5'd2), 8'd128} : {4'(rsqrt_shift + 5'd3), mantissa_short[7:0]};
+
+  always_ff @(posedge clk) begin
+    if (train_at(20)) begin
+      scalar_mantissa <= rsqrt_mantissa;
+      train_mantissa[group_of(20)] <= rsqrt_mantissa;
+      train_shift[group_of(20)] <= scalar_shift;
+      train_inv_r11[group_of(20)] <= inv_r11;
+    end
+  end
+
+  logic signed [28:0] r11_product;
+  logic signed [28:0] r12_product_i;
+  logic signed [28:0] r12_product_q;
+
+  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_r11 (
+    .clk(clk),
+    .enable(train_at(20)),
+    .a({2'b00, scalar_n1_short}),
+    .b({1'b0, rsqrt_mantissa}),
+    .product(r11_product)
+  );
+
+  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_r12_i (
+    .clk(clk),
+    .enable(train_at(20)),
+    .a(scalar_p_short_i),
+    .b({1'b0, rsqrt_mantissa}),
+    .product(r12_product_i)
+  );
+
+  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_r12_q (
+    .clk(clk),
+    .enable(train_at(20)),
+    .a(scalar_p_short_q),
+    .b({1'b0, rsqrt_mantissa}),
+    .product(r12_product_q)
+  );
+
+  // r11, r12 and the projection coefficient
+  logic signed [15:0] r11_field;
+  logic signed [15:0] r11_round;
+  logic signed [11:0] r12_field_i;
+  logic signed [11:0] r12_field_q;
+  logic signed [15:0] r12_double_i;
+  logic signed [15:0] r12_double_q;
+  logic [13:0] scalar_r11_round;
+
+  mudet_round_shift #(.IN_WIDTH(30), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_r11_field (
+    .value({1'b0, r11_product}),
+    .shift(5'(5'd25 - 5'(train_shift[group_of(22)]))),
+    .result(r11_field)
+  );
+
+  mudet_round_shift #(.IN_WIDTH(30), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_r11_round (
+    .value({1'b0, r11_product}),
+    .shift(5'd13),
+    .result(r11_round)
+  );
+
+  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(12), .SHIFT_WIDTH(5)) u_r12_field_i (
+    .value(r12_product_i),
+    .shift(5'd14),
+    .result(r12_field_i)
+  );
+
+  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(12), .SHIFT_WIDTH(5)) u_r12_field_q (
+    .value(r12_product_q),
+    .shift(5'd14),
+    .result(r12_field_q)
+  );
+
+  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_r12_double_i (
+    .value(r12_product_i),
+    .shift(5'd12),
+    .result(r12_double_i)
+  );
+
+  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_r12_double_q (
+    .value(r12_product_q),
+    .shift(5'd12),
+    .result(r12_double_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (train_at(22)) begin
+      train_r11[group_of(22)] <= (r11_field > 16'sd4095) ? 12'd4095 : r11_field[11:0];
+      train_r12_i[group_of(22)] <= r12_field_i;
+      train_r12_q[group_of(22)] <= r12_field_q;
+      scalar_r11_round <= r11_round[13:0];
+    end
+  end
+
+  logic signed [28:0] projection_product_i;
+  logic signed [28:0] projection_product_q;
+
+  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_projection_i (
+    .clk(clk),
+    .enable(train_at(22)),
+    .a(r12_double_i),
+    .b({1'b0, scalar_mantissa}),
+    .product(projection_product_i)
+  );
+
+  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_projection_q (
+    .clk(clk),
+    .enable(train_at(22)),
+    .a(r12_double_q),
+    .b({1'b0, scalar_mantissa}),
+    .product(projection_product_q)
+  );
+
+  logic signed [15:0] projection_i;
+  logic signed [15:0] projection_q;
+
+  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_projection_round_i (
+    .value(projection_product_i),
+    .shift(5'd12),
+    .result(projection_i)
+  );
+
+  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_projection_round_q (
+    .value(projection_product_q),
+    .shift(5'd12),
+    .result(projection_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (train_at(24)) begin
+      train_projection_i[group_of(24)] <= projection_i;
+      train_projection_q[group_of(24)] <= projection_q;
+    end
+  end
+
+  // results of 1/sqrt(G)
+  logic [4:0] scalar_shift_g;
+  logic [77:0] gram_scaled;
+  logic [13:0] gram_short;
+
+  assign gram_scaled = {14'd0, scalar_gram, 12'd0} >> {rsqrt_shift, 1'b0};
+  assign gram_short = gram_scaled[13:0];
+
+  logic scalar_gram_zero_late;
+
+  always_ff @(posedge clk) begin
+    if (train_at(23)) begin
+      scalar_shift_g <= rsqrt_shift;
+      scalar_gram_zero_late <= scalar_gram_zero;
+    end
+  end
+
+  logic signed [28:0] inverse_product;
+  logic signed [28:0] root_product;
+
+  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_inverse (
+    .clk(clk),
+    .enable(train_at(23)),
+    .a({2'b00, scalar_r11_round}),
+    .b({1'b0, rsqrt_mantissa}),
+    .product(inverse_product)
+  );
+
+  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_root (
+    .clk(clk),
+    .enable(train_at(23)),
+    .a({2'b00, gram_short}),
+    .b({1'b0, rsqrt_mantissa}),
+    .product(root_product)
+  );
+
+  // 1/r22 as a 12-bit mantissa and exponent
+  logic [3:0] inverse_width;
+  logic [12:0] inverse_rounded;
+  logic [11:0] mantissa2;
+  logic signed [6:0] exponent2;
+
+  always_comb begin
+    inverse_width = 4'd10;
+    for (int b = 22; b < 25; b++) begin
+      if (inverse_product[b]) inverse_width = 4'(b - 11);
+    end
+  end
+
+  assign inverse_rounded = 13'(({1'b0, inverse_product[24:0]} + (26'd1 << (inverse_width - 1'b1))) >> inverse_width);
+
+  always_comb begin
+    mantissa2 = inverse_rounded[11:0];
+    exponent2 = 7'sd11 - $signed({3'b000, inverse_width}) - $signed({3'b000, train_shift[group_of(25)]}) + $signed({2'b00, scalar_shift_g});
+    if (inverse_rounded[12]) begin
+      mantissa2 = 12'd2048;
+      exponent2 = exponent2 - 7'sd1;
+    end
+    if (exponent2 < -7'sd2) begin
+      mantissa2 = 12'd4095;
+      exponent2 = -7'sd2;
+    end
+    if (scalar_gram_zero_late) begin
+      mantissa2 = '0;
+      exponent2 = '0;
+    end
+  end
+
+  logic [11:0] scalar_mantissa2;
+  logic signed [6:0] scalar_exponent2;
+
+  always_ff @(posedge clk) begin
+    if (train_at(25)) begin
+      scalar_mantissa2 <= mantissa2;
+      scalar_exponent2 <= exponent2;
+      train_mantissa2[group_of(25)] <= mantissa2;
+      train_shift2[group_of(25)] <= 5'(exponent2 + 7'sd5);
+    end
+  end
+
+  logic [8:0] mantissa2_short;
+  logic signed [6:0] exponent2_stored;
+  logic [11:0] inv_r22;
+
+  assign mantissa2_short = 9'(({1'b0, scalar_mantissa2} + 13'd8) >> 4);
+
+  always_comb begin
+    exponent2_stored = scalar_exponent2 + 7'sd3;
+    inv_r22 = {exponent2_stored[3:0], mantissa2_short[7:0]};
+    if (mantissa2_short[8]) begin
+      inv_r22 = {4'(exponent2_stored - 7'sd1), 8'd128};
+    end
+    if (exponent2_stored > 7'sd15) begin
+      inv_r22 = {4'd15, 8'd128};
+    end
+    if (scalar_gram_zero_late) begin
+      inv_r22 = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (train_at(26)) begin
+      train_inv_r22[group_of(26)] <= inv_r22;
+    end
+  end
+
+  // r22 = sqrt(G) / r11
+  logic signed [15:0] root_round;
+  logic signed [28:0] r22_product;
+  logic signed [15:0] r22_field;
+
+  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_root_round (
+    .value(root_product),
+    .shift(5'd13),
+    .result(root_round)
+  );
+
+  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_r22 (
+    .clk(clk),
+    .enable(train_at(25)),
+    .a(root_round),
+    .b({1'b0, scalar_mantissa}),
+    .product(r22_product)
+  );
+
+  mudet_round_shift #(.IN_WIDTH(40), .OUT_WIDTH(16), .SHIFT_WIDTH(6)) u_r22_field (
+    .value(40'(r22_product)),
+    .shift(6'(6'(train_shift[group_of(27)]) + 6'd24 - 6'(scalar_shift_g))),
+    .result(r22_field)
+  );
+
+  always_ff @(posedge clk) begin
+    if (train_at(27)) begin
+      train_r22[group_of(27)] <= scalar_gram_zero_late ? 12'd0 : (r22_field > 16'sd4095) ? 12'd4095 : r22_field[11:0];
+    end
+  end
+
+  // register file writes of H
+  always_comb begin
+    write_enable = '0;
+    for (int p = 0; p < 3; p++) begin
+      write_address[p] = '0;
+      write_data[p] = channel[0];
+    end
+    if (train_at(5)) begin
+      write_enable = 3'b111;
+      write_address[0] = {group_of(5), 3'd0};
+      write_address[1] = {group_of(5), 3'd4};
+      write_address[2] = {group_of(5), 3'd1};
+      write_data[0] = channel[0];
+      write_data[1] = channel[4];
+      write_data[2] = channel[1];
+    end
+    if (train_at(6)) begin
+      write_enable = 3'b111;
+      write_address[0] = {group_of(6), 3'd5};
+      write_address[1] = {group_of(6), 3'd2};
+      write_address[2] = {group_of(6), 3'd6};
+      write_data[0] = channel[5];
+      write_data[1] = channel[2];
+      write_data[2] = channel[6];
+    end
+    if (train_at(7)) begin
+      write_enable = 3'b011;
+      write_address[0] = {group_of(7), 3'd3};
+      write_address[1] = {group_of(7), 3'd7};
+      write_data[0] = channel[3];
+      write_data[1] = channel[7];
+    end
+  end
+
+  // register file reads and lane operations
+  function automatic logic signed [15:0] entry_i(input logic [23:0] entry);
+    return 16'($signed(entry[23:12]));
+  endfunction
+
+  function automatic logic signed [15:0] entry_q(input logic [23:0] entry);
+    return 16'($signed(entry[11:0]));
+  endfunction
+
+  function automatic logic signed [15:0] q_i(input int index);
+    return 16'($signed(qr_read_data[20*index+10 +: 10]));
+  endfunction
+
+  function automatic logic signed [15:0] q_q(input int index);
+    return 16'($signed(qr_read_data[20*index +: 10]));
+  endfunction
+
+  logic [95:0] sample_hold;
+  logic [95:0] sample;
+
+  always_ff @(posedge clk) begin
+    if (data_at(0)) begin
+      sample_hold <= tone.data;
+    end
+  end
+
+  assign sample = (slot == 3'd0) ? tone.data : sample_hold;
+
+  always_comb begin
+    for (int p = 0; p < 6; p++) begin
+      read_address[p] = '0;
+    end
+    for (int r = 0; r < CHAINS; r++) begin
+      if (train_at(6 + r)) begin
+        read_address[0] = {group_of(6 + r), 3'(r)};
+        read_address[1] = {group_of(6 + r), 3'(4 + r)};
+      end
+      if (train_at(PROJECTION_CYCLE[LANES][r])) begin
+        automatic logic [1:0] group = group_of(PROJECTION_CYCLE[LANES][r]);
+        read_address[WEAK_PORT[LANES][r]] = {group, train_order[group] ? 3'(r) : 3'(4 + r)};
+        read_address[STRONG_PORT[LANES][r]] = {group, train_order[group] ? 3'(4 + r) : 3'(r)};
+      end
+      if (train_at(SCALE_CYCLE[LANES][r])) begin
+        automatic logic [1:0] group = group_of(SCALE_CYCLE[LANES][r]);
+        read_address[SCALE_PORT[LANES][r]] = {group, train_order[group] ? 3'(r) : 3'(4 + r)};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_load[l] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        lane_x[l][i] = '0;
+        lane_y[l][i] = '0;
+      end
+      lane_negate[l] = '0;
+      lane_mode[l] = MODE_OUT;
+      lane_init[l][0] = '0;
+      lane_init[l][1] = '0;
+      lane_init_shift[l] = '0;
+      lane_out_shift[l] = '0;
+      lane_out_width[l] = WIDTH_16;
+      lane_bypass_shift[l] = '0;
+    end
+
+    // norms on lane 0, correlation on lane 1
+    for (int r = 0; r < CHAINS; r++) begin
+      if (train_at(6 + r)) begin
+        lane_load[0] = 1'b1;
+        lane_x[0][0] = entry_i(read_data[0]);
+        lane_x[0][1] = entry_q(read_data[0]);
+        lane_x[0][2] = entry_i(read_data[1]);
+        lane_x[0][3] = entry_q(read_data[1]);
+        lane_y[0][0] = 13'(entry_i(read_data[0]));
+        lane_y[0][1] = 13'(entry_q(read_data[0]));
+        lane_y[0][2] = 13'(entry_i(read_data[1]));
+        lane_y[0][3] = 13'(entry_q(read_data[1]));
+        lane_mode[0] = (r == 0) ? MODE_CLEAR : MODE_ACCUMULATE;
+        lane_load[1] = 1'b1;
+        lane_x[1][0] = entry_i(read_data[0]);
+        lane_x[1][1] = entry_q(read_data[0]);
+        lane_x[1][2] = entry_i(read_data[0]);
+        lane_x[1][3] = entry_q(read_data[0]);
+        lane_y[1][0] = 13'(entry_i(read_data[1]));
+        lane_y[1][1] = 13'(entry_q(read_data[1]));
+        lane_y[1][2] = 13'(entry_q(read_data[1]));
+        lane_y[1][3] = 13'(entry_i(read_data[1]));
+        lane_negate[1] = 4'b1000;
+        lane_mode[1] = (r == 0) ? MODE_CLEAR : MODE_ACCUMULATE;
+      end
+    end
+
+    // projection: residual = h2 2^(1+s) - u h1, left in the accumulator
+    for (int r = 0; r < CHAINS; r++) begin
+      if (train_at(PROJECTION_CYCLE[LANES][r])) begin
+        automatic int lane = PROJECTION_LANE[LANES][r];
+        automatic int weak_port = WEAK_PORT[LANES][r];
+        automatic int strong_port = STRONG_PORT[LANES][r];
+        automatic logic [1:0] group = group_of(PROJECTION_CYCLE[LANES][r]);
+        lane_load[lane] = 1'b1;
+        lane_x[lane][0] = train_projection_i[group];
+        lane_x[lane][1] = train_projection_q[group];
+        lane_x[lane][2] = train_projection_i[group];
+        lane_x[lane][3] = train_projection_q[group];
+        lane_y[lane][0] = 13'(entry_i(read_data[weak_port]));
+        lane_y[lane][1] = 13'(entry_q(read_data[weak_port]));
+        lane_y[lane][2] = 13'(entry_q(read_data[weak_port]));
+        lane_y[lane][3] = 13'(entry_i(read_data[weak_port]));
+        lane_negate[lane] = 4'b1101;
+        lane_mode[lane] = MODE_CLEAR;
+        lane_init[lane][0] = $signed(read_data[strong_port][23:12]);
+        lane_init[lane][1] = $signed(read_data[strong_port][11:0]);
+        lane_init_shift[lane] = 4'(train_shift[group] + 4'd1);
+        lane_bypass_shift[lane] = 6'(train_shift[group]) + 6'd3;
+      end
+    end
+
+    // scaling: q1 = h1 / r11 and q2 = residual / r22
+    for (int r = 0; r < CHAINS; r++) begin
+      if (train_at(SCALE_CYCLE[LANES][r])) begin
+        automatic int lane = SCALE_LANE[LANES][r];
+        automatic int source = PROJECTION_LANE[LANES][r];
+        automatic int port = SCALE_PORT[LANES][r];
+        automatic logic [1:0] group = group_of(SCALE_CYCLE[LANES][r]);
+        lane_load[lane] = 1'b1;
+        lane_x[lane][0] = entry_i(read_data[port]);
+        lane_x[lane][1] = entry_q(read_data[port]);
+        lane_x[lane][2] = lane_bypass_re[source];
+        lane_x[lane][3] = lane_bypass_im[source];
+        lane_y[lane][0] = {1'b0, train_mantissa[group]};
+        lane_y[lane][1] = {1'b0, train_mantissa[group]};
+        lane_y[lane][2] = {1'b0, train_mantissa2[group]};
+        lane_y[lane][3] = {1'b0, train_mantissa2[group]};
+        lane_mode[lane] = MODE_OUT;
+        lane_out_shift[lane][0] = 6'(train_shift[group]) + 6'd7;
+        lane_out_shift[lane][1] = 6'(train_shift2[group]) + 6'd4;
+        lane_out_width[lane] = WIDTH_10;
+      end
+    end
+
+    // Q^H y on lanes 0 and 1
+    for (int r = 0; r < CHAINS; r++) begin
+      if (data_at(r)) begin
+        for (int c = 0; c < 2; c++) begin
+          lane_load[c] = 1'b1;
+          lane_x[c][0] = q_i(4 * c + r);
+          lane_x[c][1] = q_q(4 * c + r);
+          lane_x[c][2] = q_i(4 * c + r);
+          lane_x[c][3] = q_q(4 * c + r);
+          lane_y[c][0] = 13'($signed(sample[24*r+12 +: 12]));
+          lane_y[c][1] = 13'($signed(sample[24*r +: 12]));
+          lane_y[c][2] = 13'($signed(sample[24*r +: 12]));
+          lane_y[c][3] = 13'($signed(sample[24*r+12 +: 12]));
+          lane_negate[c] = 4'b1000;
+          lane_mode[c] = (r == 0) ? MODE_CLEAR : MODE_ACCUMULATE;
+          lane_bypass_shift[c] = 6'd11;
+        end
+      end
+    end
+
+    // cancel coefficient on lane 2
+    if (data_at(4)) begin
+      lane_load[2] = 1'b1;
+      lane_x[2][0] = 16'(data_r12_i[half_of(4)]);
+      lane_x[2][1] = 16'(data_r12_q[half_of(4)]);
+      lane_y[2][0] = {5'd0, data_inv_r11[half_of(4)][7:0]};
+      lane_y[2][1] = {5'd0, data_inv_r11[half_of(4)][7:0]};
+      lane_mode[2] = MODE_OUT;
+      lane_out_shift[2][0] = 6'(data_inv_r11[half_of(4)][11:8]);
+      lane_out_width[2] = WIDTH_12;
+    end
+
+    // normalization on lane 2
+    if (data_at(7)) begin
+      lane_load[2] = 1'b1;
+      lane_x[2][0] = lane_bypass_re[0];
+      lane_x[2][1] = lane_bypass_im[0];
+      lane_x[2][2] = lane_bypass_re[1];
+      lane_x[2][3] = lane_bypass_im[1];
+      lane_y[2][0] = {5'd0, data_inv_r11[half_of(7)][7:0]};
+      lane_y[2][1] = {5'd0, data_inv_r11[half_of(7)][7:0]};
+      lane_y[2][2] = {5'd0, data_inv_r22[half_of(7)][7:0]};
+      lane_y[2][3] = {5'd0, data_inv_r22[half_of(7)][7:0]};
+      lane_mode[2] = MODE_OUT;
+      lane_out_shift[2][0] = 6'(data_inv_r11[half_of(7)][11:8]);
+      lane_out_shift[2][1] = 6'(data_inv_r22[half_of(7)][11:8]);
+      lane_out_width[2] = WIDTH_16;
+    end
+  end
+
+  // QR word
+  logic [159:0] q_word;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < CHAINS; r++) begin
+      if (train_at(SCALE_CYCLE[LANES][r] + 4)) begin
+        q_word[20*r +: 20] <= {lane_out[SCALE_LANE[LANES][r]][0][9:0], lane_out[SCALE_LANE[LANES][r]][1][9:0]};
+        q_word[20*(4+r) +: 20] <= {lane_out[SCALE_LANE[LANES][r]][2][9:0], lane_out[SCALE_LANE[LANES][r]][3][9:0]};
+      end
+    end
+  end
+
+  always_comb begin
+    automatic logic [1:0] group = group_of(QR_WRITE);
+    qr_read = slot == 3'd3 && fetch_pending;
+    qr_write = train_at(QR_WRITE);
+    qr_address = qr_write ? train_bin[3'(grid - 3'(QR_WRITE / 7))] : next_bin;
+    qr_write_data = {1'b0, train_order[group], train_inv_r22[group], train_inv_r11[group],
+                     train_r12_q[group], train_r12_i[group], train_r22[group], train_r11[group], q_word};
+  end
+
+  // normalized record, to the tone buffer and for pilots to the tracker
+  logic signed [11:0] cancel_i;
+  logic signed [11:0] cancel_q;
+
+  always_ff @(posedge clk) begin
+    if (data_at(8)) begin
+      cancel_i <= lane_out[2][0][11:0];
+      cancel_q <= lane_out[2][1][11:0];
+    end
+  end
+
+  always_comb begin
+    automatic logic half = half_of(11);
+    record_write = data_at(11);
+    record_address = data_bin[half];
+    record_data.parity = data_parity[half];
+    record_data.pilot = data_pilot[half];
+    record_data.order = data_order[half];
+    record_data.r_weak = data_r11[half];
+    record_data.r_strong = data_r22[half];
+    record_data.cancel_im = cancel_q;
+    record_data.cancel_re = cancel_i;
+    record_data.weak_im = lane_out[2][1];
+    record_data.weak_re = lane_out[2][0];
+    record_data.strong_im = lane_out[2][3];
+    record_data.strong_re = lane_out[2][2];
+    pilot.valid = record_write && data_pilot[half] && data_match[half];
+    pilot.index = data_pilot_index[half];
+    pilot.bin = data_bin[half];
+    pilot.record = record_data;
+  end
+
+`ifndef SYNTHESIS
+  // register file groups: live from the first write of H to the last read
+  logic [3:0] live;
+  logic [3:0] released;
+
+  always_comb begin
+    released = '0;
+    if (train_at(LAST_READ)) released[group_of(LAST_READ)] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live <= '0;
+    end else begin
+      if (train_at(5)) begin
+        assert (!(live[group_of(5)] && !released[group_of(5)]))
+          else $error("register file group %0d reallocated while live", group_of(5));
+      end
+      live <= (live & ~released) | (train_at(5) ? 4'(1) << group_of(5) : 4'd0);
+    end
+  end
+`endif
+
+endmodule
