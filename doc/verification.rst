@@ -1,0 +1,126 @@
+mudet verification
+==================
+
+The self-checking testbench ``mudet_tb`` (``tb/``) drives mudet at its ports only. It is written from the specification and the interface document, not from the RTL, and it holds the block once as ``dut`` with its default parameters. Stimulus and expected LLRs come from the reference model in ``model/``, which writes them to ``tests/cases/`` with ``python3 model/gen_cases.py``. The generator is deterministic, since every case has its own fixed seed. The generated files are committed and must be regenerated whenever the model changes.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``tone_driver``
+     - plays a case file on the west port, one tone per slot, with the gaps, off-slot tones, out-of-order tones and ``rst_n`` pulses that the case holds; drives random values on the bus while ``tone_valid`` is low
+   * - ``ring_host``
+     - sends header and data flits, retries every request until it is served, checks read data, plays the ring requests of a case at the tone events they are tied to
+   * - ``ring_checker``
+     - compares every flit that leaves the node with the flit that entered it one ``ring_clk`` cycle earlier
+   * - ``llr_monitor``
+     - checks the east port in every cycle
+   * - ``llr_scoreboard``
+     - compares every LLR word with the model, measures L and D, counts words per user and symbol
+   * - ``mudet_tb``
+     - clocks, resets, the directed ring and reset sequences, the watchdog and the verdict
+
+The ``clk`` period is taken from ``+period_ns`` (0.893 ns in sign-off), and ``ring_clk`` runs at 10 ns. Both resets are applied at their minimum length at the start of every run. ``ring_id`` is strapped to 9, so that a data word decoded by mistake as a header for node 0 cannot be served.
+
+Checks in every run
+-------------------
+
+The east port is checked in every cycle. ``llr_data`` and ``llr_bin`` must be zero when ``llr_valid`` is zero, the LLRs of a user whose valid is low must be zero, no LLR may take the value -32, and ``llr_valid`` must stay low while the clk domain is in reset.
+
+Every LLR word must match the next word that the model expects, in valid bits, bin and all 120 data bits, and no word may be missing or added. For every word the scoreboard forms L as the cycle of the word at the east port minus the cycle of the tone of its bin at the west port, and D = L - 7 (b_last - b_first). D must be the same for every word of the run and at most 48. The words of a symbol that a reset cuts short are dropped from the comparison once the reset has taken hold, but every word that leaves before that must still match.
+
+The ring checker applies the following rules to every flit that leaves the node.
+
+* A flit leaves one ``ring_clk`` cycle after the node took it, with the same head marker.
+* A header leaves unchanged except for the served bit, which is never cleared. It is set only for a request addressed to this node, and never while ``rst_n`` is asserted.
+* A data flit leaves only directly after its header. It leaves unchanged, unless its header is a read that this node served.
+* No flit leaves while ``ring_rst_n`` is asserted.
+* Outside a reset, every header and the data flit that directly follows it are passed on, and a data flit that does not follow a header is dropped.
+
+Reset effects are checked at the edges that the interface document gives for a simulation without delays, which always sees the early synchronizer outcome.
+
+The host fails a run when a request is never served, when the first pass of a read is served (the holding register must be invalid by then), when an unserved read changes its data flit, or when a register reads other than expected.
+
+Runs
+----
+
+Each run is started with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and checks
+     - covers
+   * - ``workload``
+     - The 2x996 unit with 32 pilots, HE-LTF 1, HE-LTF 2 and four data symbols at the 15,232-cycle period, both users at 1024-QAM. Exactly 1,960 LLR words per user in each data symbol. Prints the figures below.
+     - DR-1, DR-8, SR-1
+   * - ``modulations``
+     - Six packets on small units of one and two ranges, with the modulation pairs (off, BPSK), (BPSK, QPSK), (QPSK, 16-QAM), (16-QAM, 64-QAM), (64-QAM, 256-QAM) and (256-QAM, off). With the workload, every modulation is used for both users. The stronger user alternates between packets. Pilot signs, mapping signs and polarity offsets change per packet, so pilot values change from symbol to symbol. The next packet's configuration is written while the current packet runs, and must take effect only at the next packet start.
+     - SR-1
+   * - ``pilot_last``
+     - A unit of two ranges whose first and last tones are pilots, three data symbols.
+     - DR-8
+   * - ``degenerate``
+     - Tones whose weak or strong column is exactly zero, both columns zero, exactly collinear columns (zero Gram determinant with n1 nonzero), near-collinear columns and a very weak second column, for both column orders.
+     - SR-3
+   * - ``tone_errors``
+     - A tone out of order before the grid is set, tones with tag 0 off the slot (no effect), tones off the slot, a tone with the wrong bin and a tone with the wrong tag on the slot. The dropped tones give no LLRs, the rest of each symbol is compared bit-exactly, and the status flags are read and cleared between the symbols.
+     - tone input rules
+   * - ``ring``
+     - Reset values of every register, every configuration register written and read back with three patterns, unmapped and read-only addresses, a repeated read of one address after its value changed (configuration and status), both status flags set and cleared one at a time, a clear of the slot flag swept in one-cycle steps across a new slot error, requests to a busy node, requests for another node, requests already served, orphan data flits and a header whose data flit comes late.
+     - DR-3, DR-6, SR-2
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone at its minimum length in mid-traffic, with a request in the first cycle in which the node must pass it again, while a packet runs and is compared bit-exactly. Then ``ring_rst_n`` asserted, and released, in each cycle around a two-flit write whose data word reads as a write header for another register. After each trial the target register holds the new value exactly when the header came back served and directly followed by its data flit, and the old value otherwise. The other register is unchanged, and a new write and two reads follow.
+     - DR-4
+   * - ``core_reset``
+     - ``rst_n`` alone at its minimum length in mid-traffic, with ring writes in every cycle around its assertion and release, and a new packet whose first tone is in the first cycle after the reset ends. Afterwards the written register holds its reset value or the last write served after the reset. Then ``rst_n`` asserted in each ``clk`` cycle across a served read, which must return the held value whole or pass on unserved and unchanged.
+     - DR-5, SR-4
+   * - ``reset_min``
+     - ``rst_n``, ``ring_rst_n`` and both together at their minimum length, asserted in every ``clk`` cycle from 4 cycles before to 80 cycles after the header of a configuration write is taken, each from a random start state (random tones and a random pilot table write). After ``rst_n`` every register read holds its reset value and STATUS is clear. After ``ring_rst_n`` alone the written register holds the new value exactly when the write came back served with its data flit. Every trial ends with a write and two reads, so that a stale handshake shows. A packet through the whole block follows.
+     - resets
+
+The 2x996 pilot bins of the ``workload`` run are the 996-tone pilot positions, at offsets of 24, 92, 158, 226, 266, 334, 400 and 468 on either side of each 80 MHz half centre (bins 512 and 1536). They are test values that software supplies through the pilot table, not a property of the design.
+
+The clear of a status flag meeting a set in the same cycle cannot be told apart at the ports from a clear one cycle later. The ``ring`` run therefore checks that the flag reads clear for an error well before the clear and set for every error well after it, with at most one change between them and room for a one-cycle jitter of the crossing.
+
+Figures
+-------
+
+Every run that carries LLRs prints D and these two figures. Sign-off reads them from the ``workload`` run and takes the maximum over all runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - limit
+   * - ``tone_cycles``
+     - the largest ratio, over the data symbols, of the cycles between the first and the last LLR word of a symbol to the bins between them
+     - 7
+   * - ``first_llr_cycles``
+     - the largest number of cycles from the unit's last tone at the west port to the symbol's first LLR word at the east port
+     - 48
+
+Case files
+----------
+
+Each case has three files in ``tests/cases/``, all in hexadecimal with one word per line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - word
+   * - ``NAME_tones.hex``
+     - bits 126:125 kind (tone, ``rst_n`` pulse, wait, end), 124:109 cycles since the previous event, 108:107 tag, 106:96 bin, 95:0 tone data or the pulse length
+   * - ``NAME_llr.hex``
+     - bits 191:176 event of the bin's tone, 175:160 event of the unit's last tone, 159:144 7 (b_last - b_first), 140 first word of a symbol, 139:138 user valids, 130:120 bin, 119:0 LLR data
+   * - ``NAME_ring.hex``
+     - bits 95:80 the tone event after which the request is issued, 79:72 operation (write, read, ``ring_rst_n`` pulse, write burst, wait, end), 71:64 address, 63:32 data, 31:0 expected value
+
+The stimulus is built from a 4x2 channel per tone, smooth across bins and random per packet, user symbols from random bits with the 802.11 Gray mapping on normalized constellations, noise, a carrier phase drift per user across the data symbols and a timing slope per user. Samples are quantized to 12 bits. The generator also decides the outcome of every tone by the acceptance rules of the tone input, so that a case can drop tones on purpose.

@@ -1,0 +1,556 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases under tests/cases (python3 model/gen_cases.py)."""
+
+import cmath
+import math
+import os
+import random
+import sys
+
+import back
+import mudet
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+SHORT_PERIOD = 15232
+SAMPLE_LIMIT = 2047
+
+EVENT_TONE = 0
+EVENT_RESET = 1
+EVENT_WAIT = 2
+EVENT_END = 3
+GAP_LIMIT = 0xFFFF
+NO_EVENT = 0xFFFF
+
+RING_WRITE = 1
+RING_READ = 2
+RING_RESET = 3
+RING_BURST = 4
+RING_WAIT = 5
+RING_END = 0xFF
+
+# minimum reset lengths (50 ns of clk at 0.893 ns, 30 ns of ring_clk), and the tone after the
+# release of rst_n that is the first one accepted, the fourth edge, less one for the edge itself
+CORE_RESET_CYCLES = 56
+RING_RESET_LENGTH = 3
+RESET_RELEASE_CYCLES = 3
+
+LTF_P = ((1, -1), (1, 1))
+
+BITS_PER_SYMBOL = {0: 2, 1: 1, 2: 2, 3: 4, 4: 6, 5: 8, 6: 10}
+
+HALF_CENTRES = (512, 1536)
+PILOT_OFFSETS = (24, 92, 158, 226, 266, 334, 400, 468)
+
+
+def pilot_bins_2x996():
+    bins = []
+    for centre in HALF_CENTRES:
+        for offset in PILOT_OFFSETS:
+            bins += [centre - offset, centre + offset]
+    return sorted(bins)
+
+
+def pilot_value(cfg, index, user, number):
+    """Pilot of data symbol number for one user, by the polarity and mapping rule of the tracker."""
+    entry = cfg["pilots"][index]
+    polarity = back.POLARITY[(number + cfg["polarity_offset"]) % 127]
+    mapping = cfg["pilot_map"] >> ((entry["map_index"] + number) % 8) & 1
+    return -1 if polarity ^ mapping ^ (entry["sign"] >> user & 1) else 1
+
+
+def gray_level(bits):
+    index = 0
+    for bit in bits:
+        index = (index << 1) | (bit ^ (index & 1))
+    return 2 * index - ((1 << len(bits)) - 1)
+
+
+def modulate(rng, modulation):
+    count = BITS_PER_SYMBOL[modulation]
+    bits = [rng.getrandbits(1) for _ in range(count)]
+    if count == 1:
+        return complex(gray_level(bits), 0)
+    half = count // 2
+    axis = (1 << half)
+    scale = math.sqrt(2 * (axis * axis - 1) / 3)
+    return complex(gray_level(bits[:half]), gray_level(bits[half:])) / scale
+
+
+def quantize(value):
+    def clip(part):
+        integer = int(math.floor(abs(part) + 0.5)) * (1 if part >= 0 else -1)
+        return max(-SAMPLE_LIMIT, min(SAMPLE_LIMIT, integer))
+    return clip(value.real), clip(value.imag)
+
+
+def pack_tone(samples):
+    word = 0
+    for chain, (real, imag) in enumerate(samples):
+        word |= (((real & 0xFFF) << 12) | (imag & 0xFFF)) << (24 * chain)
+    return word
+
+
+class Channel:
+    """4x2 channel per bin, smooth across bins from a few short taps."""
+
+    def __init__(self, rng, gains, taps=4, spread=6.0):
+        self.paths = []
+        for chain in range(4):
+            row = []
+            for user in range(2):
+                row.append([(complex(rng.gauss(0, 1), rng.gauss(0, 1)) * gains[user] / math.sqrt(2 * taps),
+                             rng.uniform(0, spread)) for _ in range(taps)])
+            self.paths.append(row)
+        self.overrides = {}
+
+    def at(self, tone_bin):
+        if tone_bin in self.overrides:
+            return self.overrides[tone_bin]
+        matrix = []
+        for chain in range(4):
+            row = []
+            for user in range(2):
+                row.append(sum(gain * cmath.exp(-2j * math.pi * tone_bin * delay / mudet.BINS)
+                               for gain, delay in self.paths[chain][user]))
+            matrix.append(row)
+        return matrix
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.block = mudet.Block()
+        self.events = []
+        self.ring = []
+        self.cycle = 0
+        self.last_cycle = 0
+        self.reset_until = None
+        self.trigger = None
+
+    def next_trigger(self):
+        return len(self.events) if self.trigger is None else self.trigger
+
+    # ring requests, applied to the model when issued
+    def write(self, address, value):
+        self.ring.append((self.next_trigger(), RING_WRITE, address, value, 0))
+        self.block.write(address, value)
+
+    def read(self, address):
+        expect = self.block.read(address)
+        self.ring.append((self.next_trigger(), RING_READ, address, 0, expect))
+
+    def ring_reset(self, length):
+        self.ring.append((len(self.events), RING_RESET, 0, length, 0))
+
+    def burst(self, start_event, until_event, address, value, reset_value):
+        """Writes in every ring cycle from one tone event to another, across a reset."""
+        self.ring.append((start_event, RING_BURST, address, value, reset_value))
+        self.ring.append((until_event, RING_WAIT, 0, 0, 0))
+
+    def write_pilots(self, bins, signs=None, maps=None):
+        weights = back.pilot_weights(bins)
+        for index in range(mudet.PILOTS):
+            if index < len(bins):
+                sign = signs[index] if signs else 0
+                mapping = maps[index] if maps else index % 8
+                entry = (1 << 31) | (sign << 16) | (mapping << 12) | bins[index]
+                phase, slope = weights[index]
+                word = ((slope & 0xFFF) << 16) | (phase & 0xFFF)
+            else:
+                entry = 0
+                word = 0
+            self.write(mudet.ADDRESS_PILOT + 2 * index, entry)
+            self.write(mudet.ADDRESS_PILOT + 2 * index + 1, word)
+
+    def write_ranges(self, ranges):
+        for index in range(4):
+            if index < len(ranges):
+                first, last = ranges[index]
+                self.write(mudet.ADDRESS_RANGE + index, mudet.range_word(1, first, last))
+            else:
+                self.write(mudet.ADDRESS_RANGE + index, 0)
+
+    # tone events in cycle order
+    def add_event(self, kind, cycle, tag=0, tone_bin=0, data=0):
+        while cycle - self.last_cycle > GAP_LIMIT:
+            self.last_cycle += GAP_LIMIT
+            self.events.append((EVENT_WAIT, GAP_LIMIT, 0, 0, 0))
+        gap = cycle - self.last_cycle
+        assert gap >= 1 or not self.events, "events must advance"
+        self.events.append((kind, gap, tag, tone_bin, data))
+        self.last_cycle = cycle
+
+    def tone(self, cycle, tag, tone_bin, data):
+        event = len(self.events)
+        self.add_event(EVENT_TONE, cycle, tag, tone_bin, data)
+        if self.reset_until is not None and cycle < self.reset_until:
+            return
+        self.block.tone(cycle, event, tag, tone_bin, data)
+
+    def reset(self, cycle, length):
+        self.add_event(EVENT_RESET, cycle, 0, 0, length)
+        self.block.reset()
+        self.reset_until = cycle + length + RESET_RELEASE_CYCLES
+        return self.reset_until
+
+    def finish(self, tail=1000):
+        self.block.finish()
+        self.add_event(EVENT_END, self.last_cycle + tail)
+        self.ring.append((len(self.events), RING_END, 0, 0, 0))
+        self.save()
+
+    # symbols
+    def symbol(self, start, tag, tones, edit=None):
+        """Sends the tones (bin -> sample words) from start, one every slot, through edit."""
+        schedule = [(start + mudet.SLOT_CYCLES * tone_bin, tag, tone_bin, tones[tone_bin])
+                    for tone_bin in range(mudet.BINS)]
+        if edit:
+            schedule = edit(schedule)
+        for cycle, tone_tag, tone_bin, data in sorted(schedule, key=lambda item: item[0]):
+            self.tone(cycle, tone_tag, tone_bin, data)
+
+    def save(self):
+        os.makedirs(CASES, exist_ok=True)
+        command = "python3 model/gen_cases.py"
+        with open(os.path.join(CASES, self.name + "_tones.hex"), "w") as stream:
+            stream.write("// generated by %s: kind, gap, tag, bin, data\n" % command)
+            for kind, gap, tag, tone_bin, data in self.events:
+                word = (kind << 125) | (gap << 109) | (tag << 107) | (tone_bin << 96) | data
+                stream.write("%032x\n" % word)
+        with open(os.path.join(CASES, self.name + "_llr.hex"), "w") as stream:
+            stream.write("// generated by %s: event, last event, base, first, valid, bin, llr\n" % command)
+            for item in self.block.expected:
+                last = NO_EVENT if item["last_event"] is None else item["last_event"]
+                word = (item["event"] << 176) | (last << 160) | (item["base"] << 144)
+                word |= (int(item["first"]) << 140) | (item["valid"] << 138) | (item["bin"] << 120) | item["data"]
+                stream.write("%048x\n" % word)
+        with open(os.path.join(CASES, self.name + "_ring.hex"), "w") as stream:
+            stream.write("// generated by %s: event, operation, address, data, expected\n" % command)
+            for trigger, operation, address, data, expect in self.ring:
+                word = (trigger << 80) | (operation << 72) | (address << 64) | (data << 32) | expect
+                stream.write("%024x\n" % word)
+
+
+class Packet:
+    """Signals of one packet: channel, users, noise, phase drift and timing slope."""
+
+    def __init__(self, case, gains=(300.0, 150.0), noise=4.0, drift=(0.03, -0.02), slope=(2e-4, -1.5e-4)):
+        self.case = case
+        self.rng = case.rng
+        self.channel = Channel(self.rng, gains)
+        self.noise = noise
+        self.drift = drift
+        self.slope = slope
+        self.phase = [self.rng.uniform(-0.3, 0.3), self.rng.uniform(-0.3, 0.3)]
+        self.exact = {}
+
+    def set_exact(self, tone_bin, columns):
+        """Integer columns (a, b) per chain that despread exactly, from noise-free HE-LTF tones."""
+        self.exact[tone_bin] = columns
+        self.channel.overrides[tone_bin] = [[complex(*columns[0][chain]), complex(*columns[1][chain])]
+                                            for chain in range(4)]
+
+    def noise_sample(self):
+        return complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
+
+    def ltf(self, index):
+        tones = []
+        for tone_bin in range(mudet.BINS):
+            sign = mudet.ltf.ltf_sign(tone_bin)
+            samples = []
+            if tone_bin in self.exact:
+                columns = self.exact[tone_bin]
+                for chain in range(4):
+                    samples.append(tuple(sign * sum(columns[user][chain][part] * LTF_P[user][index] for user in range(2))
+                                         for part in range(2)))
+            else:
+                matrix = self.channel.at(tone_bin)
+                for chain in range(4):
+                    value = sum(matrix[chain][user] * LTF_P[user][index] * sign for user in range(2))
+                    samples.append(quantize(value + self.noise_sample()))
+            tones.append(pack_tone(samples))
+        return tones
+
+    def data(self, number):
+        cfg = self.case.block.cfg
+        modulation = [m if m else 2 for m in cfg["modulation"]]
+        tones = []
+        for tone_bin in range(mudet.BINS):
+            index = mudet.pilot_index(cfg, tone_bin)
+            symbols = []
+            for user in range(2):
+                if index is None:
+                    value = modulate(self.rng, modulation[user])
+                else:
+                    value = pilot_value(cfg, index, user, number)
+                angle = self.phase[user] + self.drift[user] * number + self.slope[user] * (tone_bin - 1024)
+                symbols.append(value * cmath.exp(1j * angle))
+            matrix = self.channel.at(tone_bin)
+            samples = []
+            for chain in range(4):
+                value = sum(matrix[chain][user] * symbols[user] for user in range(2))
+                samples.append(quantize(value + self.noise_sample()))
+            tones.append(pack_tone(samples))
+        return tones
+
+
+def send_packet(case, start, packet, data_symbols, period=SHORT_PERIOD, edits=None, next_config=None):
+    """HE-LTF 1, HE-LTF 2 and the data symbols, one symbol period apart. Returns the next free cycle.
+
+    next_config writes the registers of the next packet while this one runs, from its HE-LTF 2 on.
+    """
+    edits = edits or {}
+    case.symbol(start, mudet.TAG_LTF1, packet.ltf(0), edits.get("ltf1"))
+    if next_config:
+        case.trigger = len(case.events)
+        next_config()
+        case.trigger = None
+    case.symbol(start + period, mudet.TAG_LTF2, packet.ltf(1), edits.get("ltf2"))
+    for number in range(data_symbols):
+        case.symbol(start + (2 + number) * period, mudet.TAG_DATA, packet.data(number), edits.get(number))
+    return start + (2 + data_symbols) * period
+
+
+def latency_tail(ranges):
+    """Cycles after the last tone of a symbol until its last LLR has left, with margin."""
+    first = ranges[0][0]
+    last = ranges[-1][1]
+    return max(0, mudet.SLOT_CYCLES * (2 * last - first - (mudet.BINS - 1))) + 200
+
+
+def case_workload():
+    case = Case("workload", 1)
+    pilots = pilot_bins_2x996()
+    case.write_pilots(pilots)
+    case.write(mudet.ADDRESS_PILOT_SEQUENCE, 0x5A00 | 37)
+    packet = Packet(case, gains=(320.0, 200.0))
+    send_packet(case, 0, packet, 4)
+    case.finish(latency_tail(mudet.UNIT_2X996))
+    return case
+
+
+MODULATION_PAIRS = [(0, 1), (1, 2), (2, 3), (3, 4), (4, 5), (5, 0)]
+SMALL_UNITS = [
+    [(40, 65)],
+    [(70, 121)],
+    [(130, 235)],
+    [(300, 541)],
+    [(6, 126), (130, 250)],
+    [(520, 761), (770, 1011)],
+]
+
+
+def small_pilots(ranges, count):
+    bins = []
+    for first, last in ranges:
+        step = (last - first) // (count + 1)
+        bins += [first + step * (index + 1) for index in range(count)]
+    return bins
+
+
+def configure_small(case, number):
+    pair = MODULATION_PAIRS[number]
+    ranges = SMALL_UNITS[number]
+    case.write_ranges(ranges)
+    case.write(mudet.ADDRESS_MODULATION, pair[0] | pair[1] << 4)
+    case.write(mudet.ADDRESS_LLR_SCALE, (0x0100 + 0x20 * number) | (0x00C0 + 0x30 * number) << 16)
+    case.write(mudet.ADDRESS_PILOT_SEQUENCE, (0x11 * number) << 8 | (number * 19) % 127)
+    case.write(mudet.ADDRESS_LOOP_GAIN, (64 - 8 * number) | (16 + number) << 8 | (64 + 4 * number) << 16)
+    pilots = small_pilots(ranges, 2 if ranges[0][1] - ranges[0][0] > 60 else 1)
+    case.write_pilots(pilots, signs=[(index + number) % 4 for index in range(len(pilots))])
+
+
+def case_modulations():
+    case = Case("modulations", 2)
+    configure_small(case, 0)
+    start = 1
+    count = len(MODULATION_PAIRS)
+    for number in range(count):
+        gains = (300.0, 180.0) if number % 2 else (170.0, 310.0)
+        packet = Packet(case, gains=gains)
+        following = None
+        if number + 1 < count:
+            following = lambda: configure_small(case, number + 1)
+        start = send_packet(case, start, packet, 2, next_config=following)
+    case.finish(latency_tail(SMALL_UNITS[-1]))
+    return case
+
+
+
+def configure(case, ranges, modulation, pilots, sequence=0):
+    case.write_ranges(ranges)
+    case.write(mudet.ADDRESS_MODULATION, modulation[0] | modulation[1] << 4)
+    case.write(mudet.ADDRESS_PILOT_SEQUENCE, sequence)
+    case.write_pilots(pilots)
+
+
+def case_pilot_last():
+    case = Case("pilot_last", 3)
+    ranges = [(60, 180), (190, 300)]
+    configure(case, ranges, (3, 4), [60, 100, 150, 220, 260, 300], 0x3C00 | 90)
+    packet = Packet(case, gains=(260.0, 240.0))
+    send_packet(case, 1, packet, 3)
+    case.finish(latency_tail(ranges))
+    return case
+
+
+def case_degenerate():
+    case = Case("degenerate", 4)
+    ranges = [(100, 400)]
+    configure(case, ranges, (5, 6), [150, 250, 350], 0x0F00 | 5)
+    packet = Packet(case, gains=(280.0, 220.0))
+    rng = case.rng
+
+    def column(scale):
+        return [(int(rng.gauss(0, scale)), int(rng.gauss(0, scale))) for _ in range(4)]
+
+    zero = [(0, 0)] * 4
+    for tone_bin in range(110, 118):
+        packet.set_exact(tone_bin, (zero, column(250)))
+    for tone_bin in range(118, 126):
+        packet.set_exact(tone_bin, (column(250), zero))
+    for tone_bin in range(126, 134):
+        strong = column(150)
+        packet.set_exact(tone_bin, (strong, [(2 * i, 2 * q) for i, q in strong]))
+    for tone_bin in range(134, 142):
+        strong = column(200)
+        packet.set_exact(tone_bin, ([(-q, i) for i, q in strong], strong))
+    for tone_bin in range(142, 150):
+        strong = column(200)
+        packet.set_exact(tone_bin, (strong, [(i + rng.choice((-1, 0, 1)), q) for i, q in strong]))
+    for tone_bin in range(151, 155):
+        packet.set_exact(tone_bin, (zero, zero))
+    for tone_bin in range(160, 170):
+        strong = column(300)
+        packet.set_exact(tone_bin, (strong, [(i // 40, q // 40) for i, q in strong]))
+    send_packet(case, 1, packet, 2)
+    case.finish(latency_tail(ranges))
+    return case
+
+
+def case_tone_errors():
+    case = Case("tone_errors", 5)
+    ranges = [(40, 300)]
+    configure(case, ranges, (6, 1), [70, 140, 210, 280], 0x8100 | 3)
+    case.tone(3, mudet.TAG_LTF1, 5, 0)
+    case.read(mudet.ADDRESS_STATUS)
+    case.write(mudet.ADDRESS_STATUS, 3)
+    case.read(mudet.ADDRESS_STATUS)
+    period = SHORT_PERIOD
+    start = 20001
+    data_start = start + 2 * period
+
+    def ignored(schedule):
+        extra = [(cycle + 3, mudet.TAG_IGNORE, 900, 0) for cycle, tag, tone_bin, data in schedule if tone_bin % 97 == 5]
+        return schedule + extra
+
+    def off_slot(schedule):
+        extra = [(cycle + 3, mudet.TAG_DATA, tone_bin + 1, data) for cycle, tag, tone_bin, data in schedule
+                 if tone_bin in (100, 700)]
+        return schedule + extra
+
+    def out_of_order(schedule):
+        edited = []
+        for cycle, tag, tone_bin, data in schedule:
+            if tone_bin == 200:
+                tone_bin = 205
+            if tone_bin == 250:
+                tag = mudet.TAG_LTF2
+            edited.append((cycle, tag, tone_bin, data))
+        return edited
+
+    def status_check(clear):
+        case.read(mudet.ADDRESS_STATUS)
+        if clear:
+            case.write(mudet.ADDRESS_STATUS, clear)
+            case.read(mudet.ADDRESS_STATUS)
+
+    packet = Packet(case, gains=(300.0, 200.0))
+    case.symbol(start, mudet.TAG_LTF1, packet.ltf(0))
+    case.symbol(start + period, mudet.TAG_LTF2, packet.ltf(1))
+    case.symbol(data_start, mudet.TAG_DATA, packet.data(0), ignored)
+    status_check(0)
+    case.symbol(data_start + period, mudet.TAG_DATA, packet.data(1), off_slot)
+    status_check(1)
+    case.symbol(data_start + 2 * period, mudet.TAG_DATA, packet.data(2), out_of_order)
+    status_check(2)
+    case.symbol(data_start + 3 * period, mudet.TAG_DATA, packet.data(3))
+    status_check(0)
+    case.finish(latency_tail(ranges))
+    return case
+
+
+def case_ring_reset():
+    case = Case("ring_reset", 6)
+    ranges = [(300, 541)]
+    configure(case, ranges, (2, 6), [320, 400, 480, 530])
+    packet = Packet(case, gains=(200.0, 300.0))
+    start = 1
+    period = SHORT_PERIOD
+    case.symbol(start, mudet.TAG_LTF1, packet.ltf(0))
+    case.symbol(start + period, mudet.TAG_LTF2, packet.ltf(1))
+    case.symbol(start + 2 * period, mudet.TAG_DATA, packet.data(0))
+    last_data = packet.data(1)
+    case.symbol(start + 3 * period, mudet.TAG_DATA, last_data, lambda schedule: schedule[:300])
+    case.ring_reset(RING_RESET_LENGTH)
+    case.symbol(start + 3 * period, mudet.TAG_DATA, last_data, lambda schedule: schedule[300:])
+    case.finish(latency_tail(ranges))
+    return case
+
+
+def case_core_reset():
+    case = Case("core_reset", 7)
+    ranges = [(100, 600)]
+    configure(case, ranges, (6, 4), [150, 300, 450, 580], 0x2200 | 64)
+    packet = Packet(case, gains=(310.0, 180.0))
+    start = 1
+    period = SHORT_PERIOD
+    case.symbol(start, mudet.TAG_LTF1, packet.ltf(0))
+    case.symbol(start + period, mudet.TAG_LTF2, packet.ltf(1))
+    case.symbol(start + 2 * period, mudet.TAG_DATA, packet.data(0))
+    cut = start + 3 * period + mudet.SLOT_CYCLES * 700 + 3
+    last_data = packet.data(1)
+    case.symbol(start + 3 * period, mudet.TAG_DATA, last_data, lambda schedule: schedule[:660])
+    burst_index = len(case.events)
+    case.symbol(start + 3 * period, mudet.TAG_DATA, last_data, lambda schedule: schedule[660:701])
+    release = case.reset(cut, CORE_RESET_CYCLES)
+    case.symbol(start + 3 * period, mudet.TAG_DATA, last_data,
+                lambda schedule: [item for item in schedule[701:] if item[0] < cut + CORE_RESET_CYCLES])
+
+    following = Packet(case, gains=(220.0, 260.0))
+    first_tone = len(case.events)
+    case.symbol(release, mudet.TAG_LTF1, following.ltf(0))
+    case.burst(burst_index, first_tone + 40, mudet.ADDRESS_LOOP_GAIN, 0x00335577, 0x00401040)
+    case.trigger = first_tone + 200
+    case.write(mudet.ADDRESS_LOOP_GAIN, 0x00401040)
+    case.trigger = None
+    case.symbol(release + period, mudet.TAG_LTF2, following.ltf(1))
+    case.symbol(release + 2 * period, mudet.TAG_DATA, following.data(0))
+    case.finish(latency_tail(mudet.UNIT_2X996))
+    return case
+
+
+def case_reset_min():
+    case = Case("reset_min", 8)
+    ranges = [(200, 441)]
+    configure(case, ranges, (4, 5), [220, 300, 380, 430], 0x0100 | 120)
+    packet = Packet(case, gains=(240.0, 290.0))
+    send_packet(case, 1, packet, 2)
+    case.finish(latency_tail(ranges))
+    return case
+
+
+def main():
+    names = sys.argv[1:]
+    builders = {name[5:]: function for name, function in globals().items() if name.startswith("case_")}
+    for name in names or sorted(builders):
+        case = builders[name]()
+        llr = len(case.block.expected)
+        print("%-12s %6d events %6d LLR words %4d ring requests" % (case.name, len(case.events), llr, len(case.ring)))
+
+
+if __name__ == "__main__":
+    main()
