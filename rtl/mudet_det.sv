@@ -1,0 +1,698 @@
+module mudet_det (
+  input  logic clk,
+  input  logic rst,
+  input  mudet_pkg::cfg_t cfg,
+  input  mudet_pkg::tone_t tone,
+  input  logic [2:0] slot,
+  input  mudet_pkg::track_t track,
+  output logic tbuf_read,
+  output logic [10:0] tbuf_address,
+  input  logic [116:0] tbuf_data,
+  output logic [1:0] llr_valid,
+  output logic [119:0] llr_data,
+  output logic [10:0] llr_bin
+);
+
+  import mudet_pkg::*;
+
+  // loaded by the last tone of the unit in slot 0, so that the first read comes 19 cycles later
+  localparam logic [4:0] READ_LEAD = 5'd18;
+
+  logic start;
+  logic [10:0] first_bin;
+  logic [10:0] last_bin;
+
+  assign start = tone.valid && tone.tag == TAG_DATA && tone.unit_last;
+
+  always_comb begin
+    if (cfg.ranges[0].enable) begin
+      first_bin = cfg.ranges[0].first;
+    end else if (cfg.ranges[1].enable) begin
+      first_bin = cfg.ranges[1].first;
+    end else if (cfg.ranges[2].enable) begin
+      first_bin = cfg.ranges[2].first;
+    end else begin
+      first_bin = cfg.ranges[3].first;
+    end
+  end
+
+  always_comb begin
+    if (cfg.ranges[3].enable) begin
+      last_bin = cfg.ranges[3].last;
+    end else if (cfg.ranges[2].enable) begin
+      last_bin = cfg.ranges[2].last;
+    end else if (cfg.ranges[1].enable) begin
+      last_bin = cfg.ranges[1].last;
+    end else begin
+      last_bin = cfg.ranges[0].last;
+    end
+  end
+
+  // configuration of the symbol, held while the next packet may already start
+  range_t [3:0] ranges;
+  logic [1:0][2:0] modulation;
+  logic [1:0][15:0] scale;
+  logic parity;
+  logic [10:0] first_bin_held;
+  logic [10:0] last_bin_held;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      ranges <= cfg.ranges;
+      modulation <= cfg.modulation;
+      scale <= cfg.llr_scale;
+      parity <= tone.parity;
+      first_bin_held <= first_bin;
+      last_bin_held <= last_bin;
+    end
+  end
+
+  logic [1:0][13:0] gain;
+  logic [1:0][16:0] ratio;
+  logic [1:0][13:0] gain_held;
+  logic [1:0][16:0] ratio_held;
+
+  mudet_scale u_scale (
+    .modulation(modulation),
+    .gain(gain),
+    .ratio(ratio)
+  );
+
+  always_ff @(posedge clk) begin
+    gain_held <= gain;
+    ratio_held <= ratio;
+  end
+
+  // read sequence, one bin in every read slot
+  logic running;
+  logic [4:0] lead;
+  logic [10:0] read_bin;
+  logic read;
+
+  assign read = running && lead == '0 && slot == TBUF_READ_SLOT;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+      lead <= '0;
+      read_bin <= '0;
+    end else if (start) begin
+      running <= 1'b1;
+      lead <= READ_LEAD;
+      read_bin <= first_bin;
+    end else begin
+      if (lead != '0) begin
+        lead <= lead - 5'd1;
+      end
+      if (read) begin
+        read_bin <= read_bin + 11'd1;
+        if (read_bin == last_bin_held) begin
+          running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign tbuf_read = read;
+  assign tbuf_address = read_bin;
+
+  logic [17:0] read_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pipe <= '0;
+    end else begin
+      read_pipe <= {read_pipe[16:0], read};
+    end
+  end
+
+  logic in_unit;
+
+  always_comb begin
+    in_unit = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      if (ranges[r].enable && read_bin >= ranges[r].first && read_bin <= ranges[r].last) begin
+        in_unit = 1'b1;
+      end
+    end
+  end
+
+  logic [2:0] unit_pipe;
+
+  always_ff @(posedge clk) begin
+    unit_pipe <= {unit_pipe[1:0], in_unit};
+  end
+
+  // phase of each user and of their difference at the bin in flight
+  logic signed [19:0] slope [2];
+  logic [1:0][23:0] theta;
+  logic [23:0] theta_difference;
+  logic load;
+  logic signed [11:0] first_offset;
+
+  assign first_offset = $signed({1'b0, first_bin_held}) - 12'sd1024;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load <= 1'b0;
+    end else begin
+      load <= track.valid;
+    end
+  end
+
+  for (genvar u = 0; u < 2; u++) begin : g_theta
+    logic signed [31:0] low;
+    logic signed [31:0] high;
+
+    mudet_partial #(
+      .A_WIDTH(20),
+      .B_WIDTH(12),
+      .LOW_WIDTH(6)
+    ) u_first (
+      .clk(clk),
+      .a(track.slope[u]),
+      .b(first_offset),
+      .low(low),
+      .high(high)
+    );
+
+    always_ff @(posedge clk) begin
+      if (track.valid) begin
+        slope[u] <= track.slope[u];
+      end
+    end
+
+    // theta carries the rounding offset of the table index, and steps only after the
+    // three uses of the bin's phasors
+    always_ff @(posedge clk) begin
+      if (load) begin
+        theta[u] <= {track.phase[u], 8'd0} + low[23:0] + high[23:0] + 24'd8192;
+      end else if (read_pipe[5]) begin
+        theta[u] <= theta[u] + 24'(slope[u]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    theta_difference <= theta[1] - theta[0] + 24'd8192;
+  end
+
+  // record from the tone buffer, sampled in the cycle it arrives
+  record_t record;
+  logic order;
+  logic first_cycle;
+
+  assign record = tbuf_data[RECORD_WIDTH-1:0];
+  assign order = record.order;
+  assign first_cycle = read_pipe[2];
+
+  logic [14:0] order_pipe;
+  logic usable_4;
+  logic [13:0] usable_pipe;
+
+  always_ff @(posedge clk) begin
+    order_pipe <= {order_pipe[13:0], order};
+    usable_4 <= unit_pipe[2] && !record.pilot && record.parity == parity;
+    usable_pipe <= {usable_pipe[12:0], usable_4};
+  end
+
+  logic signed [15:0] weak_re_4;
+  logic signed [15:0] weak_im_4;
+  logic [11:0] radius_weak_4;
+  logic [13:0] gain_weak_4;
+  logic [1:0][15:0] scale_4;
+
+  always_ff @(posedge clk) begin
+    if (first_cycle) begin
+      weak_re_4 <= record.weak_re;
+      weak_im_4 <= record.weak_im;
+      radius_weak_4 <= record.r_weak;
+      gain_weak_4 <= gain_held[!order];
+      scale_4[0] <= scale[order];
+      scale_4[1] <= scale[!order];
+    end
+  end
+
+  // grid scaling and r squared, from operand registers loaded with the stronger row in the
+  // first cycle and the weaker row in the next
+  logic signed [15:0] grid_re;
+  logic signed [15:0] grid_im;
+  logic signed [14:0] grid_gain;
+  logic signed [11:0] cancel_re;
+  logic signed [11:0] cancel_im;
+  logic signed [17:0] cancel_ratio;
+  logic signed [12:0] radius;
+
+  assign radius = $signed({1'b0, first_cycle ? record.r_strong : radius_weak_4});
+
+  always_ff @(posedge clk) begin
+    if (first_cycle) begin
+      grid_re <= record.strong_re;
+      grid_im <= record.strong_im;
+      grid_gain <= $signed({1'b0, gain_held[order]});
+      cancel_re <= record.cancel_re;
+      cancel_im <= record.cancel_im;
+      cancel_ratio <= $signed({1'b0, ratio_held[order]});
+    end else begin
+      grid_re <= weak_re_4;
+      grid_im <= weak_im_4;
+      grid_gain <= $signed({1'b0, gain_weak_4});
+    end
+  end
+
+  logic signed [30:0] grid_re_low;
+  logic signed [30:0] grid_re_high;
+  logic signed [30:0] grid_im_low;
+  logic signed [30:0] grid_im_high;
+  logic signed [25:0] radius_low;
+  logic signed [25:0] radius_high;
+  logic signed [29:0] cancel_re_low;
+  logic signed [29:0] cancel_re_high;
+  logic signed [29:0] cancel_im_low;
+  logic signed [29:0] cancel_im_high;
+
+  mudet_partial #(.A_WIDTH(16), .B_WIDTH(15), .LOW_WIDTH(7)) u_grid_re (
+    .clk(clk), .a(grid_re), .b(grid_gain), .low(grid_re_low), .high(grid_re_high));
+  mudet_partial #(.A_WIDTH(16), .B_WIDTH(15), .LOW_WIDTH(7)) u_grid_im (
+    .clk(clk), .a(grid_im), .b(grid_gain), .low(grid_im_low), .high(grid_im_high));
+  mudet_partial #(.A_WIDTH(13), .B_WIDTH(13), .LOW_WIDTH(6)) u_radius (
+    .clk(clk), .a(radius), .b(radius), .low(radius_low), .high(radius_high));
+  mudet_partial #(.A_WIDTH(12), .B_WIDTH(18), .LOW_WIDTH(9)) u_cancel_re (
+    .clk(clk), .a(cancel_re), .b(cancel_ratio), .low(cancel_re_low), .high(cancel_re_high));
+  mudet_partial #(.A_WIDTH(12), .B_WIDTH(18), .LOW_WIDTH(9)) u_cancel_im (
+    .clk(clk), .a(cancel_im), .b(cancel_ratio), .low(cancel_im_low), .high(cancel_im_high));
+
+  // the constants are not negative, so each product has the sign of its data and the
+  // rounding bias is known before the sum
+  logic grid_re_negative;
+  logic grid_im_negative;
+  logic cancel_re_negative;
+  logic cancel_im_negative;
+  logic [23:0] radius_square;
+
+  always_ff @(posedge clk) begin
+    grid_re_negative <= grid_re[15];
+    grid_im_negative <= grid_im[15];
+    cancel_re_negative <= cancel_re[11];
+    cancel_im_negative <= cancel_im[11];
+    radius_square <= 24'(radius_low + radius_high);
+  end
+
+  logic signed [30:0] grid_re_sum;
+  logic signed [30:0] grid_im_sum;
+  logic signed [29:0] cancel_re_sum;
+  logic signed [29:0] cancel_im_sum;
+
+  assign grid_re_sum = grid_re_low + grid_re_high + 31'sd2048 - $signed({1'b0, grid_re_negative});
+  assign grid_im_sum = grid_im_low + grid_im_high + 31'sd2048 - $signed({1'b0, grid_im_negative});
+  assign cancel_re_sum = cancel_re_low + cancel_re_high + 30'sd2048 - $signed({1'b0, cancel_re_negative});
+  assign cancel_im_sum = cancel_im_low + cancel_im_high + 30'sd2048 - $signed({1'b0, cancel_im_negative});
+
+  logic signed [17:0] strong_grid_re;
+  logic signed [17:0] strong_grid_im;
+  logic signed [17:0] weak_grid_re;
+  logic signed [17:0] weak_grid_im;
+  logic signed [17:0] cancel_grid_re;
+  logic signed [17:0] cancel_grid_im;
+
+  always_ff @(posedge clk) begin
+    if (read_pipe[4]) begin
+      strong_grid_re <= grid_re_sum[29:12];
+      strong_grid_im <= grid_im_sum[29:12];
+      cancel_grid_re <= cancel_re_sum[29:12];
+      cancel_grid_im <= cancel_im_sum[29:12];
+    end
+    if (read_pipe[5]) begin
+      weak_grid_re <= grid_re_sum[29:12];
+      weak_grid_im <= grid_im_sum[29:12];
+    end
+  end
+
+  // LLR weight of each row: r squared times the LLR scale
+  logic [15:0] weight_scale;
+  logic signed [41:0] weight_low;
+  logic signed [41:0] weight_high;
+  logic [25:0] weight_full;
+  logic [15:0] weight_strong;
+  logic [15:0] weight_weak;
+  logic [15:0] weight_limited;
+
+  always_ff @(posedge clk) begin
+    if (read_pipe[3]) begin
+      weight_scale <= scale_4[0];
+    end else if (read_pipe[4]) begin
+      weight_scale <= scale_4[1];
+    end
+  end
+
+  mudet_partial #(.A_WIDTH(25), .B_WIDTH(17), .LOW_WIDTH(8)) u_weight (
+    .clk(clk), .a($signed({1'b0, radius_square})), .b($signed({1'b0, weight_scale})),
+    .low(weight_low), .high(weight_high));
+
+  always_ff @(posedge clk) begin
+    weight_full <= 26'((weight_low + weight_high + 42'sd32768) >>> 16);
+  end
+
+  assign weight_limited = (|weight_full[25:16]) ? 16'hffff : weight_full[15:0];
+
+  always_ff @(posedge clk) begin
+    if (read_pipe[6]) begin
+      weight_strong <= weight_limited;
+    end
+    if (read_pipe[7]) begin
+      weight_weak <= weight_limited;
+    end
+  end
+
+  // one sine table and one complex multiplier: stronger row, then the cancel coefficient,
+  // then the weaker row
+  logic [9:0] sine_index;
+  logic signed [12:0] rotate_cosine;
+  logic signed [12:0] rotate_sine;
+
+  always_comb begin
+    if (read_pipe[3]) begin
+      sine_index = order_pipe[0] ? theta[1][23:14] : theta[0][23:14];
+    end else if (read_pipe[4]) begin
+      sine_index = theta_difference[23:14];
+    end else begin
+      sine_index = order_pipe[2] ? theta[0][23:14] : theta[1][23:14];
+    end
+  end
+
+  mudet_sine u_sine (
+    .clk(clk),
+    .index(sine_index),
+    .cosine(rotate_cosine),
+    .sine(rotate_sine)
+  );
+
+  logic strong_cycle;
+  logic cancel_cycle;
+  logic signed [17:0] rotate_re;
+  logic signed [17:0] rotate_im;
+  logic rotate_conjugate;
+
+  assign strong_cycle = read_pipe[5];
+  assign cancel_cycle = read_pipe[6];
+
+  always_comb begin
+    if (strong_cycle) begin
+      rotate_re = strong_grid_re;
+      rotate_im = strong_grid_im;
+      rotate_conjugate = 1'b1;
+    end else if (cancel_cycle) begin
+      rotate_re = cancel_grid_re;
+      rotate_im = cancel_grid_im;
+      rotate_conjugate = !order_pipe[3];
+    end else begin
+      rotate_re = weak_grid_re;
+      rotate_im = weak_grid_im;
+      rotate_conjugate = 1'b1;
+    end
+  end
+
+  logic signed [30:0] rr_low;
+  logic signed [30:0] rr_high;
+  logic signed [30:0] ii_low;
+  logic signed [30:0] ii_high;
+  logic signed [30:0] ir_low;
+  logic signed [30:0] ir_high;
+  logic signed [30:0] ri_low;
+  logic signed [30:0] ri_high;
+
+  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .LOW_WIDTH(6)) u_rr (
+    .clk(clk), .a(rotate_re), .b(rotate_cosine), .low(rr_low), .high(rr_high));
+  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .LOW_WIDTH(6)) u_ii (
+    .clk(clk), .a(rotate_im), .b(rotate_sine), .low(ii_low), .high(ii_high));
+  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .LOW_WIDTH(6)) u_ir (
+    .clk(clk), .a(rotate_im), .b(rotate_cosine), .low(ir_low), .high(ir_high));
+  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .LOW_WIDTH(6)) u_ri (
+    .clk(clk), .a(rotate_re), .b(rotate_sine), .low(ri_low), .high(ri_high));
+
+  logic conjugate_1;
+  logic signed [31:0] rotated_re;
+  logic signed [31:0] rotated_im;
+
+  always_ff @(posedge clk) begin
+    conjugate_1 <= rotate_conjugate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (conjugate_1) begin
+      rotated_re <= 32'(rr_low) + 32'(rr_high) + 32'(ii_low) + 32'(ii_high);
+      rotated_im <= 32'(ir_low) + 32'(ir_high) - 32'(ri_low) - 32'(ri_high);
+    end else begin
+      rotated_re <= 32'(rr_low) + 32'(rr_high) - 32'(ii_low) - 32'(ii_high);
+      rotated_im <= 32'(ir_low) + 32'(ir_high) + 32'(ri_low) + 32'(ri_high);
+    end
+  end
+
+  logic signed [21:0] rotated_re_rounded;
+  logic signed [21:0] rotated_im_rounded;
+
+  mudet_round #(.IN_WIDTH(32), .SHIFT(11), .OUT_WIDTH(22)) u_rotated_re_round (
+    .value(rotated_re), .result(rotated_re_rounded));
+  mudet_round #(.IN_WIDTH(32), .SHIFT(11), .OUT_WIDTH(22)) u_rotated_im_round (
+    .value(rotated_im), .result(rotated_im_rounded));
+
+  logic [1:0][17:0] strong_y;
+  logic [1:0][17:0] strong_next;
+  logic signed [17:0] cancel_rotated [2];
+  logic signed [18:0] weak_rotated [2];
+  logic signed [21:0] rounded [2];
+
+  assign rounded[0] = rotated_re_rounded;
+  assign rounded[1] = rotated_im_rounded;
+
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      if (!rounded[d][21] && |rounded[d][20:17]) begin
+        strong_next[d] = 18'sd131071;
+      end else if (rounded[d][21] && !(&rounded[d][20:17])) begin
+        strong_next[d] = -18'sd131072;
+      end else begin
+        strong_next[d] = rounded[d][17:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      if (read_pipe[7]) begin
+        strong_y[d] <= strong_next[d];
+      end
+      if (read_pipe[8]) begin
+        cancel_rotated[d] <= rounded[d][17:0];
+      end
+      if (read_pipe[9]) begin
+        weak_rotated[d] <= rounded[d][18:0];
+      end
+    end
+  end
+
+  // slice the stronger user
+  logic [2:0] strong_modulation;
+  logic [2:0] bits;
+  logic signed [5:0] limit;
+  logic signed [5:0] point [2];
+
+  always_comb begin
+    case (strong_modulation)
+      MOD_BPSK: bits = 3'd1;
+      MOD_QPSK: bits = 3'd1;
+      MOD_QAM16: bits = 3'd2;
+      MOD_QAM64: bits = 3'd3;
+      MOD_QAM256: bits = 3'd4;
+      MOD_QAM1024: bits = 3'd5;
+      default: bits = 3'd0;
+    endcase
+  end
+
+  assign strong_modulation = modulation[order_pipe[5]];
+  assign limit = $signed(6'((1 << bits) - 1));
+
+  for (genvar d = 0; d < 2; d++) begin : g_slice
+    logic signed [9:0] odd;
+
+    assign odd = $signed({strong_y[d][17:9], 1'b1});
+
+    always_comb begin
+      if (d == 1 && strong_modulation == MOD_BPSK) begin
+        point[d] = 6'sd0;
+      end else if (odd > 10'(limit)) begin
+        point[d] = limit;
+      end else if (odd < -10'(limit)) begin
+        point[d] = -limit;
+      end else begin
+        point[d] = odd[5:0];
+      end
+    end
+  end
+
+  logic signed [5:0] point_10 [2];
+
+  always_ff @(posedge clk) begin
+    point_10[0] <= point[0];
+    point_10[1] <= point[1];
+  end
+
+  // cancel the stronger user from the weaker row
+  logic signed [23:0] term_rr;
+  logic signed [23:0] term_ii;
+  logic signed [23:0] term_ri;
+  logic signed [23:0] term_ir;
+
+  always_ff @(posedge clk) begin
+    term_rr <= cancel_rotated[0] * point_10[0];
+    term_ii <= cancel_rotated[1] * point_10[1];
+    term_ri <= cancel_rotated[0] * point_10[1];
+    term_ir <= cancel_rotated[1] * point_10[0];
+  end
+
+  logic signed [25:0] weak_difference [2];
+  logic [1:0][17:0] weak_next;
+  logic [1:0][17:0] weak_y;
+
+  assign weak_difference[0] = 26'(weak_rotated[0]) - 26'(term_rr) + 26'(term_ii);
+  assign weak_difference[1] = 26'(weak_rotated[1]) - 26'(term_ri) - 26'(term_ir);
+
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      if (!weak_difference[d][25] && |weak_difference[d][24:17]) begin
+        weak_next[d] = 18'sd131071;
+      end else if (weak_difference[d][25] && !(&weak_difference[d][24:17])) begin
+        weak_next[d] = -18'sd131072;
+      end else begin
+        weak_next[d] = weak_difference[d][17:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pipe[10]) begin
+      weak_y <= weak_next;
+    end
+  end
+
+  // one LLR unit takes a dimension per cycle: stronger user in bin cycles 9 and 10, weaker in 12 and 13,
+  // from registers loaded in the cycle before
+  logic [17:0] issue_y;
+  logic [15:0] issue_weight;
+  logic [2:0] issue_modulation;
+  logic [4:0][5:0] units;
+
+  always_ff @(posedge clk) begin
+    if (read_pipe[7]) begin
+      issue_y <= strong_next[0];
+      issue_weight <= weight_strong;
+      issue_modulation <= modulation[order_pipe[4]];
+    end else if (read_pipe[8]) begin
+      issue_y <= strong_y[1];
+    end else if (read_pipe[10]) begin
+      issue_y <= weak_next[0];
+      issue_weight <= weight_weak;
+      issue_modulation <= modulation[!order_pipe[7]];
+    end else if (read_pipe[11]) begin
+      issue_y <= weak_y[1];
+    end
+  end
+
+  mudet_llr u_llr (
+    .clk(clk),
+    .y(issue_y),
+    .weight(issue_weight),
+    .modulation(issue_modulation),
+    .llr(units)
+  );
+
+  logic [4:0][5:0] strong_in_phase;
+  logic [4:0][5:0] strong_quadrature;
+  logic [4:0][5:0] weak_in_phase;
+
+  always_ff @(posedge clk) begin
+    if (read_pipe[13]) begin
+      strong_in_phase <= units;
+    end
+    if (read_pipe[14]) begin
+      strong_quadrature <= units;
+    end
+    if (read_pipe[16]) begin
+      weak_in_phase <= units;
+    end
+  end
+
+  // b0 first: in-phase bits, then quadrature bits
+  function automatic logic [59:0] arrange(input logic [4:0][5:0] in_phase, input logic [4:0][5:0] quadrature,
+                                          input logic [2:0] user_modulation);
+    int width;
+    width = 0;
+    case (user_modulation)
+      MOD_BPSK: width = 1;
+      MOD_QPSK: width = 1;
+      MOD_QAM16: width = 2;
+      MOD_QAM64: width = 3;
+      MOD_QAM256: width = 4;
+      MOD_QAM1024: width = 5;
+      default: width = 0;
+    endcase
+    arrange = '0;
+    for (int position = 0; position < 10; position++) begin
+      if (position < width) begin
+        arrange[59 - 6 * position -: 6] = in_phase[width - 1 - position];
+      end else if (position < 2 * width && user_modulation != MOD_BPSK) begin
+        arrange[59 - 6 * position -: 6] = quadrature[2 * width - 1 - position];
+      end
+    end
+  endfunction
+
+  logic [59:0] strong_llr;
+  logic [59:0] weak_llr;
+
+  // output word by user, zero where a user is not valid
+  logic [10:0] output_bin;
+  logic emit;
+  logic output_order;
+  logic [1:0] valid;
+
+  assign emit = read_pipe[17];
+  assign output_order = order_pipe[14];
+  assign strong_llr = arrange(strong_in_phase, strong_quadrature, modulation[output_order]);
+  assign weak_llr = arrange(weak_in_phase, units, modulation[!output_order]);
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      valid[u] = emit && usable_pipe[13] && modulation[u] != MOD_OFF;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      output_bin <= first_bin;
+    end else if (emit) begin
+      output_bin <= output_bin + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      llr_valid <= '0;
+    end else begin
+      llr_valid <= valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      if (!valid[u]) begin
+        llr_data[60 * u +: 60] <= '0;
+      end else if (output_order == 1'(u)) begin
+        llr_data[60 * u +: 60] <= strong_llr;
+      end else begin
+        llr_data[60 * u +: 60] <= weak_llr;
+      end
+    end
+    llr_bin <= (valid != '0) ? output_bin : '0;
+  end
+
+endmodule

@@ -1,0 +1,271 @@
+#!/usr/bin/env python3
+"""Stimulus and expected LLRs for tests/unit/back_tb.sv, from model/back.py.
+
+Usage: back_cases.py OUTPUT_DIRECTORY [SEED]
+"""
+
+import cmath
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import back  # noqa: E402
+
+# cycles from the last tone of the unit at the west port to its first LLR at the east port
+DETECT_LATENCY = 41
+SYMBOL_PERIOD = 15232
+FULL_UNIT = [(1, 12, 509), (1, 515, 1012), (1, 1036, 1533), (1, 1539, 2036)]
+FULL_PILOTS = sorted(centre + sign * offset
+                     for centre in (512, 1536)
+                     for offset in (24, 92, 158, 226, 266, 334, 400, 468)
+                     for sign in (1, -1))
+
+TAG_LTF1 = 1
+TAG_DATA = 3
+
+
+def to_unsigned(value, width):
+    return value & ((1 << width) - 1)
+
+
+def pack(fields):
+    """fields: [(value, width)] from the most significant end."""
+    word = 0
+    for value, width in fields:
+        word = (word << width) | to_unsigned(value, width)
+    return word
+
+
+def pack_record(r):
+    return pack([(r['parity'], 1), (r['pilot'], 1), (r['order'], 1),
+                 (r['r_weak'], 12), (r['r_strong'], 12),
+                 (r['cancel'][1], 12), (r['cancel'][0], 12),
+                 (r['weak'][1], 16), (r['weak'][0], 16),
+                 (r['strong'][1], 16), (r['strong'][0], 16)])
+
+
+def pack_cfg(cfg):
+    fields = []
+    for enable, first, last in reversed(cfg['ranges']):
+        fields += [(enable, 1), (last, 11), (first, 11)]
+    fields += [(cfg['modulation'][1], 3), (cfg['modulation'][0], 3),
+               (cfg['phase_gain'], 8), (cfg['frequency_gain'], 8), (cfg['slope_gain'], 8),
+               (cfg['llr_scale'][1], 16), (cfg['llr_scale'][0], 16),
+               (cfg['polarity_offset'], 7), (cfg['pilot_map'], 8)]
+    for entry in reversed(cfg['pilots']):
+        fields += [(entry['enable'], 1), (entry['sign'], 2), (entry['map_index'], 3), (entry['bin'], 11),
+                   (entry['slope_weight'], 12), (entry['phase_weight'], 12)]
+    return pack(fields)
+
+
+def make_cfg(rng, ranges, modulation, pilot_bins, scale):
+    weights = back.pilot_weights(pilot_bins) if pilot_bins else []
+    pilots = []
+    for i in range(32):
+        if i < len(pilot_bins):
+            pilots.append(dict(enable=1, bin=pilot_bins[i], map_index=rng.randrange(8), sign=rng.randrange(4),
+                               phase_weight=weights[i][0], slope_weight=weights[i][1]))
+        else:
+            pilots.append(dict(enable=0, bin=rng.randrange(2048), map_index=0, sign=0,
+                               phase_weight=rng.randrange(-2048, 2048), slope_weight=0))
+    return dict(ranges=ranges, modulation=modulation, phase_gain=64, frequency_gain=16, slope_gain=64,
+                llr_scale=scale, polarity_offset=rng.randrange(127), pilot_map=rng.randrange(256),
+                pilots=pilots)
+
+
+def constellation_point(rng, modulation):
+    """A random point and its bits, b0 first."""
+    if modulation == back.MOD_OFF:
+        return 0, []
+    bits = back.DIMENSION_BITS[modulation]
+    levels = 1 << bits
+    scale = math.sqrt(back.AVERAGE_ENERGY[modulation])
+    index = [rng.randrange(levels), rng.randrange(levels)]
+    gray = [i ^ (i >> 1) for i in index]
+    word = [(gray[0] >> (bits - 1 - j)) & 1 for j in range(bits)]
+    i = 2 * index[0] - (levels - 1)
+    if modulation == back.MOD_BPSK:
+        return i / scale, word
+    word += [(gray[1] >> (bits - 1 - j)) & 1 for j in range(bits)]
+    q = 2 * index[1] - (levels - 1)
+    return complex(i, q) / scale, word
+
+
+def quantize(value, width, scale):
+    limit = (1 << (width - 1)) - 1
+    return (max(-limit - 1, min(limit, back.round_real(value.real * scale))),
+            max(-limit - 1, min(limit, back.round_real(value.imag * scale))))
+
+
+class Generator:
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.model = back.Back()
+        self.cycle = 100
+        self.tones = []
+        self.writes = []
+        self.pilot_records = []
+        self.configs = []
+        self.expected = []
+        self.buffer = {k: dict(strong=(0, 0), weak=(0, 0), cancel=(0, 0), r_strong=0, r_weak=0,
+                               order=0, pilot=0, parity=0) for k in range(2048)}
+        self.symbols = 0
+        self.words = 0
+        self.bit_errors = 0
+        self.bit_count = 0
+
+    def tone(self, valid_cycle, tag, k, unit=0, pilot=0, pilot_index=0, first=0, last=0, parity=0):
+        word = pack([(1, 1), (tag, 2), (k, 11), (unit, 1), (pilot, 1), (pilot_index, 5),
+                     (first, 1), (last, 1), (parity, 1)])
+        self.tones.append((valid_cycle, word))
+
+    def packet(self, cfg, symbols, drop=0.0, noise=0.02, garbage=0.0, phase_drift=(0.002, -0.003),
+               slope=(2e-5, -3e-5)):
+        rng = self.rng
+        # packet start: HE-LTF 1, bin 0; the configuration is active from the next cycle
+        self.cycle += -self.cycle % 7
+        self.tone(self.cycle, TAG_LTF1, 0)
+        self.configs.append((self.cycle + 1, pack_cfg(cfg)))
+        self.model.start_packet(cfg)
+        ranges = cfg['ranges']
+        first, last = back.unit_bounds(ranges)
+        pilot_index = {}
+        for i, entry in enumerate(cfg['pilots']):
+            if entry['enable'] and entry['bin'] not in pilot_index:
+                pilot_index[entry['bin']] = i
+        start_phase = [rng.uniform(-0.02, 0.02), rng.uniform(-0.02, 0.02)]
+        base = self.cycle + 2 * SYMBOL_PERIOD
+        for n in range(symbols):
+            sent = {}
+            parity = n % 2
+            polarity = back.POLARITY[(n + cfg['polarity_offset']) % 127]
+            accepted_pilots = []
+            for k in range(2048):
+                valid_cycle = base + 7 * k
+                inside = back.in_unit(ranges, k)
+                is_pilot = int(inside and k in pilot_index)
+                is_last = int(k == last)
+                # the last tone of the unit is never dropped
+                if inside and not is_last and rng.random() < drop:
+                    continue
+                self.tone(valid_cycle, TAG_DATA, k, inside, is_pilot, pilot_index.get(k, 0),
+                          int(k == first), is_last, parity)
+                if not inside:
+                    continue
+                phase = [2 * math.pi * (start_phase[u] + n * phase_drift[u] + slope[u] * (k - 1024))
+                         for u in range(2)]
+                order = rng.randrange(2)
+                strong_user, weak_user = order, 1 - order
+                if is_pilot:
+                    entry = cfg['pilots'][pilot_index[k]]
+                    mapping = (cfg['pilot_map'] >> ((entry['map_index'] + n) % 8)) & 1
+                    symbol = [1 - 2 * (polarity ^ mapping ^ ((entry['sign'] >> u) & 1)) for u in range(2)]
+                else:
+                    points = [constellation_point(rng, cfg['modulation'][u]) for u in range(2)]
+                    symbol = [points[u][0] for u in range(2)]
+                    sent[k] = [points[u][1] for u in range(2)]
+                rotated = [symbol[u] * cmath.exp(1j * phase[u]) for u in range(2)]
+                cancel = complex(rng.uniform(-1.5, 1.5), rng.uniform(-1.5, 1.5))
+                r_strong = rng.randrange(200, 2000)
+                r_weak = rng.randrange(50, r_strong + 1)
+                strong = rotated[strong_user] + complex(rng.gauss(0, noise), rng.gauss(0, noise))
+                weak = rotated[weak_user] + cancel * rotated[strong_user] + complex(rng.gauss(0, noise),
+                                                                                    rng.gauss(0, noise))
+                record = dict(strong=quantize(strong, 16, 2048), weak=quantize(weak, 16, 2048),
+                              cancel=quantize(cancel, 12, 256), r_strong=r_strong, r_weak=r_weak,
+                              order=order, pilot=is_pilot, parity=parity)
+                if rng.random() < garbage:
+                    sent.pop(k, None)
+                    record.update(strong=(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)),
+                                  weak=(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768)),
+                                  cancel=(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)),
+                                  r_strong=rng.randrange(4096), r_weak=rng.randrange(4096))
+                self.buffer[k] = record
+                self.writes.append((valid_cycle + 8, pack([(k, 11), (pack_record(record), 117)])))
+                if is_pilot:
+                    accepted_pilots.append(k)
+                    self.pilot_records.append((valid_cycle + 11, pack([(pilot_index[k], 5), (k, 11),
+                                                                      (pack_record(record), 115)])))
+            words = self.model.symbol(dict(self.buffer), parity, accepted_pilots)
+            unit_last_west = base + 7 * last - 2
+            for k, valid, data in words:
+                if valid and k in sent:
+                    self.count_errors(sent[k], valid, data)
+                if valid:
+                    self.expected.append((unit_last_west + DETECT_LATENCY + 7 * (k - first),
+                                          pack([(valid, 2), (k, 11), (data, 120)])))
+                    self.words += 1
+            self.symbols += 1
+            base += SYMBOL_PERIOD
+        self.cycle = base + 15001
+
+    def count_errors(self, bits, valid, data):
+        for u in range(2):
+            if not (valid >> u) & 1:
+                continue
+            for slot, bit in enumerate(bits[u]):
+                llr = (data >> (60 * u + 54 - 6 * slot)) & 63
+                decided = 1 if llr >= 32 else 0
+                self.bit_count += 1
+                self.bit_errors += int(decided != bit and llr != 0)
+
+    def write(self, directory):
+        os.makedirs(directory, exist_ok=True)
+        streams = [("tones", self.tones, 48), ("writes", self.writes, 152), ("pilots", self.pilot_records, 155),
+                   ("configs", self.configs, 24 + 1481), ("expected", self.expected, 157)]
+        for name, stream, width in streams:
+            with open(os.path.join(directory, name + ".hex"), "w") as f:
+                digits = (width + 3) // 4
+                for cycle, word in sorted(stream, key=lambda item: item[0]):
+                    f.write(f"{(cycle << (width - 24)) | word:0{digits}x}\n")
+        with open(os.path.join(directory, "counts.vh"), "w") as f:
+            for name, stream, _ in streams:
+                f.write(f"localparam int {name.upper()}_COUNT = {len(stream)};\n")
+            f.write(f"localparam int END_CYCLE = {self.cycle};\n")
+
+
+def main():
+    directory = sys.argv[1]
+    seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
+    g = Generator(seed)
+    rng = g.rng
+    m = back
+
+    # 2x996 at 1024-QAM, 32 pilots, phase drift and timing slope, dropped tones
+    cfg = make_cfg(rng, FULL_UNIT, [m.MOD_QAM1024, m.MOD_QAM1024], FULL_PILOTS, [900, 1400])
+    cfg.update(phase_gain=128, frequency_gain=32, slope_gain=128)
+    g.packet(cfg, 4, drop=0.002, noise=0.003)
+    print(f"2x996 at 1024-QAM: {g.bit_errors} hard-decision errors in {g.bit_count} bits")
+
+    # small units, every modulation pair, pilots on the first and last bins
+    pairs = [(m.MOD_BPSK, m.MOD_QPSK), (m.MOD_QAM16, m.MOD_QAM64), (m.MOD_QAM256, m.MOD_OFF),
+             (m.MOD_OFF, m.MOD_QAM1024), (m.MOD_QPSK, m.MOD_BPSK), (m.MOD_QAM64, m.MOD_QAM256)]
+    for index, modulation in enumerate(pairs):
+        first = rng.randrange(20, 1900)
+        width = rng.choice([26, 52, 106])
+        ranges = [(1, first, first + width - 1), (0, 0, 0), (0, 0, 0), (0, 0, 0)]
+        if index % 2:
+            ranges = [(0, 5, 6), (1, first, first + width // 2 - 1), (1, first + width // 2 + 3,
+                                                                       first + width + 2), (0, 0, 0)]
+        bounds = back.unit_bounds(ranges)
+        pilot_bins = sorted({bounds[0], bounds[1], first + width // 4})
+        scale = [rng.randrange(50, 20000), rng.randrange(50, 20000)]
+        cfg = make_cfg(rng, ranges, list(modulation), pilot_bins, scale)
+        g.packet(cfg, 3, drop=0.02, noise=0.05, garbage=0.05)
+
+    # 2x996 with the last tone of the unit a pilot, and a slot of full-scale records
+    pilots = FULL_PILOTS[:31] + [2036]
+    cfg = make_cfg(rng, FULL_UNIT, [m.MOD_QAM256, m.MOD_QAM16], pilots, [3000, 65535])
+    g.packet(cfg, 2, drop=0.002, noise=0.01, garbage=0.01)
+
+    g.write(directory)
+    print(f"{g.symbols} symbols, {g.words} LLR words, end cycle {g.cycle}, "
+          f"{g.bit_errors} hard-decision errors in {g.bit_count} bits")
+
+
+if __name__ == "__main__":
+    main()
