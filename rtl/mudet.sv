@@ -142,7 +142,8 @@ module mudet
     .ltf_write(ltf_write),
     .ltf_write_address(ltf_write_address),
     .ltf_write_data(ltf_write_data),
-    .channel(channel)
+    .channel(channel),
+    .test_enable(scan_en)
   );
 
   mudet_tbuf u_tbuf (
@@ -215,7 +216,8 @@ module mudet
       .bypass_re(lane_bypass_re[l]),
       .bypass_im(lane_bypass_im[l]),
       .out_valid(lane_out_valid[l]),
-      .out(lane_out[l])
+      .out(lane_out[l]),
+      .test_enable(scan_en)
     );
   end
 
@@ -308,7 +310,8 @@ module mudet
     .cfg(cfg),
     .tone(tone),
     .pilot(pilot),
-    .track(track)
+    .track(track),
+    .test_enable(scan_en)
   );
 
   mudet_det u_det (
@@ -323,7 +326,8 @@ module mudet
     .tbuf_data(tbuf_data),
     .llr_valid(det_valid),
     .llr_data(det_data),
-    .llr_bin(det_bin)
+    .llr_bin(det_bin),
+    .test_enable(scan_en)
   );
 
   mudet_llr_out u_llr_out (

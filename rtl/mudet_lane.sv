@@ -18,25 +18,36 @@ module mudet_lane
   output logic signed [15:0] bypass_re,
   output logic signed [15:0] bypass_im,
   output logic out_valid,
-  output logic signed [15:0] out [4]
+  output logic signed [15:0] out [4],
+  input  logic test_enable
 );
 
   localparam logic [1:0] MODE_OUT = 2'd0;
+  localparam logic [1:0] MODE_CLEAR = 2'd1;
   localparam logic [1:0] MODE_ACCUMULATE = 2'd2;
 
   localparam logic [1:0] WIDTH_10 = 2'd0;
   localparam logic [1:0] WIDTH_12 = 2'd1;
 
   // operand registers
+  logic operand_clk;
   logic signed [15:0] x_q [4];
   logic signed [12:0] y_q [4];
+  logic [3:0] negate_q;
   logic signed [11:0] init_q [2];
   logic [3:0] init_shift_q;
   logic [1:0] mode_q;
   logic [1:0][5:0] out_shift_q;
   logic [1:0] out_width_q;
-  logic [5:0] bypass_shift_q;
+  logic [3:0] bypass_shift_q;
   logic load_q;
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clk(operand_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -46,29 +57,103 @@ module mudet_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int i = 0; i < 4; i++) begin
-        x_q[i] <= x[i];
-        y_q[i] <= negate[i] ? -y[i] : y[i];
+  // output shifts are clamped at 32, since no product reaches 2^27 and every larger shift gives zero
+  always_ff @(posedge operand_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      x_q[i] <= x[i];
+      y_q[i] <= y[i];
+    end
+    negate_q <= negate;
+    init_q <= init;
+    init_shift_q <= init_shift;
+    mode_q <= mode;
+    for (int k = 0; k < 2; k++) begin
+      out_shift_q[k] <= (out_shift[k] > 6'd32) ? 6'd32 : out_shift[k];
+    end
+    out_width_q <= out_width;
+    bypass_shift_q <= 4'(bypass_shift - 6'd3);
+  end
+
+  // rounding half or initial value
+  logic signed [29:0] addend [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      automatic logic negative = x_q[i][15] ^ y_q[i][12] ^ negate_q[i];
+      automatic logic [5:0] shift = out_shift_q[i / 2];
+      addend[i] = '0;
+      if (mode_q == MODE_OUT && shift > 6'd4) begin
+        addend[i] = negative ? ~(30'h3fffffff << (shift - 6'd5)) : (30'd1 << (shift - 6'd5));
       end
-      init_q <= init;
-      init_shift_q <= init_shift;
-      mode_q <= mode;
-      out_shift_q <= out_shift;
-      out_width_q <= out_width;
-      bypass_shift_q <= bypass_shift;
+      if (mode_q == MODE_CLEAR && i % 2 == 0) begin
+        addend[i] = 30'(init_q[i / 2]) <<< init_shift_q;
+      end
     end
   end
 
-  // first multiplier stage: two partial products per multiplier
+  // wide sums end in a Kogge-Stone adder, because the ripple carry that synthesis picks does not fit the cycle
+  function automatic logic [31:0] prefix_add(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] half_sum;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    for (int level = 0; level < 5; level++) begin
+      automatic int span = 1 << level;
+      for (int i = 31; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    return half_sum ^ {generate_bits[30:0], 1'b0};
+  endfunction
+
+  function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  // radix-4 Booth rows, negated with the product
+  function automatic logic signed [29:0] booth_sum(input logic signed [15:0] a, input logic signed [12:0] b,
+                                                  input logic flip, input int first, input int last,
+                                                  input logic signed [29:0] extra);
+    logic [14:0] bits;
+    logic [31:0] rows [5];
+    logic [31:0] signs;
+    logic [63:0] level1;
+    logic [63:0] level2;
+    logic [63:0] level3;
+    logic [63:0] level4;
+    bits = {b[12], b[12:0], 1'b0};
+    signs = '0;
+    rows[4] = 32'(extra);
+    for (int j = first; j <= first + 3; j++) begin
+      rows[j - first] = '0;
+      if (j <= last) begin
+        automatic logic [2:0] triple = bits[2*j +: 3];
+        automatic logic one = triple[1] ^ triple[0];
+        automatic logic two = (triple == 3'b100) || (triple == 3'b011);
+        automatic logic sign = triple[2] ^ flip;
+        automatic logic signed [16:0] magnitude = two ? {a, 1'b0} : one ? {a[15], a} : 17'sd0;
+        automatic logic signed [16:0] row = magnitude ^ {17{sign}};
+        rows[j - first] = 32'(row) << (2 * (j - first));
+        signs[2 * (j - first)] = sign;
+      end
+    end
+    level1 = carry_save(rows[0], rows[1], rows[2]);
+    level2 = carry_save(rows[3], rows[4], signs);
+    level3 = carry_save(level1[31:0], level1[63:32], level2[31:0]);
+    level4 = carry_save(level3[31:0], level3[63:32], level2[63:32]);
+    return 30'(prefix_add(level4[31:0], level4[63:32]));
+  endfunction
+
+  // multipliers, digits 0 to 2 in the low part and 3 to 6 in the high part
   logic signed [22:0] high_p1 [4];
-  logic signed [21:0] low_p1 [4];
-  logic signed [25:0] init_p1 [2];
+  logic signed [29:0] low_p1 [4];
   logic [1:0] mode_p1;
   logic [1:0][5:0] out_shift_p1;
   logic [1:0] out_width_p1;
-  logic [5:0] bypass_shift_p1;
+  logic [3:0] bypass_shift_p1;
   logic valid_p1;
 
   always_ff @(posedge clk) begin
@@ -80,28 +165,21 @@ module mudet_lane
   end
 
   always_ff @(posedge clk) begin
-    if (load_q) begin
-      for (int i = 0; i < 4; i++) begin
-        high_p1[i] <= x_q[i] * $signed(y_q[i][12:6]);
-        low_p1[i] <= x_q[i] * $signed({1'b0, y_q[i][5:0]});
-      end
-      for (int i = 0; i < 2; i++) begin
-        init_p1[i] <= 26'(init_q[i]) <<< init_shift_q;
-      end
-      mode_p1 <= mode_q;
-      out_shift_p1 <= out_shift_q;
-      out_width_p1 <= out_width_q;
-      bypass_shift_p1 <= bypass_shift_q;
+    for (int i = 0; i < 4; i++) begin
+      high_p1[i] <= 23'(booth_sum(x_q[i], y_q[i], negate_q[i], 3, 6, 30'sd0));
+      low_p1[i] <= booth_sum(x_q[i], y_q[i], negate_q[i], 0, 2, addend[i]);
     end
+    mode_p1 <= mode_q;
+    out_shift_p1 <= out_shift_q;
+    out_width_p1 <= out_width_q;
+    bypass_shift_p1 <= bypass_shift_q;
   end
 
-  // second multiplier stage: full products
-  logic signed [28:0] product_p2 [4];
-  logic signed [25:0] init_p2 [2];
+  logic signed [29:0] product_p2 [4];
   logic [1:0] mode_p2;
   logic [1:0][5:0] out_shift_p2;
   logic [1:0] out_width_p2;
-  logic [5:0] bypass_shift_p2;
+  logic [3:0] bypass_shift_p2;
   logic valid_p2;
 
   always_ff @(posedge clk) begin
@@ -113,60 +191,67 @@ module mudet_lane
   end
 
   always_ff @(posedge clk) begin
-    if (valid_p1) begin
-      for (int i = 0; i < 4; i++) begin
-        product_p2[i] <= (29'(high_p1[i]) <<< 6) + 29'(low_p1[i]);
-      end
-      init_p2 <= init_p1;
-      mode_p2 <= mode_p1;
-      out_shift_p2 <= out_shift_p1;
-      out_width_p2 <= out_width_p1;
-      bypass_shift_p2 <= bypass_shift_p1;
+    for (int i = 0; i < 4; i++) begin
+      product_p2[i] <= 30'(prefix_add(32'(high_p1[i]) << 6, 32'(low_p1[i])));
     end
+    mode_p2 <= mode_p1;
+    out_shift_p2 <= out_shift_p1;
+    out_width_p2 <= out_width_p1;
+    bypass_shift_p2 <= bypass_shift_p1;
   end
 
   // accumulators
   logic accumulate;
-  logic signed [29:0] base_re;
-  logic signed [29:0] base_im;
-  logic [5:0] acc_shift;
+  logic acc_clk;
+  logic [3:0] acc_shift;
+
+  logic [29:0] base_re;
+  logic [29:0] base_im;
+  logic [63:0] sum_re;
+  logic [63:0] sum_im;
 
   assign accumulate = valid_p2 && mode_p2 != MODE_OUT;
-  assign base_re = (mode_p2 == MODE_ACCUMULATE) ? acc_re : 30'(init_p2[0]);
-  assign base_im = (mode_p2 == MODE_ACCUMULATE) ? acc_im : 30'(init_p2[1]);
+  assign base_re = (mode_p2 == MODE_ACCUMULATE) ? acc_re : '0;
+  assign base_im = (mode_p2 == MODE_ACCUMULATE) ? acc_im : '0;
+  assign sum_re = carry_save(32'(base_re), 32'(product_p2[0]), 32'(product_p2[1]));
+  assign sum_im = carry_save(32'(base_im), 32'(product_p2[2]), 32'(product_p2[3]));
 
-  always_ff @(posedge clk) begin
-    if (accumulate) begin
-      acc_re <= base_re + 30'(product_p2[0]) + 30'(product_p2[1]);
-      acc_im <= base_im + 30'(product_p2[2]) + 30'(product_p2[3]);
-      acc_shift <= bypass_shift_p2;
+  clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(accumulate),
+    .test_enable(test_enable),
+    .gated_clk(acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_re <= 30'(prefix_add(sum_re[31:0], sum_re[63:32]));
+    acc_im <= 30'(prefix_add(sum_im[31:0], sum_im[63:32]));
+    acc_shift <= bypass_shift_p2;
+  end
+
+  // accumulator bypass, shifted first and rounded from the half and sticky bits
+  function automatic logic signed [15:0] bypass(input logic signed [29:0] value, input logic [3:0] shift);
+    logic signed [31:0] scaled;
+    logic signed [31:0] truncated;
+    logic sticky;
+    logic increment;
+    scaled = {value, 2'b00};
+    truncated = scaled >>> shift;
+    sticky = (scaled & ~(32'hffffffff << shift)) != '0;
+    increment = truncated[0] && (!value[29] || sticky);
+    if (truncated[31:16] != {16{truncated[16]}}) begin
+      return value[29] ? -16'sd32768 : 16'sd32767;
     end
-  end
+    if (increment && truncated[16:1] == 16'h7fff) begin
+      return 16'sd32767;
+    end
+    return truncated[16:1] + 16'(increment);
+  endfunction
 
-  // accumulator bypass to the operands
-  mudet_round_shift #(.IN_WIDTH(34), .OUT_WIDTH(16), .SHIFT_WIDTH(6)) u_bypass_re (
-    .value({acc_re, 4'd0}),
-    .shift(acc_shift),
-    .result(bypass_re)
-  );
+  assign bypass_re = bypass(acc_re, acc_shift);
+  assign bypass_im = bypass(acc_im, acc_shift);
 
-  mudet_round_shift #(.IN_WIDTH(34), .OUT_WIDTH(16), .SHIFT_WIDTH(6)) u_bypass_im (
-    .value({acc_im, 4'd0}),
-    .shift(acc_shift),
-    .result(bypass_im)
-  );
-
-  // scaled products
-  logic signed [15:0] rounded [4];
-
-  for (genvar i = 0; i < 4; i++) begin : g_scale
-    mudet_round_shift #(.IN_WIDTH(37), .OUT_WIDTH(16), .SHIFT_WIDTH(6)) u_round (
-      .value({{4{product_p2[i][28]}}, product_p2[i], 4'd0}),
-      .shift(out_shift_p2[i/2]),
-      .result(rounded[i])
-    );
-  end
-
+  // rounded products, the half is already added
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
@@ -176,15 +261,16 @@ module mudet_lane
   end
 
   always_ff @(posedge clk) begin
-    if (valid_p2 && mode_p2 == MODE_OUT) begin
-      for (int i = 0; i < 4; i++) begin
-        if (out_width_p2 == WIDTH_10) begin
-          out[i] <= (rounded[i] > 16'sd511) ? 16'sd511 : (rounded[i] < -16'sd512) ? -16'sd512 : rounded[i];
-        end else if (out_width_p2 == WIDTH_12) begin
-          out[i] <= (rounded[i] > 16'sd2047) ? 16'sd2047 : (rounded[i] < -16'sd2048) ? -16'sd2048 : rounded[i];
-        end else begin
-          out[i] <= rounded[i];
-        end
+    for (int i = 0; i < 4; i++) begin
+      automatic logic signed [33:0] shifted = $signed({product_p2[i], 4'd0}) >>> out_shift_p2[i / 2];
+      automatic int bits = (out_width_p2 == WIDTH_10) ? 10 : (out_width_p2 == WIDTH_12) ? 12 : 16;
+      automatic logic signed [33:0] high = (34'sd1 <<< (bits - 1)) - 34'sd1;
+      if (shifted > high) begin
+        out[i] <= 16'(high);
+      end else if (shifted < -high - 34'sd1) begin
+        out[i] <= 16'(-high - 34'sd1);
+      end else begin
+        out[i] <= 16'(shifted);
       end
     end
   end

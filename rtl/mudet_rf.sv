@@ -10,6 +10,9 @@ module mudet_rf (
 
   localparam int ENTRIES = 32;
 
+  // each entry of a group is written through one port only, in the order of the channel writes
+  localparam int WRITE_PORT [8] = '{0, 2, 1, 0, 1, 0, 2, 1};
+
   logic [23:0] entry [ENTRIES];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -18,16 +21,8 @@ module mudet_rf (
     logic gated_clk;
     logic [23:0] value;
 
-    always_comb begin
-      write = 1'b0;
-      data = write_data[0];
-      for (int p = 0; p < 3; p++) begin
-        if (write_enable[p] && write_address[p] == 5'(e)) begin
-          write = 1'b1;
-          data = write_data[p];
-        end
-      end
-    end
+    assign write = write_enable[WRITE_PORT[e % 8]] && write_address[WRITE_PORT[e % 8]] == 5'(e);
+    assign data = write_data[WRITE_PORT[e % 8]];
 
     clock_gate u_gate (
       .clk(clk),

@@ -70,10 +70,41 @@ module mudet_seq
 
   localparam int LAST_READ = last_read();
 
+  // variable rounding over two cycles, shifted first and rounded from the half and sticky bits in the second
+  function automatic logic [19:0] round_first(input logic signed [40:0] value, input logic [5:0] shift);
+    logic signed [41:0] truncated;
+    logic sticky;
+    logic fits;
+    truncated = $signed({value, 1'b0}) >>> shift;
+    sticky = ({value, 1'b0} & ~(42'h3ffffffffff << shift)) != '0;
+    fits = truncated[41:16] == {26{truncated[16]}};
+    return {fits, value[40], sticky, truncated[16:0]};
+  endfunction
+
+  function automatic logic signed [15:0] round_second(input logic [19:0] first);
+    logic fits;
+    logic negative;
+    logic increment;
+    logic [15:0] quotient;
+    fits = first[19];
+    negative = first[18];
+    increment = first[0] && (!negative || first[17]);
+    quotient = first[16:1];
+    if (!fits) return negative ? -16'sd32768 : 16'sd32767;
+    if (increment && quotient == 16'h7fff) return 16'sd32767;
+    return quotient + 16'(increment);
+  endfunction
+
+  localparam int TRAIN_DEPTH = (QR_WRITE > 35) ? QR_WRITE : 35;
+  localparam int DATA_DEPTH = 11;
+
   // tone grid and tones in flight
   logic [2:0] grid;
-  logic [1:0] kind [8];
   logic [1:0] current_kind;
+  logic train_start;
+  logic data_start;
+  logic [TRAIN_DEPTH:1] train_line;
+  logic [DATA_DEPTH:1] data_line;
   logic train_recent;
   logic data_recent;
 
@@ -88,9 +119,9 @@ module mudet_seq
   always_comb begin
     train_recent = 1'b0;
     for (int j = 1; j < 6; j++) begin
-      if (kind[3'(grid - 3'(j))] == KIND_TRAIN) train_recent = 1'b1;
+      if (train_line[7 * j]) train_recent = 1'b1;
     end
-    data_recent = kind[3'(grid - 3'd1)] == KIND_DATA;
+    data_recent = data_line[7];
   end
 
   // a tone of the other kind would meet the tones in flight on the lanes, so it waits out their drain
@@ -100,25 +131,26 @@ module mudet_seq
     if (tone.valid && tone.in_unit && tone.tag == TAG_DATA && !train_recent) current_kind = KIND_DATA;
   end
 
+  // step decode from a delay line of tone starts
+  assign train_start = slot == 3'd0 && current_kind == KIND_TRAIN;
+  assign data_start = slot == 3'd0 && current_kind == KIND_DATA;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 8; k++) kind[k] <= KIND_NONE;
-    end else if (slot == 3'd0) begin
-      kind[grid] <= current_kind;
+      train_line <= '0;
+      data_line <= '0;
+    end else begin
+      train_line <= {train_line[TRAIN_DEPTH-1:1], train_start};
+      data_line <= {data_line[DATA_DEPTH-1:1], data_start};
     end
   end
 
-  function automatic logic [1:0] kind_of(input int offset);
-    if (offset / 7 == 0 && offset % 7 == 0) return current_kind;
-    return kind[3'(grid - 3'(offset / 7))];
-  endfunction
-
   function automatic logic train_at(input int offset);
-    return slot == 3'(offset % 7) && kind_of(offset) == KIND_TRAIN;
+    return (offset == 0) ? train_start : train_line[offset];
   endfunction
 
   function automatic logic data_at(input int offset);
-    return slot == 3'(offset % 7) && kind_of(offset) == KIND_DATA;
+    return (offset == 0) ? data_start : data_line[offset];
   endfunction
 
   function automatic logic [1:0] group_of(input int offset);
@@ -159,18 +191,18 @@ module mudet_seq
   // training context, one per tone group
   logic [10:0] train_bin [8];
   logic train_order [4];
-  logic [11:0] train_mantissa [4];
-  logic [3:0] train_shift [4];
-  logic signed [15:0] train_projection_i [4];
-  logic signed [15:0] train_projection_q [4];
-  logic [11:0] train_mantissa2 [4];
-  logic [4:0] train_shift2 [4];
+  logic [11:0] train_mantissa [2];
+  logic [3:0] train_shift [2];
+  logic signed [15:0] train_projection_i [2];
+  logic signed [15:0] train_projection_q [2];
+  logic [11:0] train_mantissa2 [2];
+  logic [4:0] train_shift2 [2];
   logic [11:0] train_r11 [4];
-  logic [11:0] train_r22 [4];
+  logic [11:0] train_r22 [2];
   logic [11:0] train_r12_i [4];
   logic [11:0] train_r12_q [4];
   logic [11:0] train_inv_r11 [4];
-  logic [11:0] train_inv_r22 [4];
+  logic [11:0] train_inv_r22 [2];
 
   always_ff @(posedge clk) begin
     if (train_at(0)) begin
@@ -222,8 +254,6 @@ module mudet_seq
   assign cross_q = lane_acc_im[1][26:0];
   assign order_now = norm_b > norm_a;
 
-  logic [25:0] scalar_norm_a;
-  logic [25:0] scalar_norm_b;
   logic signed [26:0] scalar_cross_i;
   logic signed [26:0] scalar_cross_q;
   logic [25:0] scalar_n1;
@@ -233,8 +263,6 @@ module mudet_seq
 
   always_ff @(posedge clk) begin
     if (train_at(13)) begin
-      scalar_norm_a <= norm_a;
-      scalar_norm_b <= norm_b;
       scalar_cross_i <= cross_i;
       scalar_cross_q <= cross_q;
       scalar_n1 <= order_now ? norm_a : norm_b;
@@ -260,33 +288,75 @@ module mudet_seq
     end
   end
 
-  logic signed [53:0] product_norms;
-  logic signed [53:0] product_cross_i;
-  logic signed [53:0] product_cross_q;
+  // Gram determinant on one multiplier, norm product at 13 and squares of p at 14 and 15
+  localparam int GRAM_SLICES = 4;
+  localparam int GRAM_SLICE = 7;
 
-  mudet_multiply #(.A_WIDTH(27), .B_WIDTH(27), .SLICES(4)) u_norms (
-    .clk(clk),
-    .enable(train_at(14)),
-    .a({1'b0, scalar_norm_a}),
-    .b({1'b0, scalar_norm_b}),
-    .product(product_norms)
-  );
+  logic gram_enable;
+  logic signed [26:0] gram_a;
+  logic signed [26:0] gram_b;
+  logic signed [27:0] gram_b_wide;
+  logic signed [34:0] gram_partial [GRAM_SLICES];
+  logic [51:0] gram_product;
+  logic [51:0] gram_acc;
 
-  mudet_multiply #(.A_WIDTH(27), .B_WIDTH(27), .SLICES(4)) u_cross_i (
-    .clk(clk),
-    .enable(train_at(14)),
-    .a(scalar_cross_i),
-    .b(scalar_cross_i),
-    .product(product_cross_i)
-  );
+  assign gram_enable = train_at(13) || train_at(14) || train_at(15);
 
-  mudet_multiply #(.A_WIDTH(27), .B_WIDTH(27), .SLICES(4)) u_cross_q (
-    .clk(clk),
-    .enable(train_at(14)),
-    .a(scalar_cross_q),
-    .b(scalar_cross_q),
-    .product(product_cross_q)
-  );
+  always_comb begin
+    gram_a = {1'b0, norm_a};
+    gram_b = {1'b0, norm_b};
+    if (train_at(14)) begin
+      gram_a = scalar_cross_i;
+      gram_b = scalar_cross_i;
+    end
+    if (train_at(15)) begin
+      gram_a = scalar_cross_q;
+      gram_b = scalar_cross_q;
+    end
+  end
+
+  assign gram_b_wide = 28'(gram_b);
+
+  // radix-4 Booth partial product of one 7-bit slice, the top slice carries the sign
+  function automatic logic signed [34:0] gram_booth(input logic signed [26:0] x, input logic [6:0] slice, input logic top);
+    logic [8:0] bits;
+    logic signed [34:0] total;
+    bits = {top & slice[6], slice, 1'b0};
+    total = '0;
+    for (int j = 0; j < 4; j++) begin
+      automatic logic [2:0] triple = bits[2*j +: 3];
+      automatic logic one = triple[1] ^ triple[0];
+      automatic logic two = (triple == 3'b100) || (triple == 3'b011);
+      automatic logic signed [27:0] magnitude = two ? {x, 1'b0} : one ? {x[26], x} : 28'sd0;
+      automatic logic signed [27:0] row = magnitude ^ {28{triple[2]}};
+      total = total + (35'(row) <<< (2 * j)) + (35'(triple[2]) << (2 * j));
+    end
+    return total;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (gram_enable) begin
+      for (int k = 0; k < GRAM_SLICES; k++) begin
+        gram_partial[k] <= gram_booth(gram_a, gram_b_wide[k*GRAM_SLICE +: GRAM_SLICE], k == GRAM_SLICES - 1);
+      end
+    end
+  end
+
+  always_comb begin
+    gram_product = '0;
+    for (int k = 0; k < GRAM_SLICES; k++) begin
+      gram_product = gram_product + (52'(gram_partial[k]) << (k * GRAM_SLICE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (train_at(14)) begin
+      gram_acc <= gram_product;
+    end
+    if (train_at(15)) begin
+      gram_acc <= gram_acc - gram_product;
+    end
+  end
 
   logic scalar_n1_zero;
   logic [25:0] scalar_n1_used;
@@ -301,34 +371,26 @@ module mudet_seq
   end
 
   // p and n1 brought to the scale of their square root
-  logic signed [15:0] p_short_i;
-  logic signed [15:0] p_short_q;
+  logic [19:0] scalar_p_sum_i;
+  logic [19:0] scalar_p_sum_q;
   logic [13:0] n1_short;
   logic signed [15:0] scalar_p_short_i;
   logic signed [15:0] scalar_p_short_q;
   logic [13:0] scalar_n1_short;
   logic [37:0] n1_scaled;
 
-  mudet_round_shift #(.IN_WIDTH(28), .OUT_WIDTH(16), .SHIFT_WIDTH(4)) u_p_short_i (
-    .value({scalar_p_i, 1'b0}),
-    .shift(scalar_shift),
-    .result(p_short_i)
-  );
-
-  mudet_round_shift #(.IN_WIDTH(28), .OUT_WIDTH(16), .SHIFT_WIDTH(4)) u_p_short_q (
-    .value({scalar_p_q, 1'b0}),
-    .shift(scalar_shift),
-    .result(p_short_q)
-  );
-
   assign n1_scaled = {scalar_n1_used, 12'd0} >> {scalar_shift, 1'b0};
   assign n1_short = n1_scaled[13:0];
 
   always_ff @(posedge clk) begin
     if (train_at(15)) begin
-      scalar_p_short_i <= p_short_i;
-      scalar_p_short_q <= p_short_q;
+      scalar_p_sum_i <= round_first(41'($signed({scalar_p_i, 1'b0})), 6'(scalar_shift));
+      scalar_p_sum_q <= round_first(41'($signed({scalar_p_q, 1'b0})), 6'(scalar_shift));
       scalar_n1_short <= n1_short;
+    end
+    if (train_at(16)) begin
+      scalar_p_short_i <= round_second(scalar_p_sum_i);
+      scalar_p_short_q <= round_second(scalar_p_sum_q);
     end
   end
 
@@ -337,7 +399,7 @@ module mudet_seq
   logic [51:0] scalar_gram;
   logic scalar_gram_zero;
 
-  assign gram = 52'(product_norms - product_cross_i - product_cross_q);
+  assign gram = gram_acc - gram_product;
 
   always_ff @(posedge clk) begin
     if (train_at(16)) begin
@@ -374,6 +436,7 @@ module mudet_seq
   logic [11:0] scalar_mantissa;
   logic [8:0] mantissa_short;
   logic [11:0] inv_r11;
+  logic [4:0] scalar_r11_shift;
 
   assign mantissa_short = 9'(({1'b0, rsqrt_mantissa} + 13'd8) >> 4);
   assign inv_r11 = mantissa_short[8] ? {4'(rsqrt_shift + 5'd2), 8'd128} : {4'(rsqrt_shift + 5'd3), mantissa_short[7:0]};
@@ -381,54 +444,119 @@ module mudet_seq
   always_ff @(posedge clk) begin
     if (train_at(20)) begin
       scalar_mantissa <= rsqrt_mantissa;
-      train_mantissa[group_of(20)] <= rsqrt_mantissa;
-      train_shift[group_of(20)] <= scalar_shift;
+      train_mantissa[half_of(20)] <= rsqrt_mantissa;
+      train_shift[half_of(20)] <= scalar_shift;
+      scalar_r11_shift <= 5'(5'd25 - 5'(scalar_shift));
       train_inv_r11[group_of(20)] <= inv_r11;
     end
   end
 
+  // three 16 x 13 multipliers shared over the tone period, each operation on its own slot phase
+  logic signed [15:0] multiply_a [3];
+  logic signed [12:0] multiply_b [3];
+  logic [28:0] multiply_addend [3];
+  logic multiply_enable [3];
+  logic signed [28:0] multiply_product [3];
   logic signed [28:0] r11_product;
   logic signed [28:0] r12_product_i;
   logic signed [28:0] r12_product_q;
+  logic signed [28:0] projection_product_i;
+  logic signed [28:0] projection_product_q;
+  logic signed [28:0] inverse_product;
+  logic signed [28:0] root_product;
+  logic signed [28:0] r22_product;
+  logic signed [15:0] root_round;
+  logic signed [15:0] r12_double_i;
+  logic signed [15:0] r12_double_q;
+  logic [13:0] scalar_r11_round;
+  logic [13:0] gram_short;
 
-  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_r11 (
-    .clk(clk),
-    .enable(train_at(20)),
-    .a({2'b00, scalar_n1_short}),
-    .b({1'b0, rsqrt_mantissa}),
-    .product(r11_product)
-  );
+  always_comb begin
+    multiply_a[0] = {2'b00, scalar_n1_short};
+    multiply_b[0] = {1'b0, rsqrt_mantissa};
+    multiply_a[1] = scalar_p_short_i;
+    multiply_b[1] = {1'b0, rsqrt_mantissa};
+    multiply_a[2] = scalar_p_short_q;
+    multiply_b[2] = {1'b0, rsqrt_mantissa};
+    if (train_at(22)) begin
+      multiply_a[0] = r12_double_i;
+      multiply_b[0] = {1'b0, scalar_mantissa};
+      multiply_a[1] = r12_double_q;
+      multiply_b[1] = {1'b0, scalar_mantissa};
+    end
+    if (train_at(23)) begin
+      multiply_a[0] = {2'b00, scalar_r11_round};
+      multiply_a[1] = {2'b00, gram_short};
+    end
+    if (train_at(25)) begin
+      multiply_a[0] = root_round;
+      multiply_b[0] = {1'b0, scalar_mantissa};
+    end
+    multiply_addend[0] = '0;
+    multiply_addend[1] = 29'd2048 - 29'(scalar_p_short_i < 0);
+    multiply_addend[2] = 29'd2048 - 29'(scalar_p_short_q < 0);
+    if (train_at(22)) begin
+      multiply_addend[0] = 29'd2048 - 29'(r12_double_i < 0);
+      multiply_addend[1] = 29'd2048 - 29'(r12_double_q < 0);
+    end
+    if (train_at(23)) begin
+      multiply_addend[0] = '0;
+      multiply_addend[1] = 29'd4096;
+    end
+    if (train_at(25)) begin
+      multiply_addend[0] = '0;
+    end
+    multiply_enable[0] = train_at(20) || train_at(22) || train_at(23) || train_at(25);
+    multiply_enable[1] = train_at(20) || train_at(22) || train_at(23);
+    multiply_enable[2] = train_at(20);
+  end
 
-  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_r12_i (
-    .clk(clk),
-    .enable(train_at(20)),
-    .a(scalar_p_short_i),
-    .b({1'b0, rsqrt_mantissa}),
-    .product(r12_product_i)
-  );
+  for (genvar m = 0; m < 3; m++) begin : g_multiply
+    mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_multiply (
+      .clk(clk),
+      .enable(multiply_enable[m]),
+      .a(multiply_a[m]),
+      .b(multiply_b[m]),
+      .addend(multiply_addend[m]),
+      .product(multiply_product[m])
+    );
+  end
 
-  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_r12_q (
-    .clk(clk),
-    .enable(train_at(20)),
-    .a(scalar_p_short_q),
-    .b({1'b0, rsqrt_mantissa}),
-    .product(r12_product_q)
-  );
+  assign r11_product = multiply_product[0];
+  assign projection_product_i = multiply_product[0];
+  assign inverse_product = multiply_product[0];
+  assign r22_product = multiply_product[0];
+  assign r12_product_i = multiply_product[1];
+  assign projection_product_q = multiply_product[1];
+  assign root_product = multiply_product[1];
+  assign r12_product_q = multiply_product[2];
+
+  // the r12, projection and sqrt(G) products carry the half of their rounding by 2^12 or 2^13 from the multiplier
+  function automatic logic signed [15:0] saturate16(input logic signed [28:0] value);
+    if (value > 29'sd32767) return 16'sd32767;
+    if (value < -29'sd32768) return -16'sd32768;
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [11:0] saturate12(input logic signed [28:0] value);
+    if (value > 29'sd2047) return 12'sd2047;
+    if (value < -29'sd2048) return -12'sd2048;
+    return value[11:0];
+  endfunction
+
+  assign r12_double_i = saturate16(r12_product_i >>> 12);
+  assign r12_double_q = saturate16(r12_product_q >>> 12);
+  assign root_round = saturate16(root_product >>> 13);
 
   // r11, r12 and the projection coefficient
+  logic [19:0] scalar_r11_sum;
   logic signed [15:0] r11_field;
   logic signed [15:0] r11_round;
   logic signed [11:0] r12_field_i;
   logic signed [11:0] r12_field_q;
-  logic signed [15:0] r12_double_i;
-  logic signed [15:0] r12_double_q;
-  logic [13:0] scalar_r11_round;
 
-  mudet_round_shift #(.IN_WIDTH(30), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_r11_field (
-    .value({1'b0, r11_product}),
-    .shift(5'(5'd25 - 5'(train_shift[group_of(22)]))),
-    .result(r11_field)
-  );
+  assign r12_field_i = saturate12((r12_product_i + 29'sd6144) >>> 14);
+  assign r12_field_q = saturate12((r12_product_q + 29'sd6144) >>> 14);
 
   mudet_round_shift #(.IN_WIDTH(30), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_r11_round (
     .value({1'b0, r11_product}),
@@ -436,115 +564,71 @@ module mudet_seq
     .result(r11_round)
   );
 
-  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(12), .SHIFT_WIDTH(5)) u_r12_field_i (
-    .value(r12_product_i),
-    .shift(5'd14),
-    .result(r12_field_i)
-  );
-
-  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(12), .SHIFT_WIDTH(5)) u_r12_field_q (
-    .value(r12_product_q),
-    .shift(5'd14),
-    .result(r12_field_q)
-  );
-
-  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_r12_double_i (
-    .value(r12_product_i),
-    .shift(5'd12),
-    .result(r12_double_i)
-  );
-
-  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_r12_double_q (
-    .value(r12_product_q),
-    .shift(5'd12),
-    .result(r12_double_q)
-  );
-
   always_ff @(posedge clk) begin
     if (train_at(22)) begin
-      train_r11[group_of(22)] <= (r11_field > 16'sd4095) ? 12'd4095 : r11_field[11:0];
+      scalar_r11_sum <= round_first(41'({1'b0, r11_product}), 6'(scalar_r11_shift));
       train_r12_i[group_of(22)] <= r12_field_i;
       train_r12_q[group_of(22)] <= r12_field_q;
       scalar_r11_round <= r11_round[13:0];
     end
   end
 
-  logic signed [28:0] projection_product_i;
-  logic signed [28:0] projection_product_q;
-
-  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_projection_i (
-    .clk(clk),
-    .enable(train_at(22)),
-    .a(r12_double_i),
-    .b({1'b0, scalar_mantissa}),
-    .product(projection_product_i)
-  );
-
-  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_projection_q (
-    .clk(clk),
-    .enable(train_at(22)),
-    .a(r12_double_q),
-    .b({1'b0, scalar_mantissa}),
-    .product(projection_product_q)
-  );
-
   logic signed [15:0] projection_i;
   logic signed [15:0] projection_q;
 
-  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_projection_round_i (
-    .value(projection_product_i),
-    .shift(5'd12),
-    .result(projection_i)
-  );
-
-  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_projection_round_q (
-    .value(projection_product_q),
-    .shift(5'd12),
-    .result(projection_q)
-  );
+  assign projection_i = saturate16(projection_product_i >>> 12);
+  assign projection_q = saturate16(projection_product_q >>> 12);
 
   always_ff @(posedge clk) begin
     if (train_at(24)) begin
-      train_projection_i[group_of(24)] <= projection_i;
-      train_projection_q[group_of(24)] <= projection_q;
+      train_projection_i[half_of(24)] <= projection_i;
+      train_projection_q[half_of(24)] <= projection_q;
+    end
+  end
+
+  assign r11_field = round_second(scalar_r11_sum);
+
+  always_ff @(posedge clk) begin
+    if (train_at(23)) begin
+      train_r11[group_of(23)] <= (r11_field > 16'sd4095) ? 12'd4095 : r11_field[11:0];
     end
   end
 
   // results of 1/sqrt(G)
-  logic [4:0] scalar_shift_g;
+  logic signed [6:0] scalar_exponent_base;
+  logic [5:0] scalar_r22_shift;
   logic [77:0] gram_scaled;
-  logic [13:0] gram_short;
+  logic [4:0] gram_shift;
+  logic [4:0] scalar_gram_shift;
 
-  assign gram_scaled = {14'd0, scalar_gram, 12'd0} >> {rsqrt_shift, 1'b0};
-  assign gram_short = gram_scaled[13:0];
+  // G is brought to the scale of its square root ahead of the rsqrt result, with the same shift as the rsqrt unit
+  always_comb begin
+    gram_shift = '0;
+    for (int b = 0; b < 52; b++) begin
+      if (scalar_gram[b]) gram_shift = 5'(b / 2);
+    end
+  end
+
+  assign gram_scaled = {14'd0, scalar_gram, 12'd0} >> {scalar_gram_shift, 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (train_at(18)) begin
+      scalar_gram_shift <= gram_shift;
+    end
+    if (train_at(19)) begin
+      gram_short <= gram_scaled[13:0];
+    end
+  end
 
   logic scalar_gram_zero_late;
 
   always_ff @(posedge clk) begin
     if (train_at(23)) begin
-      scalar_shift_g <= rsqrt_shift;
+      scalar_exponent_base <= 7'sd11 - $signed({3'b000, train_shift[half_of(23)]}) + $signed({2'b00, rsqrt_shift});
+      scalar_r22_shift <= 6'(6'(train_shift[half_of(23)]) + 6'd24 - 6'(rsqrt_shift));
       scalar_gram_zero_late <= scalar_gram_zero;
     end
   end
-
-  logic signed [28:0] inverse_product;
-  logic signed [28:0] root_product;
-
-  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_inverse (
-    .clk(clk),
-    .enable(train_at(23)),
-    .a({2'b00, scalar_r11_round}),
-    .b({1'b0, rsqrt_mantissa}),
-    .product(inverse_product)
-  );
-
-  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_root (
-    .clk(clk),
-    .enable(train_at(23)),
-    .a({2'b00, gram_short}),
-    .b({1'b0, rsqrt_mantissa}),
-    .product(root_product)
-  );
 
   // 1/r22 as a 12-bit mantissa and exponent
   logic [3:0] inverse_width;
@@ -563,7 +647,7 @@ module mudet_seq
 
   always_comb begin
     mantissa2 = inverse_rounded[11:0];
-    exponent2 = 7'sd11 - $signed({3'b000, inverse_width}) - $signed({3'b000, train_shift[group_of(25)]}) + $signed({2'b00, scalar_shift_g});
+    exponent2 = scalar_exponent_base - $signed({3'b000, inverse_width});
     if (inverse_rounded[12]) begin
       mantissa2 = 12'd2048;
       exponent2 = exponent2 - 7'sd1;
@@ -585,8 +669,8 @@ module mudet_seq
     if (train_at(25)) begin
       scalar_mantissa2 <= mantissa2;
       scalar_exponent2 <= exponent2;
-      train_mantissa2[group_of(25)] <= mantissa2;
-      train_shift2[group_of(25)] <= 5'(exponent2 + 7'sd5);
+      train_mantissa2[half_of(25)] <= mantissa2;
+      train_shift2[half_of(25)] <= 5'(exponent2 + 7'sd5);
     end
   end
 
@@ -612,38 +696,22 @@ module mudet_seq
 
   always_ff @(posedge clk) begin
     if (train_at(26)) begin
-      train_inv_r22[group_of(26)] <= inv_r22;
+      train_inv_r22[half_of(26)] <= inv_r22;
     end
   end
 
   // r22 = sqrt(G) / r11
-  logic signed [15:0] root_round;
-  logic signed [28:0] r22_product;
+  logic [19:0] scalar_r22_sum;
   logic signed [15:0] r22_field;
 
-  mudet_round_shift #(.IN_WIDTH(29), .OUT_WIDTH(16), .SHIFT_WIDTH(5)) u_root_round (
-    .value(root_product),
-    .shift(5'd13),
-    .result(root_round)
-  );
-
-  mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_r22 (
-    .clk(clk),
-    .enable(train_at(25)),
-    .a(root_round),
-    .b({1'b0, scalar_mantissa}),
-    .product(r22_product)
-  );
-
-  mudet_round_shift #(.IN_WIDTH(40), .OUT_WIDTH(16), .SHIFT_WIDTH(6)) u_r22_field (
-    .value(40'(r22_product)),
-    .shift(6'(6'(train_shift[group_of(27)]) + 6'd24 - 6'(scalar_shift_g))),
-    .result(r22_field)
-  );
+  assign r22_field = round_second(scalar_r22_sum);
 
   always_ff @(posedge clk) begin
     if (train_at(27)) begin
-      train_r22[group_of(27)] <= scalar_gram_zero_late ? 12'd0 : (r22_field > 16'sd4095) ? 12'd4095 : r22_field[11:0];
+      scalar_r22_sum <= round_first(41'(r22_product), scalar_r22_shift);
+    end
+    if (train_at(28)) begin
+      train_r22[half_of(28)] <= scalar_gram_zero_late ? 12'd0 : (r22_field > 16'sd4095) ? 12'd4095 : r22_field[11:0];
     end
   end
 
@@ -780,12 +848,12 @@ module mudet_seq
         automatic int lane = PROJECTION_LANE[LANES][r];
         automatic int weak_port = WEAK_PORT[LANES][r];
         automatic int strong_port = STRONG_PORT[LANES][r];
-        automatic logic [1:0] group = group_of(PROJECTION_CYCLE[LANES][r]);
+        automatic logic half = half_of(PROJECTION_CYCLE[LANES][r]);
         lane_load[lane] = 1'b1;
-        lane_x[lane][0] = train_projection_i[group];
-        lane_x[lane][1] = train_projection_q[group];
-        lane_x[lane][2] = train_projection_i[group];
-        lane_x[lane][3] = train_projection_q[group];
+        lane_x[lane][0] = train_projection_i[half];
+        lane_x[lane][1] = train_projection_q[half];
+        lane_x[lane][2] = train_projection_i[half];
+        lane_x[lane][3] = train_projection_q[half];
         lane_y[lane][0] = 13'(entry_i(read_data[weak_port]));
         lane_y[lane][1] = 13'(entry_q(read_data[weak_port]));
         lane_y[lane][2] = 13'(entry_q(read_data[weak_port]));
@@ -794,8 +862,8 @@ module mudet_seq
         lane_mode[lane] = MODE_CLEAR;
         lane_init[lane][0] = $signed(read_data[strong_port][23:12]);
         lane_init[lane][1] = $signed(read_data[strong_port][11:0]);
-        lane_init_shift[lane] = 4'(train_shift[group] + 4'd1);
-        lane_bypass_shift[lane] = 6'(train_shift[group]) + 6'd3;
+        lane_init_shift[lane] = 4'(train_shift[half] + 4'd1);
+        lane_bypass_shift[lane] = 6'(train_shift[half]) + 6'd3;
       end
     end
 
@@ -805,19 +873,19 @@ module mudet_seq
         automatic int lane = SCALE_LANE[LANES][r];
         automatic int source = PROJECTION_LANE[LANES][r];
         automatic int port = SCALE_PORT[LANES][r];
-        automatic logic [1:0] group = group_of(SCALE_CYCLE[LANES][r]);
+        automatic logic half = half_of(SCALE_CYCLE[LANES][r]);
         lane_load[lane] = 1'b1;
         lane_x[lane][0] = entry_i(read_data[port]);
         lane_x[lane][1] = entry_q(read_data[port]);
         lane_x[lane][2] = lane_bypass_re[source];
         lane_x[lane][3] = lane_bypass_im[source];
-        lane_y[lane][0] = {1'b0, train_mantissa[group]};
-        lane_y[lane][1] = {1'b0, train_mantissa[group]};
-        lane_y[lane][2] = {1'b0, train_mantissa2[group]};
-        lane_y[lane][3] = {1'b0, train_mantissa2[group]};
+        lane_y[lane][0] = {1'b0, train_mantissa[half]};
+        lane_y[lane][1] = {1'b0, train_mantissa[half]};
+        lane_y[lane][2] = {1'b0, train_mantissa2[half]};
+        lane_y[lane][3] = {1'b0, train_mantissa2[half]};
         lane_mode[lane] = MODE_OUT;
-        lane_out_shift[lane][0] = 6'(train_shift[group]) + 6'd7;
-        lane_out_shift[lane][1] = 6'(train_shift2[group]) + 6'd4;
+        lane_out_shift[lane][0] = 6'(train_shift[half]) + 6'd7;
+        lane_out_shift[lane][1] = 6'(train_shift2[half]) + 6'd4;
         lane_out_width[lane] = WIDTH_10;
       end
     end
@@ -886,11 +954,12 @@ module mudet_seq
 
   always_comb begin
     automatic logic [1:0] group = group_of(QR_WRITE);
+    automatic logic half = half_of(QR_WRITE);
     qr_read = slot == 3'd3 && fetch_pending;
     qr_write = train_at(QR_WRITE);
     qr_address = qr_write ? train_bin[3'(grid - 3'(QR_WRITE / 7))] : next_bin;
-    qr_write_data = {1'b0, train_order[group], train_inv_r22[group], train_inv_r11[group],
-                     train_r12_q[group], train_r12_i[group], train_r22[group], train_r11[group], q_word};
+    qr_write_data = {1'b0, train_order[group], train_inv_r22[half], train_inv_r11[group],
+                     train_r12_q[group], train_r12_i[group], train_r22[half], train_r11[group], q_word};
   end
 
   // normalized record, to the tone buffer and for pilots to the tracker

@@ -10,7 +10,8 @@ module mudet_train
   output logic ltf_write,
   output logic [10:0] ltf_write_address,
   output logic [95:0] ltf_write_data,
-  output logic [23:0] channel [8]
+  output logic [23:0] channel [8],
+  input  logic test_enable
 );
 
   logic first;
@@ -27,6 +28,8 @@ module mudet_train
 
   // HE-LTF 1 to the tone buffer, two register stages for the long bus
   logic first_q;
+  logic first_clk;
+  logic first_q_clk;
   logic [10:0] first_bin_q;
   logic [95:0] first_data_q;
 
@@ -40,15 +43,28 @@ module mudet_train
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (first) begin
-      first_bin_q <= tone.bin;
-      first_data_q <= tone.data;
-    end
-    if (first_q) begin
-      ltf_write_address <= first_bin_q;
-      ltf_write_data <= first_data_q;
-    end
+  clock_gate u_first_gate (
+    .clk(clk),
+    .enable(first),
+    .test_enable(test_enable),
+    .gated_clk(first_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(first_q),
+    .test_enable(test_enable),
+    .gated_clk(first_q_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_bin_q <= tone.bin;
+    first_data_q <= tone.data;
+  end
+
+  always_ff @(posedge first_q_clk) begin
+    ltf_write_address <= first_bin_q;
+    ltf_write_data <= first_data_q;
   end
 
   // HE-LTF 2 against the stored HE-LTF 1
@@ -56,6 +72,9 @@ module mudet_train
   assign ltf_read_address = tone.bin;
 
   logic [4:1] second_q;
+  logic second_clk;
+  logic sign_clk;
+  logic channel_clk;
   logic negative_q;
   logic [95:0] second_data_q;
 
@@ -67,23 +86,42 @@ module mudet_train
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second) begin
-      negative_q <= negative;
-      second_data_q <= tone.data;
-    end
+  clock_gate u_second_gate (
+    .clk(clk),
+    .enable(second),
+    .test_enable(test_enable),
+    .gated_clk(second_clk)
+  );
+
+  clock_gate u_sign_gate (
+    .clk(clk),
+    .enable(second_q[3]),
+    .test_enable(test_enable),
+    .gated_clk(sign_clk)
+  );
+
+  clock_gate u_channel_gate (
+    .clk(clk),
+    .enable(second_q[4]),
+    .test_enable(test_enable),
+    .gated_clk(channel_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    negative_q <= negative;
+    second_data_q <= tone.data;
   end
 
-  // both symbols times the LTF sign, registered where the stored word arrives
-  logic signed [12:0] first_signed [8];
-  logic signed [12:0] second_signed [8];
+  // a negative LTF sign inverts both samples, and the dropped ones cancel in the difference and return as 2 in the sum
+  logic signed [13:0] difference [8];
+  logic signed [13:0] total [8];
 
-  always_ff @(posedge clk) begin
-    if (second_q[3]) begin
-      for (int k = 0; k < 8; k++) begin
-        first_signed[k] <= negative_q ? -13'($signed(ltf_read_data[12*k +: 12])) : 13'($signed(ltf_read_data[12*k +: 12]));
-        second_signed[k] <= negative_q ? -13'($signed(second_data_q[12*k +: 12])) : 13'($signed(second_data_q[12*k +: 12]));
-      end
+  always_ff @(posedge sign_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      automatic logic signed [12:0] first_sample = 13'($signed(ltf_read_data[12*k +: 12])) ^ {13{negative_q}};
+      automatic logic signed [12:0] second_sample = 13'($signed(second_data_q[12*k +: 12])) ^ {13{negative_q}};
+      difference[k] <= 14'(first_sample) - 14'(second_sample);
+      total[k] <= 14'(first_sample) + 14'(second_sample) + (negative_q ? 14'sd2 : 14'sd0);
     end
   end
 
@@ -93,24 +131,22 @@ module mudet_train
 
   for (genvar k = 0; k < 8; k++) begin : g_despread
     mudet_round_shift #(.IN_WIDTH(14), .OUT_WIDTH(12), .SHIFT_WIDTH(1)) u_user0 (
-      .value(14'(first_signed[k]) - 14'(second_signed[k])),
+      .value(difference[k]),
       .shift(1'b1),
       .result(user0[k])
     );
 
     mudet_round_shift #(.IN_WIDTH(14), .OUT_WIDTH(12), .SHIFT_WIDTH(1)) u_user1 (
-      .value(14'(first_signed[k]) + 14'(second_signed[k])),
+      .value(total[k]),
       .shift(1'b1),
       .result(user1[k])
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (second_q[4]) begin
-      for (int r = 0; r < 4; r++) begin
-        channel[r] <= {user0[2*r+1], user0[2*r]};
-        channel[4+r] <= {user1[2*r+1], user1[2*r]};
-      end
+  always_ff @(posedge channel_clk) begin
+    for (int r = 0; r < 4; r++) begin
+      channel[r] <= {user0[2*r+1], user0[2*r]};
+      channel[4+r] <= {user1[2*r+1], user1[2*r]};
     end
   end
 

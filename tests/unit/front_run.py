@@ -173,6 +173,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "front", "unit"))
     arguments = parser.parse_args()
+    arguments.out = os.path.abspath(arguments.out)
     generate(arguments.seed, arguments.out)
     failed = False
     for lanes in arguments.lanes:

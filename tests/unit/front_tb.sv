@@ -31,7 +31,7 @@ module front_tb;
     .clk(clk), .rst(rst), .tone(tone),
     .ltf_read(ltf_read), .ltf_read_address(ltf_read_address), .ltf_read_data(tbuf_data[95:0]),
     .ltf_write(ltf_write), .ltf_write_address(ltf_write_address), .ltf_write_data(ltf_write_data),
-    .channel(channel)
+    .channel(channel), .test_enable(1'b0)
   );
 
   mudet_tbuf u_tbuf (
@@ -77,7 +77,7 @@ module front_tb;
       .mode(lane_mode[l]), .init(lane_init[l]), .init_shift(lane_init_shift[l]), .out_shift(lane_out_shift[l]),
       .out_width(lane_out_width[l]), .bypass_shift(lane_bypass_shift[l]), .acc_re(lane_acc_re[l]),
       .acc_im(lane_acc_im[l]), .bypass_re(lane_bypass_re[l]), .bypass_im(lane_bypass_im[l]),
-      .out_valid(lane_out_valid[l]), .out(lane_out[l])
+      .out_valid(lane_out_valid[l]), .out(lane_out[l]), .test_enable(1'b0)
     );
   end
 
