@@ -10,7 +10,8 @@ module mudet_det (
   input  logic [116:0] tbuf_data,
   output logic [1:0] llr_valid,
   output logic [119:0] llr_data,
-  output logic [10:0] llr_bin
+  output logic [10:0] llr_bin,
+  input  logic test_enable
 );
 
   import mudet_pkg::*;
@@ -56,15 +57,22 @@ module mudet_det (
   logic [10:0] first_bin_held;
   logic [10:0] last_bin_held;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      ranges <= cfg.ranges;
-      modulation <= cfg.modulation;
-      scale <= cfg.llr_scale;
-      parity <= tone.parity;
-      first_bin_held <= first_bin;
-      last_bin_held <= last_bin;
-    end
+  logic symbol_clk;
+
+  clock_gate u_symbol_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(test_enable),
+    .gated_clk(symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk) begin
+    ranges <= cfg.ranges;
+    modulation <= cfg.modulation;
+    scale <= cfg.llr_scale;
+    parity <= tone.parity;
+    first_bin_held <= first_bin;
+    last_bin_held <= last_bin;
   end
 
   logic [1:0][13:0] gain;
@@ -78,7 +86,21 @@ module mudet_det (
     .ratio(ratio)
   );
 
+  logic started;
+  logic constant_clk;
+
   always_ff @(posedge clk) begin
+    started <= start;
+  end
+
+  clock_gate u_constant_gate (
+    .clk(clk),
+    .enable(started),
+    .test_enable(test_enable),
+    .gated_clk(constant_clk)
+  );
+
+  always_ff @(posedge constant_clk) begin
     gain_held <= gain;
     ratio_held <= ratio;
   end
@@ -144,7 +166,7 @@ module mudet_det (
   end
 
   // phase of each user and of their difference at the bin in flight
-  logic signed [19:0] slope [2];
+  logic [1:0][19:0] slope;
   logic [1:0][23:0] theta;
   logic [23:0] theta_difference;
   logic load;
@@ -159,6 +181,23 @@ module mudet_det (
       load <= track.valid;
     end
   end
+
+  logic slope_clk;
+  logic theta_clk;
+
+  clock_gate u_slope_gate (
+    .clk(clk),
+    .enable(track.valid),
+    .test_enable(test_enable),
+    .gated_clk(slope_clk)
+  );
+
+  clock_gate u_theta_gate (
+    .clk(clk),
+    .enable(load || read_pipe[5]),
+    .test_enable(test_enable),
+    .gated_clk(theta_clk)
+  );
 
   for (genvar u = 0; u < 2; u++) begin : g_theta
     logic signed [31:0] low;
@@ -176,19 +215,17 @@ module mudet_det (
       .high(high)
     );
 
-    always_ff @(posedge clk) begin
-      if (track.valid) begin
-        slope[u] <= track.slope[u];
-      end
+    always_ff @(posedge slope_clk) begin
+      slope[u] <= track.slope[u];
     end
 
     // theta carries the rounding offset of the table index, and steps only after the
     // three uses of the bin's phasors
-    always_ff @(posedge clk) begin
+    always_ff @(posedge theta_clk) begin
       if (load) begin
         theta[u] <= {track.phase[u], 8'd0} + low[23:0] + high[23:0] + 24'd8192;
-      end else if (read_pipe[5]) begin
-        theta[u] <= theta[u] + 24'(slope[u]);
+      end else begin
+        theta[u] <= theta[u] + 24'($signed(slope[u]));
       end
     end
   end
@@ -221,16 +258,29 @@ module mudet_det (
   logic [11:0] radius_weak_4;
   logic [13:0] gain_weak_4;
   logic [1:0][15:0] scale_4;
+  logic signed [11:0] cancel_re;
+  logic signed [11:0] cancel_im;
+  logic signed [17:0] cancel_ratio;
 
-  always_ff @(posedge clk) begin
-    if (first_cycle) begin
-      weak_re_4 <= record.weak_re;
-      weak_im_4 <= record.weak_im;
-      radius_weak_4 <= record.r_weak;
-      gain_weak_4 <= gain_held[!order];
-      scale_4[0] <= scale[order];
-      scale_4[1] <= scale[!order];
-    end
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(first_cycle),
+    .test_enable(test_enable),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    weak_re_4 <= record.weak_re;
+    weak_im_4 <= record.weak_im;
+    radius_weak_4 <= record.r_weak;
+    gain_weak_4 <= gain_held[!order];
+    scale_4[0] <= scale[order];
+    scale_4[1] <= scale[!order];
+    cancel_re <= record.cancel_re;
+    cancel_im <= record.cancel_im;
+    cancel_ratio <= $signed({1'b0, ratio_held[order]});
   end
 
   // grid scaling and r squared, from operand registers loaded with the stronger row in the
@@ -238,21 +288,24 @@ module mudet_det (
   logic signed [15:0] grid_re;
   logic signed [15:0] grid_im;
   logic signed [14:0] grid_gain;
-  logic signed [11:0] cancel_re;
-  logic signed [11:0] cancel_im;
-  logic signed [17:0] cancel_ratio;
   logic signed [12:0] radius;
 
   assign radius = $signed({1'b0, first_cycle ? record.r_strong : radius_weak_4});
 
-  always_ff @(posedge clk) begin
+  logic grid_clk;
+
+  clock_gate u_grid_gate (
+    .clk(clk),
+    .enable(first_cycle || read_pipe[3]),
+    .test_enable(test_enable),
+    .gated_clk(grid_clk)
+  );
+
+  always_ff @(posedge grid_clk) begin
     if (first_cycle) begin
       grid_re <= record.strong_re;
       grid_im <= record.strong_im;
       grid_gain <= $signed({1'b0, gain_held[order]});
-      cancel_re <= record.cancel_re;
-      cancel_im <= record.cancel_im;
-      cancel_ratio <= $signed({1'b0, ratio_held[order]});
     end else begin
       grid_re <= weak_re_4;
       grid_im <= weak_im_4;
@@ -315,17 +368,33 @@ module mudet_det (
   logic signed [17:0] cancel_grid_re;
   logic signed [17:0] cancel_grid_im;
 
-  always_ff @(posedge clk) begin
-    if (read_pipe[4]) begin
-      strong_grid_re <= grid_re_sum[29:12];
-      strong_grid_im <= grid_im_sum[29:12];
-      cancel_grid_re <= cancel_re_sum[29:12];
-      cancel_grid_im <= cancel_im_sum[29:12];
-    end
-    if (read_pipe[5]) begin
-      weak_grid_re <= grid_re_sum[29:12];
-      weak_grid_im <= grid_im_sum[29:12];
-    end
+  logic strong_grid_clk;
+  logic weak_grid_clk;
+
+  clock_gate u_strong_grid_gate (
+    .clk(clk),
+    .enable(read_pipe[4]),
+    .test_enable(test_enable),
+    .gated_clk(strong_grid_clk)
+  );
+
+  clock_gate u_weak_grid_gate (
+    .clk(clk),
+    .enable(read_pipe[5]),
+    .test_enable(test_enable),
+    .gated_clk(weak_grid_clk)
+  );
+
+  always_ff @(posedge strong_grid_clk) begin
+    strong_grid_re <= grid_re_sum[29:12];
+    strong_grid_im <= grid_im_sum[29:12];
+    cancel_grid_re <= cancel_re_sum[29:12];
+    cancel_grid_im <= cancel_im_sum[29:12];
+  end
+
+  always_ff @(posedge weak_grid_clk) begin
+    weak_grid_re <= grid_re_sum[29:12];
+    weak_grid_im <= grid_im_sum[29:12];
   end
 
   // LLR weight of each row: r squared times the LLR scale
@@ -355,13 +424,29 @@ module mudet_det (
 
   assign weight_limited = (|weight_full[25:16]) ? 16'hffff : weight_full[15:0];
 
-  always_ff @(posedge clk) begin
-    if (read_pipe[6]) begin
-      weight_strong <= weight_limited;
-    end
-    if (read_pipe[7]) begin
-      weight_weak <= weight_limited;
-    end
+  logic weight_strong_clk;
+  logic weight_weak_clk;
+
+  clock_gate u_weight_strong_gate (
+    .clk(clk),
+    .enable(read_pipe[6]),
+    .test_enable(test_enable),
+    .gated_clk(weight_strong_clk)
+  );
+
+  clock_gate u_weight_weak_gate (
+    .clk(clk),
+    .enable(read_pipe[7]),
+    .test_enable(test_enable),
+    .gated_clk(weight_weak_clk)
+  );
+
+  always_ff @(posedge weight_strong_clk) begin
+    weight_strong <= weight_limited;
+  end
+
+  always_ff @(posedge weight_weak_clk) begin
+    weight_weak <= weight_limited;
   end
 
   // one sine table and one complex multiplier: stronger row, then the cancel coefficient,
@@ -458,8 +543,8 @@ module mudet_det (
 
   logic [1:0][17:0] strong_y;
   logic [1:0][17:0] strong_next;
-  logic signed [17:0] cancel_rotated [2];
-  logic signed [18:0] weak_rotated [2];
+  logic [1:0][17:0] cancel_rotated;
+  logic [1:0][18:0] weak_rotated;
   logic signed [21:0] rounded [2];
 
   assign rounded[0] = rotated_re_rounded;
@@ -477,18 +562,43 @@ module mudet_det (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < 2; d++) begin
-      if (read_pipe[7]) begin
-        strong_y[d] <= strong_next[d];
-      end
-      if (read_pipe[8]) begin
-        cancel_rotated[d] <= rounded[d][17:0];
-      end
-      if (read_pipe[9]) begin
-        weak_rotated[d] <= rounded[d][18:0];
-      end
-    end
+  logic strong_y_clk;
+  logic cancel_rotated_clk;
+  logic weak_rotated_clk;
+
+  clock_gate u_strong_y_gate (
+    .clk(clk),
+    .enable(read_pipe[7]),
+    .test_enable(test_enable),
+    .gated_clk(strong_y_clk)
+  );
+
+  clock_gate u_cancel_rotated_gate (
+    .clk(clk),
+    .enable(read_pipe[8]),
+    .test_enable(test_enable),
+    .gated_clk(cancel_rotated_clk)
+  );
+
+  clock_gate u_weak_rotated_gate (
+    .clk(clk),
+    .enable(read_pipe[9]),
+    .test_enable(test_enable),
+    .gated_clk(weak_rotated_clk)
+  );
+
+  always_ff @(posedge strong_y_clk) begin
+    strong_y <= strong_next;
+  end
+
+  always_ff @(posedge cancel_rotated_clk) begin
+    cancel_rotated[0] <= rounded[0][17:0];
+    cancel_rotated[1] <= rounded[1][17:0];
+  end
+
+  always_ff @(posedge weak_rotated_clk) begin
+    weak_rotated[0] <= rounded[0][18:0];
+    weak_rotated[1] <= rounded[1][18:0];
   end
 
   // slice the stronger user
@@ -544,18 +654,18 @@ module mudet_det (
   logic signed [23:0] term_ir;
 
   always_ff @(posedge clk) begin
-    term_rr <= cancel_rotated[0] * point_10[0];
-    term_ii <= cancel_rotated[1] * point_10[1];
-    term_ri <= cancel_rotated[0] * point_10[1];
-    term_ir <= cancel_rotated[1] * point_10[0];
+    term_rr <= $signed(cancel_rotated[0]) * point_10[0];
+    term_ii <= $signed(cancel_rotated[1]) * point_10[1];
+    term_ri <= $signed(cancel_rotated[0]) * point_10[1];
+    term_ir <= $signed(cancel_rotated[1]) * point_10[0];
   end
 
   logic signed [25:0] weak_difference [2];
   logic [1:0][17:0] weak_next;
   logic [1:0][17:0] weak_y;
 
-  assign weak_difference[0] = 26'(weak_rotated[0]) - 26'(term_rr) + 26'(term_ii);
-  assign weak_difference[1] = 26'(weak_rotated[1]) - 26'(term_ri) - 26'(term_ir);
+  assign weak_difference[0] = 26'($signed(weak_rotated[0])) - 26'(term_rr) + 26'(term_ii);
+  assign weak_difference[1] = 26'($signed(weak_rotated[1])) - 26'(term_ri) - 26'(term_ir);
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
@@ -569,10 +679,17 @@ module mudet_det (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pipe[10]) begin
-      weak_y <= weak_next;
-    end
+  logic weak_y_clk;
+
+  clock_gate u_weak_y_gate (
+    .clk(clk),
+    .enable(read_pipe[10]),
+    .test_enable(test_enable),
+    .gated_clk(weak_y_clk)
+  );
+
+  always_ff @(posedge weak_y_clk) begin
+    weak_y <= weak_next;
   end
 
   // one LLR unit takes a dimension per cycle: stronger user in bin cycles 9 and 10, weaker in 12 and 13,
@@ -582,7 +699,16 @@ module mudet_det (
   logic [2:0] issue_modulation;
   logic [4:0][5:0] units;
 
-  always_ff @(posedge clk) begin
+  logic issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(read_pipe[7] || read_pipe[8] || read_pipe[10] || read_pipe[11]),
+    .test_enable(test_enable),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (read_pipe[7]) begin
       issue_y <= strong_next[0];
       issue_weight <= weight_strong;
@@ -593,7 +719,7 @@ module mudet_det (
       issue_y <= weak_next[0];
       issue_weight <= weight_weak;
       issue_modulation <= modulation[!order_pipe[7]];
-    end else if (read_pipe[11]) begin
+    end else begin
       issue_y <= weak_y[1];
     end
   end
@@ -610,16 +736,41 @@ module mudet_det (
   logic [4:0][5:0] strong_quadrature;
   logic [4:0][5:0] weak_in_phase;
 
-  always_ff @(posedge clk) begin
-    if (read_pipe[13]) begin
-      strong_in_phase <= units;
-    end
-    if (read_pipe[14]) begin
-      strong_quadrature <= units;
-    end
-    if (read_pipe[16]) begin
-      weak_in_phase <= units;
-    end
+  logic strong_in_phase_clk;
+  logic strong_quadrature_clk;
+  logic weak_in_phase_clk;
+
+  clock_gate u_strong_in_phase_gate (
+    .clk(clk),
+    .enable(read_pipe[13]),
+    .test_enable(test_enable),
+    .gated_clk(strong_in_phase_clk)
+  );
+
+  clock_gate u_strong_quadrature_gate (
+    .clk(clk),
+    .enable(read_pipe[14]),
+    .test_enable(test_enable),
+    .gated_clk(strong_quadrature_clk)
+  );
+
+  clock_gate u_weak_in_phase_gate (
+    .clk(clk),
+    .enable(read_pipe[16]),
+    .test_enable(test_enable),
+    .gated_clk(weak_in_phase_clk)
+  );
+
+  always_ff @(posedge strong_in_phase_clk) begin
+    strong_in_phase <= units;
+  end
+
+  always_ff @(posedge strong_quadrature_clk) begin
+    strong_quadrature <= units;
+  end
+
+  always_ff @(posedge weak_in_phase_clk) begin
+    weak_in_phase <= units;
   end
 
   // b0 first: in-phase bits, then quadrature bits

@@ -32,7 +32,8 @@ module mudet_tbuf
     end
     if (ltf_write) begin
       address = ltf_write_address;
-      write_data = {21'd0, ltf_write_data};
+      // parity 1 marks the word stale for data symbol 0, whose parity is 0
+      write_data = {2'b00, 1'b1, 18'd0, ltf_write_data};
     end
     if (record_write) begin
       address = record_address;

@@ -4,7 +4,8 @@ module mudet_track (
   input  mudet_pkg::cfg_t cfg,
   input  mudet_pkg::tone_t tone,
   input  mudet_pkg::pilot_record_t pilot,
-  output mudet_pkg::track_t track
+  output mudet_pkg::track_t track,
+  input  logic test_enable
 );
 
   import mudet_pkg::*;
@@ -52,8 +53,8 @@ module mudet_track (
 
   // loop state
   logic [1:0][15:0] predicted;
-  logic signed [19:0] slope [2];
-  logic signed [23:0] frequency [2];
+  logic [1:0][19:0] slope;
+  logic [1:0][23:0] frequency;
 
   // phases at the pilot bin, from the tone ahead of its record, user 0 first
   logic [5:0] phase_pipe;
@@ -70,10 +71,17 @@ module mudet_track (
 
   assign bin_offset = $signed({1'b0, tone.bin}) - 12'sd1024;
 
-  always_ff @(posedge clk) begin
-    if (pilot_tone) begin
-      bin_offset_held <= bin_offset;
-    end
+  logic offset_clk;
+
+  clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(pilot_tone),
+    .test_enable(test_enable),
+    .gated_clk(offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    bin_offset_held <= bin_offset;
   end
 
   logic [1:0][23:0] theta;
@@ -88,7 +96,7 @@ module mudet_track (
     .LOW_WIDTH(6)
   ) u_theta (
     .clk(clk),
-    .a(phase_pipe[0] ? slope[1] : slope[0]),
+    .a(phase_pipe[0] ? $signed(slope[1]) : $signed(slope[0])),
     .b(phase_pipe[0] ? bin_offset_held : bin_offset),
     .low(theta_low),
     .high(theta_high)
@@ -96,16 +104,27 @@ module mudet_track (
 
   assign theta_sum = {predicted[phase_pipe[1]], 8'd0} + theta_low[23:0] + theta_high[23:0] + 24'd8192;
 
-  always_ff @(posedge clk) begin
-    if (phase_pipe[0]) begin
-      theta[0] <= theta_sum;
-    end
-    if (phase_pipe[1]) begin
-      theta[1] <= theta_sum;
-    end
-    if (phase_pipe[2]) begin
-      theta_difference <= theta[1] - theta[0] + 24'd8192;
-    end
+  logic [2:0] theta_clk;
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_theta_gate
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(phase_pipe[stage]),
+      .test_enable(test_enable),
+      .gated_clk(theta_clk[stage])
+    );
+  end
+
+  always_ff @(posedge theta_clk[0]) begin
+    theta[0] <= theta_sum;
+  end
+
+  always_ff @(posedge theta_clk[1]) begin
+    theta[1] <= theta_sum;
+  end
+
+  always_ff @(posedge theta_clk[2]) begin
+    theta_difference <= theta[1] - theta[0] + 24'd8192;
   end
 
   // one sine table serves the three phasors in turn
@@ -130,42 +149,51 @@ module mudet_track (
     .sine(table_sine)
   );
 
-  logic signed [12:0] rotation_cosine [2];
-  logic signed [12:0] rotation_sine [2];
+  logic [1:0][12:0] rotation_cosine;
+  logic [1:0][12:0] rotation_sine;
   logic signed [12:0] cross_cosine;
   logic signed [12:0] cross_sine;
 
-  always_ff @(posedge clk) begin
-    if (phase_pipe[3]) begin
-      rotation_cosine[0] <= table_cosine;
-      rotation_sine[0] <= table_sine;
-    end
-    if (phase_pipe[4]) begin
-      rotation_cosine[1] <= table_cosine;
-      rotation_sine[1] <= table_sine;
-    end
-    if (phase_pipe[5]) begin
-      cross_cosine <= table_cosine;
-      cross_sine <= table_sine;
-    end
+  logic [2:0] phasor_clk;
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_phasor_gate
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(phase_pipe[stage + 3]),
+      .test_enable(test_enable),
+      .gated_clk(phasor_clk[stage])
+    );
   end
 
-  // pilot record: phase error of each user
+  always_ff @(posedge phasor_clk[0]) begin
+    rotation_cosine[0] <= table_cosine;
+    rotation_sine[0] <= table_sine;
+  end
+
+  always_ff @(posedge phasor_clk[1]) begin
+    rotation_cosine[1] <= table_cosine;
+    rotation_sine[1] <= table_sine;
+  end
+
+  always_ff @(posedge phasor_clk[2]) begin
+    cross_cosine <= table_cosine;
+    cross_sine <= table_sine;
+  end
+
+  // pilot value signs of the record
   record_t record;
   logic order;
   pilot_entry_t entry;
   logic map_negative;
   logic [1:0] negative;
-
   pilot_entry_t [PILOTS-1:0] pilots;
+  logic [7:0] pilot_map;
+  logic [2:0] map_position;
 
   assign record = pilot.record;
   assign order = record.order;
   assign pilots = cfg.pilots;
   assign entry = pilots[pilot.index];
-  logic [7:0] pilot_map;
-  logic [2:0] map_position;
-
   assign pilot_map = cfg.pilot_map;
   assign map_position = entry.map_index + symbol_mapping;
   assign map_negative = pilot_map[map_position];
@@ -178,7 +206,10 @@ module mudet_track (
   logic order_3;
   logic negative_strong_1;
   logic negative_weak_1;
+  logic negative_strong_2;
+  logic negative_weak_2;
   logic cancel_negative_1;
+  logic cancel_negative_2;
   logic [4:0] index_1;
   logic [4:0] index_2;
   logic [4:0] index_3;
@@ -198,86 +229,123 @@ module mudet_track (
     order_3 <= order_2;
     negative_strong_1 <= negative[order];
     negative_weak_1 <= negative[!order];
+    negative_strong_2 <= negative_strong_1;
+    negative_weak_2 <= negative_weak_1;
     cancel_negative_1 <= !order;
+    cancel_negative_2 <= cancel_negative_1;
     index_1 <= pilot.index;
     index_2 <= index_1;
     index_3 <= index_2;
     weight_entry <= pilots[index_3];
   end
 
-  logic signed [12:0] strong_cosine;
+  // three multipliers, one per row, take the cosine term in the record cycle and the
+  // sine term in the next. The sines are held with the record because the phasors of a
+  // pilot seven cycles later are loaded at the end of the record cycle.
+  logic record_clk;
+  logic signed [15:0] strong_re_held;
+  logic signed [15:0] weak_re_held;
+  logic signed [11:0] cancel_re_held;
   logic signed [12:0] strong_sine;
-  logic signed [12:0] weak_cosine;
   logic signed [12:0] weak_sine;
+  logic signed [12:0] cancel_sine;
 
-  assign strong_cosine = rotation_cosine[order];
-  assign strong_sine = rotation_sine[order];
-  assign weak_cosine = rotation_cosine[!order];
-  assign weak_sine = rotation_sine[!order];
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(pilot.valid),
+    .test_enable(test_enable),
+    .gated_clk(record_clk)
+  );
 
-  logic signed [28:0] strong_a_low;
-  logic signed [28:0] strong_a_high;
-  logic signed [28:0] strong_b_low;
-  logic signed [28:0] strong_b_high;
-  logic signed [28:0] weak_a_low;
-  logic signed [28:0] weak_a_high;
-  logic signed [28:0] weak_b_low;
-  logic signed [28:0] weak_b_high;
-  logic signed [24:0] cancel_a_low;
-  logic signed [24:0] cancel_a_high;
-  logic signed [24:0] cancel_b_low;
-  logic signed [24:0] cancel_b_high;
-
-  mudet_partial #(.A_WIDTH(16), .B_WIDTH(13), .LOW_WIDTH(6)) u_strong_a (
-    .clk(clk), .a(record.strong_im), .b(strong_cosine), .low(strong_a_low), .high(strong_a_high));
-  mudet_partial #(.A_WIDTH(16), .B_WIDTH(13), .LOW_WIDTH(6)) u_strong_b (
-    .clk(clk), .a(record.strong_re), .b(strong_sine), .low(strong_b_low), .high(strong_b_high));
-  mudet_partial #(.A_WIDTH(16), .B_WIDTH(13), .LOW_WIDTH(6)) u_weak_a (
-    .clk(clk), .a(record.weak_im), .b(weak_cosine), .low(weak_a_low), .high(weak_a_high));
-  mudet_partial #(.A_WIDTH(16), .B_WIDTH(13), .LOW_WIDTH(6)) u_weak_b (
-    .clk(clk), .a(record.weak_re), .b(weak_sine), .low(weak_b_low), .high(weak_b_high));
-  mudet_partial #(.A_WIDTH(12), .B_WIDTH(13), .LOW_WIDTH(6)) u_cancel_a (
-    .clk(clk), .a(record.cancel_re), .b(cross_sine), .low(cancel_a_low), .high(cancel_a_high));
-  mudet_partial #(.A_WIDTH(12), .B_WIDTH(13), .LOW_WIDTH(6)) u_cancel_b (
-    .clk(clk), .a(record.cancel_im), .b(cross_cosine), .low(cancel_b_low), .high(cancel_b_high));
-
-  // imaginary parts of the derotated rows and of the rotated cancel coefficient
-  logic signed [29:0] strong_imaginary;
-  logic signed [29:0] weak_imaginary;
-  logic signed [25:0] cancel_imaginary;
-
-  always_ff @(posedge clk) begin
-    strong_imaginary <= 30'(strong_a_low) + 30'(strong_a_high) - 30'(strong_b_low) - 30'(strong_b_high);
-    weak_imaginary <= 30'(weak_a_low) + 30'(weak_a_high) - 30'(weak_b_low) - 30'(weak_b_high);
-    if (cancel_negative_1) begin
-      cancel_imaginary <= 26'(cancel_b_low) + 26'(cancel_b_high) - 26'(cancel_a_low) - 26'(cancel_a_high);
-    end else begin
-      cancel_imaginary <= 26'(cancel_b_low) + 26'(cancel_b_high) + 26'(cancel_a_low) + 26'(cancel_a_high);
-    end
+  always_ff @(posedge record_clk) begin
+    strong_re_held <= record.strong_re;
+    weak_re_held <= record.weak_re;
+    cancel_re_held <= record.cancel_re;
+    strong_sine <= rotation_sine[order];
+    weak_sine <= rotation_sine[!order];
+    cancel_sine <= cross_sine;
   end
 
-  logic negative_strong_2;
-  logic negative_weak_2;
+  logic second;
+  logic signed [12:0] strong_cosine;
+  logic signed [12:0] weak_cosine;
+
+  assign second = error_pipe[0];
+  assign strong_cosine = rotation_cosine[order];
+  assign weak_cosine = rotation_cosine[!order];
+
+  logic signed [15:0] strong_operand;
+  logic signed [12:0] strong_phasor;
+  logic signed [15:0] weak_operand;
+  logic signed [12:0] weak_phasor;
+  logic signed [11:0] cancel_operand;
+  logic signed [12:0] cancel_phasor;
+
+  assign strong_operand = second ? strong_re_held : record.strong_im;
+  assign strong_phasor = second ? strong_sine : strong_cosine;
+  assign weak_operand = second ? weak_re_held : record.weak_im;
+  assign weak_phasor = second ? weak_sine : weak_cosine;
+  assign cancel_operand = second ? cancel_re_held : record.cancel_im;
+  assign cancel_phasor = second ? cancel_sine : cross_cosine;
+
+  logic signed [28:0] strong_low;
+  logic signed [28:0] strong_high;
+  logic signed [28:0] weak_low;
+  logic signed [28:0] weak_high;
+  logic signed [24:0] cancel_low;
+  logic signed [24:0] cancel_high;
+
+  mudet_partial #(.A_WIDTH(16), .B_WIDTH(13), .LOW_WIDTH(6)) u_strong (
+    .clk(clk), .a(strong_operand), .b(strong_phasor), .low(strong_low), .high(strong_high));
+  mudet_partial #(.A_WIDTH(16), .B_WIDTH(13), .LOW_WIDTH(6)) u_weak (
+    .clk(clk), .a(weak_operand), .b(weak_phasor), .low(weak_low), .high(weak_high));
+  mudet_partial #(.A_WIDTH(12), .B_WIDTH(13), .LOW_WIDTH(6)) u_cancel (
+    .clk(clk), .a(cancel_operand), .b(cancel_phasor), .low(cancel_low), .high(cancel_high));
+
+  logic signed [28:0] strong_first;
+  logic signed [28:0] weak_first;
+  logic signed [24:0] cancel_first;
+
+  always_ff @(posedge clk) begin
+    strong_first <= strong_low + strong_high;
+    weak_first <= weak_low + weak_high;
+    cancel_first <= cancel_low + cancel_high;
+  end
+
+  // imaginary parts with the pilot signs, and the known pilot of the stronger user removed
+  // from the weaker row; every term is negated as two's complement inside one sum
+  logic negate_weak;
+  logic negate_cancel;
+  logic negate_cancel_second;
+  logic [31:0] strong_terms [3];
+  logic [31:0] weak_terms [6];
+  logic [2:0] strong_count;
+  logic [2:0] weak_count;
   logic signed [30:0] strong_error;
   logic signed [31:0] weak_error;
-  logic signed [31:0] weak_signed;
-  logic signed [31:0] cancel_scaled;
+
+  assign negate_weak = negative_weak_2;
+  assign negate_cancel = !(negative_strong_2 ^ negative_weak_2);
+  assign negate_cancel_second = negate_cancel ^ cancel_negative_2;
+
+  assign strong_terms[0] = 32'(strong_first) ^ {32{negative_strong_2}};
+  assign strong_terms[1] = 32'(strong_low) ^ {32{!negative_strong_2}};
+  assign strong_terms[2] = 32'(strong_high) ^ {32{!negative_strong_2}};
+  assign strong_count = negative_strong_2 ? 3'd1 : 3'd2;
+
+  assign weak_terms[0] = 32'(weak_first) ^ {32{negate_weak}};
+  assign weak_terms[1] = 32'(weak_low) ^ {32{!negate_weak}};
+  assign weak_terms[2] = 32'(weak_high) ^ {32{!negate_weak}};
+  assign weak_terms[3] = (32'(cancel_first) <<< 3) ^ {32{negate_cancel}};
+  assign weak_terms[4] = (32'(cancel_low) <<< 3) ^ {32{negate_cancel_second}};
+  assign weak_terms[5] = (32'(cancel_high) <<< 3) ^ {32{negate_cancel_second}};
+  assign weak_count = 3'(negate_weak) + 3'(!negate_weak) + 3'(!negate_weak) + 3'(negate_cancel)
+                    + 3'(negate_cancel_second) + 3'(negate_cancel_second);
 
   always_ff @(posedge clk) begin
-    negative_strong_2 <= negative_strong_1;
-    negative_weak_2 <= negative_weak_1;
-  end
-
-  assign weak_signed = negative_weak_2 ? -32'(weak_imaginary) : 32'(weak_imaginary);
-  assign cancel_scaled = 32'(cancel_imaginary) <<< 3;
-
-  always_ff @(posedge clk) begin
-    strong_error <= negative_strong_2 ? -31'(strong_imaginary) : 31'(strong_imaginary);
-    if (negative_strong_2 ^ negative_weak_2) begin
-      weak_error <= weak_signed + cancel_scaled;
-    end else begin
-      weak_error <= weak_signed - cancel_scaled;
-    end
+    strong_error <= 31'(strong_terms[0] + strong_terms[1] + strong_terms[2] + 32'(strong_count));
+    weak_error <= weak_terms[0] + weak_terms[1] + weak_terms[2] + weak_terms[3] + weak_terms[4]
+                + weak_terms[5] + 32'(weak_count);
   end
 
   logic signed [12:0] strong_rounded;
@@ -296,10 +364,6 @@ module mudet_track (
   end
 
   // weighted sums per user, saturating at 24 bits
-  logic signed [23:0] phase_sum [2];
-  logic signed [23:0] slope_sum [2];
-  logic update;
-
   logic [20:0] update_pipe;
 
   always_ff @(posedge clk) begin
@@ -310,8 +374,20 @@ module mudet_track (
     end
   end
 
-  // the sums are kept one more cycle for the frequency gain
-  assign update = update_pipe[17];
+  logic sum_clk;
+  logic clear_sums;
+  logic signed [23:0] phase_sum [2];
+  logic signed [23:0] slope_sum [2];
+
+  // the sums stay until the frequency products have been issued
+  assign clear_sums = rst || packet_start || update_pipe[18];
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(clear_sums || error_pipe[4]),
+    .test_enable(test_enable),
+    .gated_clk(sum_clk)
+  );
 
   for (genvar u = 0; u < 2; u++) begin : g_sum
     logic signed [24:0] phase_low;
@@ -330,11 +406,11 @@ module mudet_track (
     assign phase_next = 26'(phase_sum[u]) + 26'(phase_low) + 26'(phase_high);
     assign slope_next = 26'(slope_sum[u]) + 26'(slope_low) + 26'(slope_high);
 
-    always_ff @(posedge clk) begin
-      if (rst || packet_start || update) begin
+    always_ff @(posedge sum_clk) begin
+      if (clear_sums) begin
         phase_sum[u] <= '0;
         slope_sum[u] <= '0;
-      end else if (error_pipe[4]) begin
+      end else begin
         if (!phase_next[25] && |phase_next[24:23]) begin
           phase_sum[u] <= 24'sd8388607;
         end else if (phase_next[25] && !(&phase_next[24:23])) begin
@@ -353,96 +429,100 @@ module mudet_track (
     end
   end
 
-  // loop filter
-  logic [1:0][15:0] phase_step;
-  logic signed [23:0] frequency_step [2];
-  logic signed [15:0] slope_step [2];
+  // loop filter: one multiplier per user takes the slope gain, the phase gain and the
+  // frequency gain in turn, and each step is added to the state as it is rounded
+  logic [7:0] gain;
+
+  always_comb begin
+    if (update_pipe[17]) begin
+      gain = cfg.phase_gain;
+    end else if (update_pipe[18]) begin
+      gain = cfg.frequency_gain;
+    end else begin
+      gain = cfg.slope_gain;
+    end
+  end
+
+  logic phase_load;
+  logic slope_load;
+  logic frequency_load;
+  logic predict_load;
+
+  assign slope_load = update_pipe[17];
+  assign phase_load = update_pipe[18];
+  assign frequency_load = update_pipe[19];
+  assign predict_load = update_pipe[20];
+
+  logic state_clk;
+
+  clock_gate u_state_gate (
+    .clk(clk),
+    .enable(rst || packet_start || phase_load || slope_load || frequency_load || predict_load),
+    .test_enable(test_enable),
+    .gated_clk(state_clk)
+  );
 
   for (genvar u = 0; u < 2; u++) begin : g_loop
-    logic signed [32:0] phase_gain_low;
-    logic signed [32:0] phase_gain_high;
-    logic signed [32:0] slope_gain_low;
-    logic signed [32:0] slope_gain_high;
-    logic [7:0] gain;
+    logic signed [23:0] factor;
+    logic signed [32:0] gain_low;
+    logic signed [32:0] gain_high;
+    logic factor_negative;
 
-    assign gain = update_pipe[16] ? cfg.phase_gain : cfg.frequency_gain;
+    assign factor = update_pipe[16] ? slope_sum[u] : phase_sum[u];
 
-    mudet_partial #(.A_WIDTH(24), .B_WIDTH(9), .LOW_WIDTH(4)) u_phase_gain (
-      .clk(clk), .a(phase_sum[u]), .b($signed({1'b0, gain})),
-      .low(phase_gain_low), .high(phase_gain_high));
-    mudet_partial #(.A_WIDTH(24), .B_WIDTH(9), .LOW_WIDTH(4)) u_slope_gain (
-      .clk(clk), .a(slope_sum[u]), .b($signed({1'b0, cfg.slope_gain})),
-      .low(slope_gain_low), .high(slope_gain_high));
-
-    logic phase_negative;
-    logic slope_negative;
+    mudet_partial #(.A_WIDTH(24), .B_WIDTH(9), .LOW_WIDTH(4)) u_gain (
+      .clk(clk), .a(factor), .b($signed({1'b0, gain})), .low(gain_low), .high(gain_high));
 
     always_ff @(posedge clk) begin
-      phase_negative <= phase_sum[u][23];
-      slope_negative <= slope_sum[u][23];
+      factor_negative <= factor[23];
     end
 
-    // the gains are not negative, so the product has the sign of the sum
-    logic signed [32:0] phase_product;
-    logic signed [32:0] frequency_product;
-    logic signed [32:0] slope_product;
-
-    assign phase_product = phase_gain_low + phase_gain_high + 33'sd32768 - $signed({1'b0, phase_negative});
-    assign frequency_product = phase_gain_low + phase_gain_high + 33'sd256 - $signed({1'b0, phase_negative});
-    assign slope_product = slope_gain_low + slope_gain_high + 33'sd65536 - $signed({1'b0, slope_negative});
-
-    always_ff @(posedge clk) begin
-      if (update_pipe[17]) begin
-        phase_step[u] <= phase_product[31:16];
-        slope_step[u] <= slope_product[32:17];
-      end
-      if (update_pipe[18]) begin
-        frequency_step[u] <= frequency_product[32:9];
-      end
-    end
-
+    // the gains are not negative, so the product has the sign of its sum
+    logic [31:0] phase_total;
+    logic signed [37:0] slope_total;
+    logic signed [33:0] frequency_total;
     logic signed [20:0] slope_sum_next;
     logic signed [24:0] frequency_sum_next;
-    logic signed [19:0] slope_next;
-    logic signed [23:0] frequency_next;
-    logic signed [16:0] frequency_rounded;
+    logic [23:0] predict_total;
 
-    assign slope_sum_next = 21'(slope[u]) + 21'(slope_step[u]);
-    assign frequency_sum_next = 25'(frequency[u]) + 25'(frequency_step[u]);
-    assign slope_next = (slope_sum_next[20] == slope_sum_next[19]) ? slope_sum_next[19:0] :
-                        {slope_sum_next[20], {19{!slope_sum_next[20]}}};
-    assign frequency_next = (frequency_sum_next[24] == frequency_sum_next[23]) ? frequency_sum_next[23:0] :
-                            {frequency_sum_next[24], {23{!frequency_sum_next[24]}}};
+    assign phase_total = {predicted[u], 16'd0} + 32'(gain_low) + 32'(gain_high) + 32'd32768
+                       - 32'(factor_negative);
+    assign slope_total = $signed({slope[u], 17'd0}) + 38'(gain_low) + 38'(gain_high) + 38'sd65536
+                       - 38'($signed({1'b0, factor_negative}));
+    assign frequency_total = $signed({frequency[u], 9'd0}) + 34'(gain_low) + 34'(gain_high) + 34'sd256
+                           - 34'($signed({1'b0, factor_negative}));
+    assign slope_sum_next = slope_total[37:17];
+    assign frequency_sum_next = frequency_total[33:9];
+    assign predict_total = {predicted[u], 8'd0} + 24'(frequency[u]) + 24'd128 - 24'(frequency[u][23]);
 
-    mudet_round #(.IN_WIDTH(24), .SHIFT(8), .OUT_WIDTH(17)) u_frequency_round (
-      .value(frequency[u]), .result(frequency_rounded));
-
-    always_ff @(posedge clk) begin
-      if (update_pipe[18]) begin
-        track.phase[u] <= predicted[u] + phase_step[u];
-        track.slope[u] <= slope_next;
-      end
-    end
-
-    // the prediction of the next symbol adds the frequency term
-    always_ff @(posedge clk) begin
+    always_ff @(posedge state_clk) begin
       if (rst || packet_start) begin
         predicted[u] <= '0;
         slope[u] <= '0;
         frequency[u] <= '0;
+      end else if (slope_load) begin
+        if (slope_sum_next[20] == slope_sum_next[19]) begin
+          slope[u] <= slope_sum_next[19:0];
+        end else begin
+          slope[u] <= {slope_sum_next[20], {19{!slope_sum_next[20]}}};
+        end
+      end else if (frequency_load) begin
+        if (frequency_sum_next[24] == frequency_sum_next[23]) begin
+          frequency[u] <= frequency_sum_next[23:0];
+        end else begin
+          frequency[u] <= {frequency_sum_next[24], {23{!frequency_sum_next[24]}}};
+        end
+      end else if (phase_load) begin
+        predicted[u] <= phase_total[31:16];
       end else begin
-        if (update_pipe[18]) begin
-          slope[u] <= slope_next;
-        end
-        if (update_pipe[19]) begin
-          frequency[u] <= frequency_next;
-        end
-        if (update_pipe[20]) begin
-          predicted[u] <= track.phase[u] + frequency_rounded[15:0];
-        end
+        predicted[u] <= predict_total[23:8];
       end
     end
   end
+
+  // predicted holds the phase of the symbol until the frequency term is added
+  assign track.phase = predicted;
+  assign track.slope = slope;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -123,7 +123,19 @@ The loop is updated once per data symbol at a fixed time after the last tone of 
    * - P for the next symbol
      - (phase of the symbol + round(F, 8)) mod 2^16
 
-The phase and slope of the symbol go to the detector in ``track`` (``track.valid`` pulses once) and are used for the same symbol. The frequency term lets the loop follow a steady phase drift from symbol to symbol. With the gains taken as integers, the phase loop is stable for 0 < phase_gain < 256 and 0 < frequency_gain < 1024 - 4 phase_gain, and the slope loop for every slope gain above 0. A phase gain of 128 removes the measured error from the symbol itself.
+The phase and slope of the symbol go to the detector in ``track`` (``track.valid`` pulses once) and are used for the same symbol. ``track.phase`` and ``track.slope`` are driven from the loop state registers P and S, so they hold the symbol's values only in the cycle of ``track.valid`` and the cycle after it. The detector takes the slope in the first of these cycles and the phase in the second. P takes the round(F, 8) term at the end of the cycle after ``track.valid``. The frequency term lets the loop follow a steady phase drift from symbol to symbol. With the gains taken as integers, the phase loop is stable for 0 < phase_gain < 256 and 0 < frequency_gain < 1024 - 4 phase_gain, and the slope loop for every slope gain above 0. A phase gain of 128 removes the measured error from the symbol itself.
+
+Tracker schedule
+~~~~~~~~~~~~~~~~
+
+Cycles count from the cycle in which the pilot record arrives. The tracker has three multipliers for the pilot errors, one per row (stronger row, weaker row and cancel coefficient). Each takes the cosine product in cycle 0 and the sine product in cycle 1, so the sine phasors and the real parts of the record are held for cycle 1. The error sums are formed in cycle 2, rounded in cycle 3, weighted in cycle 4 and added to A and B in cycle 5. Pilots are at least 7 cycles apart, so the multipliers are free again before the next record.
+
+The loop filter has one multiplier per user, split over two cycles like every multiplier of the tracker. Counting from the cycle in which the last tone of the unit is in slot 0, it takes b times ``slope_gain`` in cycle 17, a times ``phase_gain`` in cycle 18 and a times ``frequency_gain`` in cycle 19. Each step is rounded and added to its state register in the following cycle, S in cycle 18, P in cycle 19 and F in cycle 20, and ``track.valid`` is set in cycle 20. A and B are cleared at the end of cycle 19.
+
+Clock gating
+~~~~~~~~~~~~
+
+Register groups of ``u_track`` and ``u_det`` that load once per symbol, once per pilot or in one cycle of a bin are clocked through ``clock_gate`` with the load condition as enable. Each gate takes ``scan_en`` on its ``test_enable``. The gated groups are the symbol configuration and grid constants of the detector, the phases, phasors and held record fields of both units, the detector's row, weight and LLR capture registers, and the tracker's weighted sums and loop state. Control registers (valids, counters and the read sequence) stay on ``clk``.
 
 Detection of a bin
 ~~~~~~~~~~~~~~~~~~

@@ -257,6 +257,13 @@ def main():
         cfg = make_cfg(rng, ranges, list(modulation), pilot_bins, scale)
         g.packet(cfg, 3, drop=0.02, noise=0.05, garbage=0.05)
 
+    # pilots on adjacent bins, seven cycles apart, with a timing slope large enough that
+    # neighbouring pilots take different phasors
+    pilots = sorted(FULL_PILOTS[:29] + [300, 301, 302])
+    cfg = make_cfg(rng, FULL_UNIT, [m.MOD_QAM64, m.MOD_QAM16], pilots, [4000, 9000])
+    cfg.update(phase_gain=128, frequency_gain=32, slope_gain=128)
+    g.packet(cfg, 4, drop=0.0, noise=0.01, slope=(3e-4, -3e-4))
+
     # 2x996 with the last tone of the unit a pilot, and a slot of full-scale records
     pilots = FULL_PILOTS[:31] + [2036]
     cfg = make_cfg(rng, FULL_UNIT, [m.MOD_QAM256, m.MOD_QAM16], pilots, [3000, 65535])

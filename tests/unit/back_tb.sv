@@ -29,7 +29,8 @@ module back_tb;
     .cfg(cfg),
     .tone(tone),
     .pilot(pilot),
-    .track(track)
+    .track(track),
+    .test_enable(1'b0)
   );
 
   mudet_det u_det (
@@ -44,7 +45,8 @@ module back_tb;
     .tbuf_data(tbuf_data),
     .llr_valid(det_valid),
     .llr_data(det_data),
-    .llr_bin(det_bin)
+    .llr_bin(det_bin),
+    .test_enable(1'b0)
   );
 
   mudet_llr_out u_llr_out (
