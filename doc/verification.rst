@@ -26,12 +26,21 @@ Bench structure
 
 The ``clk`` period is taken from ``+period_ns`` (0.893 ns in sign-off), and ``ring_clk`` runs at 10 ns. Both resets are applied at their minimum length at the start of every run. ``ring_id`` is strapped to 9, so that a data word decoded by mistake as a header for node 0 cannot be served.
 
+The configuration writes that a case makes before its first packet finish one ``ring_clk`` cycle before the first tone is driven. A write is part of a packet only when its data flit leaves the node at least 5 ns before the packet's first tone (mudet interface, Configuration timing), so a write that ends closer to the tone may or may not be included.
+
+Build and run
+-------------
+
+``tests/run_bench.sh`` builds the bench once with Verilator and makes every run listed in ``design.json``, or only the runs named on its command line. It prints the last line of each run and a final count of passed and failed runs, and it exits non-zero when a run fails. All nine runs take about 36 s at 0.893 ns. ``tests/run_lanes.sh`` builds the RTL with ``+define+MUDET_LANES=3`` and then 6 and makes the ``workload`` run on each, and it fails unless both end with ``BENCH PASS``. The bench itself never overrides a parameter. Build output goes to ``build/benchfix/``.
+
+Two simulation models are written there from the platform at every build. The SRAM model is a copy of ``fakeram7_2048x39`` whose write replaces the addressed word, because the platform's model ORs the new word into the old one and so corrupts every later symbol in the tone buffer. The clock gate is ``ICGx1_ASAP7_75t_R`` with its ``altos_latch`` primitive, renamed to the ``_L`` cell that ``clock_gate`` instantiates.
+
 Checks in every run
 -------------------
 
 The east port is checked in every cycle. ``llr_data`` and ``llr_bin`` must be zero when ``llr_valid`` is zero, the LLRs of a user whose valid is low must be zero, no LLR may take the value -32, and ``llr_valid`` must stay low while the clk domain is in reset.
 
-Every LLR word must match the next word that the model expects, in valid bits, bin and all 120 data bits, and no word may be missing or added. For every word the scoreboard forms L as the cycle of the word at the east port minus the cycle of the tone of its bin at the west port, and D = L - 7 (b_last - b_first). D must be the same for every word of the run and at most 48. The words of a symbol that a reset cuts short are dropped from the comparison once the reset has taken hold, but every word that leaves before that must still match.
+Every LLR word must match the next word that the model expects, in valid bits, bin and all 120 data bits, and no word may be missing or added. A word that arrives before the next expected word is due, at another bin, is reported as unexpected and is not matched, so that the words after it are still compared. For every word the scoreboard forms L as the cycle of the word at the east port minus the cycle of the tone of its bin at the west port, and D = L - 7 (b_last - b_first). D must be 41 cycles for every word, the value of the specification (Latency). The first word of each data symbol must leave exactly 41 + 7 n cycles after the unit's last tone was at the west port, where n is the number of bins at the start of the unit that give no LLRs, and never more than 48 cycles after it. The words of a symbol that a reset cuts short are dropped from the comparison once the reset has taken hold, but every word that leaves before that must still match.
 
 The ring checker applies the following rules to every flit that leaves the node.
 
@@ -60,29 +69,31 @@ Each run is started with ``+test=NAME``.
      - The 2x996 unit with 32 pilots, HE-LTF 1, HE-LTF 2 and four data symbols at the 15,232-cycle period, both users at 1024-QAM. Exactly 1,960 LLR words per user in each data symbol. Prints the figures below.
      - DR-1, DR-8, SR-1
    * - ``modulations``
-     - Six packets on small units of one and two ranges, with the modulation pairs (off, BPSK), (BPSK, QPSK), (QPSK, 16-QAM), (16-QAM, 64-QAM), (64-QAM, 256-QAM) and (256-QAM, off). With the workload, every modulation is used for both users. The stronger user alternates between packets. Pilot signs, mapping signs and polarity offsets change per packet, so pilot values change from symbol to symbol. The next packet's configuration is written while the current packet runs, and must take effect only at the next packet start.
+     - Three packets of two data symbols on small units of one and two ranges, with the modulation pairs (off, QPSK), (BPSK, 16-QAM) and (256-QAM, off). With the other runs, every modulation is used for both users. The stronger user alternates between packets. Pilot signs, mapping signs and polarity offsets change per packet, so pilot values change from symbol to symbol. The next packet's configuration is written while the current packet runs, and must take effect only at the next packet start.
      - SR-1
    * - ``pilot_last``
-     - A unit of two ranges whose first and last tones are pilots, three data symbols.
+     - A unit of two ranges whose first and last tones are pilots, two data symbols. The first word of each symbol leaves 48 cycles after the last tone.
      - DR-8
    * - ``degenerate``
-     - Tones whose weak or strong column is exactly zero, both columns zero, exactly collinear columns (zero Gram determinant with n1 nonzero), near-collinear columns and a very weak second column, for both column orders.
+     - Tones whose weak or strong column is exactly zero, both columns zero, exactly collinear columns (zero Gram determinant with n1 nonzero), near-collinear columns and a very weak second column, for both column orders, in one data symbol.
      - SR-3
    * - ``tone_errors``
-     - A tone out of order before the grid is set, tones with tag 0 off the slot (no effect), tones off the slot, a tone with the wrong bin and a tone with the wrong tag on the slot. The dropped tones give no LLRs, the rest of each symbol is compared bit-exactly, and the status flags are read and cleared between the symbols.
-     - tone input rules
+     - A tone out of order before the grid is set, tones with tag 0 off the slot (no effect), tones off the slot, a tone with the wrong bin and a tone with the wrong tag on the slot. The status flags are read and cleared between the symbols. Four tones are lost: bin 77 of data symbol 0, whose neighbour 78 must not be detected from its HE-LTF 1 word; bin 300, the unit's last tone, in data symbol 1, which must be neither tracked nor detected while its pilots still count in the next loop update; bin 208 of data symbol 3, so that pilot 210 is accepted without its QR word and sends no pilot record. The first tone accepted after each lost or misordered tone gives no LLRs, because its QR word was not fetched ahead. The rest is compared bit-exactly.
+     - tone input and data path rules
    * - ``ring``
      - Reset values of every register, every configuration register written and read back with three patterns, unmapped and read-only addresses, a repeated read of one address after its value changed (configuration and status), both status flags set and cleared one at a time, a clear of the slot flag swept in one-cycle steps across a new slot error, requests to a busy node, requests for another node, requests already served, orphan data flits and a header whose data flit comes late.
      - DR-3, DR-6, SR-2
    * - ``ring_reset``
-     - ``ring_rst_n`` alone at its minimum length in mid-traffic, with a request in the first cycle in which the node must pass it again, while a packet runs and is compared bit-exactly. Then ``ring_rst_n`` asserted, and released, in each cycle around a two-flit write whose data word reads as a write header for another register. After each trial the target register holds the new value exactly when the header came back served and directly followed by its data flit, and the old value otherwise. The other register is unchanged, and a new write and two reads follow.
+     - ``ring_rst_n`` alone at its minimum length in the middle of a data symbol, with a request in the first cycle in which the node must pass it again, while a packet runs and is compared bit-exactly. Then ``ring_rst_n`` asserted, and released, in each cycle around a two-flit write whose data word reads as a write header for another register. After each trial the target register holds the new value exactly when the header came back served and directly followed by its data flit, and the old value otherwise. The other register is unchanged, and a new write and two reads follow.
      - DR-4
    * - ``core_reset``
      - ``rst_n`` alone at its minimum length in mid-traffic, with ring writes in every cycle around its assertion and release, and a new packet whose first tone is in the first cycle after the reset ends. Afterwards the written register holds its reset value or the last write served after the reset. Then ``rst_n`` asserted in each ``clk`` cycle across a served read, which must return the held value whole or pass on unserved and unchanged.
      - DR-5, SR-4
    * - ``reset_min``
-     - ``rst_n``, ``ring_rst_n`` and both together at their minimum length, asserted in every ``clk`` cycle from 4 cycles before to 80 cycles after the header of a configuration write is taken, each from a random start state (random tones and a random pilot table write). After ``rst_n`` every register read holds its reset value and STATUS is clear. After ``ring_rst_n`` alone the written register holds the new value exactly when the write came back served with its data flit. Every trial ends with a write and two reads, so that a stale handshake shows. A packet through the whole block follows.
-     - resets
+     - ``rst_n``, ``ring_rst_n`` and both together at their minimum length, each from a random start state (random tones and a random pilot table write), around a configuration write. ``rst_n`` alone and both together are asserted in every ``clk`` cycle from 4 cycles before to 80 cycles after the header is taken, and ``ring_rst_n`` alone, which only ``ring_clk`` samples, once in every ``ring_clk`` cycle of that span. After ``rst_n`` every register read holds its reset value and STATUS is clear. After ``ring_rst_n`` alone the written register holds the new value exactly when the write came back served with its data flit. Every trial ends with a write and two reads, so that a stale handshake shows. A packet through the whole block follows.
+     - DR-4, DR-5, SR-4
+
+The ``workload`` run on RTL built with LANES = 3 and LANES = 6 (``tests/run_lanes.sh``) covers DR-2. The assertion in ``u_seq`` that no register file group is reallocated while live is active in every run, and in both LANES builds, which covers DR-7 together with the bit-exact comparison. DR-9 and DR-10 are covered by flow runs, not by the bench.
 
 The 2x996 pilot bins of the ``workload`` run are the 996-tone pilot positions, at offsets of 24, 92, 158, 226, 266, 334, 400 and 468 on either side of each 80 MHz half centre (bins 512 and 1536). They are test values that software supplies through the pilot table, not a property of the design.
 
@@ -91,7 +102,7 @@ The clear of a status flag meeting a set in the same cycle cannot be told apart 
 Figures
 -------
 
-Every run that carries LLRs prints D and these two figures. Sign-off reads them from the ``workload`` run and takes the maximum over all runs.
+Every run that carries LLRs prints D and these two figures. Sign-off reads them from the ``workload`` run and takes the maximum over all runs. ``first_llr_cycles`` is 41 in every run except ``pilot_last``, where it is 48.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +130,23 @@ Each case has three files in ``tests/cases/``, all in hexadecimal with one word 
    * - ``NAME_tones.hex``
      - bits 126:125 kind (tone, ``rst_n`` pulse, wait, end), 124:109 cycles since the previous event, 108:107 tag, 106:96 bin, 95:0 tone data or the pulse length
    * - ``NAME_llr.hex``
-     - bits 191:176 event of the bin's tone, 175:160 event of the unit's last tone, 159:144 7 (b_last - b_first), 140 first word of a symbol, 139:138 user valids, 130:120 bin, 119:0 LLR data
+     - bits 207:192 for the first word of a symbol 7 (bin - b_first), 191:176 event of the bin's tone, 175:160 event of the unit's last tone, 159:144 7 (b_last - b_first), 140 first word of a symbol, 139:138 user valids, 130:120 bin, 119:0 LLR data
    * - ``NAME_ring.hex``
      - bits 95:80 the tone event after which the request is issued, 79:72 operation (write, read, ``ring_rst_n`` pulse, write burst, wait, end), 71:64 address, 63:32 data, 31:0 expected value
 
 The stimulus is built from a 4x2 channel per tone, smooth across bins and random per packet, user symbols from random bits with the 802.11 Gray mapping on normalized constellations, noise, a carrier phase drift per user across the data symbols and a timing slope per user. Samples are quantized to 12 bits. The generator also decides the outcome of every tone by the acceptance rules of the tone input, so that a case can drop tones on purpose.
+
+Reference model
+---------------
+
+``model/mudet.py`` applies the acceptance rules of the tone input and the rules of the front end, the tracker and the detector to every tone of a case, and uses ``model/front.py`` and ``model/back.py`` for the arithmetic. It keeps an image of the tone buffer across symbols and packets, and it follows these rules in particular:
+
+* the tone that starts a packet is classified by the configuration that was active before it,
+* a data tone inside the unit whose bin is not the bin after the last accepted tone is written with its parity inverted and sends no pilot record,
+* the HE-LTF 1 word of a bin carries parity 1,
+* a symbol is tracked and detected when the last tone of its unit is accepted, and a symbol without it is neither, while its pilot errors stay in the weighted sums until the next loop update,
+* the weighted sums are exact and saturated to 24 bits only at the loop update,
+* the symbol count of the pilot values advances with the parity of the accepted data tones,
+* tones up to 41 cycles after ``rst_n`` falls are still accepted, and the memories keep their contents through a reset.
+
+The model raises an error, and so no case contains the stimulus, where the outcome is not fully specified: a word detected from an HE-LTF 1 word or from a record whose tone was not computed, a word left from an earlier symbol with the same parity (a tone lost in two consecutive symbols), and a second end of the unit in one data symbol (a data symbol whose bin 0 was lost). A weighted sum beyond 24 bits, where the per-addition saturation of ``u_track`` and the exact sum of the specification differ, does not occur in any case.

@@ -1,5 +1,8 @@
 """Register writes take effect in the model when their ring request is issued. A case never
 issues one within a few microseconds of a packet start, so the block has performed it by then.
+
+The model raises Undefined for stimulus whose outcome the documents leave open, so that no case
+comes to depend on it.
 """
 
 import back
@@ -123,29 +126,41 @@ def split_chains(data):
     return chains
 
 
+class Undefined(ValueError):
+    pass
+
+
 class Block:
     """Tone acceptance and symbol processing as seen at the ports."""
 
     def __init__(self):
-        self.registers = reset_registers()
-        self.status = 0
-        self.ltf1 = {}
+        self.tone_buffer = {}
         self.qr = {}
+        self.packet = 0
         self.expected = []
         self.symbols = []
-        self.symbol = None
         self.reset()
 
+    # the memories keep their contents through a reset
     def reset(self):
-        self.cancel_symbol()
         self.registers = reset_registers()
         self.status = 0
         self.cfg = config_from_registers(self.registers)
-        self.back = None
         self.grid = None
         self.previous = None
-        self.data_symbol = None
-        self.symbol = None
+        self.last_accepted = None
+        self.next_parity = 0
+        self.parity = 0
+        self.serial = 0
+        self.detected_serial = None
+        self.start_tracker()
+
+    def start_tracker(self):
+        self.tracker = back.Back()
+        self.tracker.start_packet(self.cfg)
+        self.tracked_parity = 0
+        self.phase_sum = [0, 0]
+        self.slope_sum = [0, 0]
 
     def write(self, address, value):
         if address == ADDRESS_STATUS:
@@ -173,92 +188,123 @@ class Block:
             return
         previous = self.previous
         self.previous = (tag, tone_bin)
-        in_order = previous is not None and previous == (tag, tone_bin - 1)
-        if tone_bin != 0 and not in_order:
+        if tone_bin != 0 and previous != (tag, tone_bin - 1):
             self.status |= STATUS_ORDER
             return
         self.accept(event, tag, tone_bin, data)
 
     def accept(self, event, tag, tone_bin, data):
+        # the packet start tone is still classified by the configuration before it
+        cfg = self.cfg
+        inside = in_unit(cfg, tone_bin)
+        index = pilot_index(cfg, tone_bin)
+        unit_last = inside and tone_bin == unit_bounds(cfg)[1]
+        fetched = self.last_accepted is not None and tone_bin == (self.last_accepted + 1) % BINS
+        self.last_accepted = tone_bin
+
+        if tag == TAG_LTF1 and tone_bin == 0:
+            self.start_packet()
+        if tag == TAG_LTF1 and inside:
+            self.tone_buffer[tone_bin] = dict(training=self.packet, samples=split_chains(data), parity=1)
+        if tag == TAG_LTF2 and inside:
+            self.train(tone_bin, data)
+        if tag != TAG_DATA:
+            return
+
         if tone_bin == 0:
-            self.close_symbol()
-            if tag == TAG_LTF1:
-                self.start_packet()
-            if tag == TAG_DATA and self.data_symbol is not None:
-                self.data_symbol += 1
-                self.open_symbol()
-        if tag == TAG_LTF1:
-            self.ltf1[tone_bin] = split_chains(data)
-        elif tag == TAG_LTF2:
-            sign = ltf.ltf_sign(tone_bin)
-            a, b = front.despread(self.ltf1[tone_bin], split_chains(data), sign)
-            self.qr[tone_bin] = front.factorize(a, b)
-        elif tag == TAG_DATA and self.symbol is not None:
-            self.data_tone(event, tone_bin, data)
+            self.parity = self.next_parity
+            self.next_parity ^= 1
+            self.serial += 1
+        if self.parity != self.tracked_parity:
+            self.tracker.symbol_index += 1
+            self.tracked_parity = self.parity
+        if inside:
+            self.data_tone(event, tone_bin, data, index, fetched)
+        if unit_last:
+            self.detect(event)
 
     def start_packet(self):
         self.cfg = config_from_registers(self.registers)
-        self.back = back.Back()
-        self.back.start_packet(self.cfg)
-        self.data_symbol = -1
+        self.packet += 1
+        self.next_parity = 0
+        self.start_tracker()
 
-    def open_symbol(self):
-        bounds = unit_bounds(self.cfg)
-        self.symbol = dict(
-            number=self.data_symbol,
-            parity=self.data_symbol % 2,
-            records={},
-            events={},
-            bounds=bounds,
-            last_event=None)
-
-    def data_tone(self, event, tone_bin, data):
-        symbol = self.symbol
-        if symbol["bounds"] and tone_bin == symbol["bounds"][1]:
-            symbol["last_event"] = event
-        if not in_unit(self.cfg, tone_bin):
+    def train(self, tone_bin, data):
+        stored = self.tone_buffer.get(tone_bin)
+        if stored is None or stored.get("training") != self.packet:
+            self.qr[tone_bin] = None
             return
-        record = dict(front.normalize(self.qr[tone_bin], split_chains(data)))
-        index = pilot_index(self.cfg, tone_bin)
-        record["pilot"] = index is not None
-        record["pilot_index"] = index
-        record["parity"] = symbol["parity"]
-        symbol["records"][tone_bin] = record
-        symbol["events"][tone_bin] = event
+        a, b = front.despread(stored["samples"], split_chains(data), ltf.ltf_sign(tone_bin))
+        self.qr[tone_bin] = front.factorize(a, b)
 
-    def close_symbol(self):
-        symbol = self.symbol
-        self.symbol = None
-        if symbol is None or symbol["bounds"] is None:
-            return
-        if symbol["last_event"] is None:
-            raise ValueError("data symbol %d lost the last tone of its unit" % symbol["number"])
-        words = self.back.symbol(symbol["records"], symbol["parity"])
-        first, last = symbol["bounds"]
-        base = SLOT_CYCLES * (last - first)
+    # A tone whose QR word was not fetched ahead is written with its parity inverted and sends no
+    # pilot record. Its contents are not specified.
+    def data_tone(self, event, tone_bin, data, index, fetched):
+        qr = self.qr.get(tone_bin)
+        record = dict(pilot=index is not None, parity=self.parity ^ int(not fetched), serial=self.serial, event=event)
+        if fetched and qr is not None:
+            record.update(front.normalize(qr, split_chains(data)))
+        else:
+            record["unknown"] = True
+        self.tone_buffer[tone_bin] = record
+        if fetched and qr is not None and index is not None:
+            self.pilot(record, tone_bin, index)
+
+    def pilot(self, record, tone_bin, index):
+        self.tracker.cfg = self.cfg
+        entry = self.cfg["pilots"][index]
+        error = self.tracker.pilot_error(record, tone_bin, entry)
+        for user in range(2):
+            self.phase_sum[user] += error[user] * entry["phase_weight"]
+            self.slope_sum[user] += error[user] * entry["slope_weight"]
+
+    def detect(self, last_event):
+        if self.detected_serial == self.serial:
+            raise Undefined("a second unit end in one data symbol")
+        self.detected_serial = self.serial
+
+        # loop update from the exact sums
+        tracker = self.tracker
+        tracker.cfg = self.cfg
+        phase_sum = [back.saturate(value, 24) for value in self.phase_sum]
+        slope_sum = [back.saturate(value, 24) for value in self.slope_sum]
+        phase, slope = tracker.update_loop(phase_sum, slope_sum)
+        self.phase_sum = [0, 0]
+        self.slope_sum = [0, 0]
+
+        first, last = unit_bounds(self.cfg)
         count = [0, 0]
-        first_word = True
-        for tone_bin, valid, llr in sorted(words):
-            if not valid:
+        lead = None
+        users_on = any(self.cfg["modulation"])
+        for tone_bin in range(first, last + 1):
+            if not in_unit(self.cfg, tone_bin) or not users_on:
                 continue
+            record = self.tone_buffer.get(tone_bin)
+            if record is None:
+                raise Undefined("bin %d of the unit was never written to the tone buffer" % tone_bin)
+            if record["parity"] != self.parity:
+                continue
+            if "training" in record:
+                raise Undefined("bin %d would be detected from its HE-LTF 1 word" % tone_bin)
+            if record["pilot"]:
+                continue
+            if "unknown" in record:
+                raise Undefined("bin %d would be detected from a record that was not computed" % tone_bin)
+            if record["serial"] != self.serial:
+                raise Undefined("bin %d would give stale LLRs from an earlier symbol" % tone_bin)
+            _, valid, llr = tracker.detect(record, tone_bin, self.parity, phase, slope)
             for user in range(2):
                 count[user] += valid >> user & 1
+            first_word = lead is None
+            if first_word:
+                lead = SLOT_CYCLES * (tone_bin - first)
             self.expected.append(dict(
-                event=symbol["events"][tone_bin],
-                last_event=symbol["last_event"],
-                base=base,
+                event=record["event"],
+                last_event=last_event,
+                base=SLOT_CYCLES * (last - first),
                 first=first_word,
+                lead=lead,
                 valid=valid,
                 bin=tone_bin,
                 data=llr))
-            first_word = False
-        self.symbols.append(dict(number=symbol["number"], users=count))
-
-    def cancel_symbol(self):
-        """A reset keeps the words of a symbol whose unit has ended, for the part that leaves before it."""
-        if self.symbol is not None and self.symbol["last_event"] is not None:
-            self.close_symbol()
-        self.symbol = None
-
-    def finish(self):
-        self.close_symbol()
+        self.symbols.append(dict(number=tracker.symbol_index, users=count))

@@ -39,6 +39,9 @@ package bench_pkg;
   localparam real SKEW_NS = 0.1;
 
   localparam logic [3:0] NODE_ID = 4'd9;
+
+  // D of the specification and the window of the requirements, in clk cycles
+  localparam int LATENCY_D = 41;
   localparam int LATENCY_LIMIT = 48;
 
   // Reset timing in edges of each clock after the pin changes. A simulation without delays

@@ -10,7 +10,7 @@ module llr_scoreboard
   input logic [10:0]  llr_bin
 );
 
-  logic [191:0] expected [MAX_WORDS];
+  logic [207:0] expected [MAX_WORDS];
   int count = 0;
   int next = 0;
   int mismatched = 0;
@@ -64,10 +64,11 @@ module llr_scoreboard
       tone_cycles_max = ratio;
   endfunction
 
-  function automatic void compare(logic [191:0] item);
+  function automatic void compare(logic [207:0] item);
     longint tone_cycle = event_cycle[item[191:176]];
     longint interval = cycle - tone_cycle;
     longint delay = interval - longint'(item[159:144]);
+    longint first_delay = cycle - event_cycle[item[175:160]];
     logic [1:0] valid = item[139:138];
     logic [10:0] tone_index = item[130:120];
     logic [119:0] data = item[119:0];
@@ -82,9 +83,10 @@ module llr_scoreboard
       latency = delay;
     else if (delay != latency)
       fail("scoreboard", $sformatf("bin %0d: D = %0d, earlier %0d", tone_index, delay, latency));
-    if (delay > LATENCY_LIMIT)
-      fail("scoreboard", $sformatf("bin %0d: D = %0d over %0d", tone_index, delay, LATENCY_LIMIT));
+    if (delay != LATENCY_D)
+      fail("scoreboard", $sformatf("bin %0d: D = %0d, specified %0d", tone_index, delay, LATENCY_D));
 
+    // the first word of a symbol comes one bin later for every leading bin without LLRs
     if (item[140]) begin
       close_symbol();
       symbol_open = 1'b1;
@@ -92,8 +94,14 @@ module llr_scoreboard
       symbol_first_cycle = cycle;
       symbol_first_bin = tone_index;
       symbol_words = '{0, 0};
-      if (item[175:160] != NO_EVENT && cycle - event_cycle[item[175:160]] > first_latency_max)
-        first_latency_max = cycle - event_cycle[item[175:160]];
+      if (first_delay != LATENCY_D + longint'(item[207:192]))
+        fail("scoreboard", $sformatf("first word of a symbol at bin %0d: %0d cycles after the last tone, expected %0d",
+                                     tone_index, first_delay, LATENCY_D + longint'(item[207:192])));
+      if (first_delay > LATENCY_LIMIT)
+        fail("scoreboard", $sformatf("first word of a symbol at bin %0d: %0d cycles after the last tone, over %0d",
+                                     tone_index, first_delay, LATENCY_LIMIT));
+      if (first_delay > first_latency_max)
+        first_latency_max = first_delay;
     end
     symbol_last_cycle = cycle;
     symbol_last_bin = tone_index;
@@ -111,21 +119,29 @@ module llr_scoreboard
       next++;
   endfunction
 
-  // deadline of the next word
-  function automatic bit overdue();
+  // cycle in which the next word is due
+  function automatic longint due();
     int tone_event = int'(field_event(next));
-    longint allowed = latency < 0 ? LATENCY_LIMIT : latency;
     if (tone_event >= events_issued)
-      return 1'b0;
-    return cycle > event_cycle[tone_event] + longint'(expected[next][159:144]) + allowed;
+      return -1;
+    return event_cycle[tone_event] + longint'(expected[next][159:144]) + LATENCY_D;
+  endfunction
+
+  function automatic bit overdue();
+    return due() >= 0 && cycle > due();
+  endfunction
+
+  function automatic bit early();
+    return due() < 0 || cycle < due();
   endfunction
 
   always @(posedge clk) begin
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
     if (reset_cycles == CORE_ASSERT_CYCLES + 1)
       flush();
+    // a word ahead of the next expected one is reported and not matched, so that the rest still line up
     if (armed && llr_valid != 2'b00) begin
-      if (next >= count)
+      if (next >= count || (early() && llr_bin != expected[next][130:120]))
         fail("scoreboard", $sformatf("unexpected word at bin %0d, valid %b", llr_bin, llr_valid));
       else begin
         compare(expected[next]);

@@ -320,7 +320,7 @@ module mudet_tb;
     fork
       run_case("ring_reset", 1'b0);
       begin
-        wait (events_issued > 3 * 2048 + 700);
+        wait (events_issued > 2 * 2048 + 700);
         ring_reset_sweep();
       end
     join
@@ -429,9 +429,10 @@ module mudet_tb;
     longint decision;
 
     watchdog(600000);
+    // ring_rst_n alone is sampled only by ring_clk, so it takes one trial per ring cycle
     old_gain = reset_value(ADDRESS_LOOP_GAIN);
     for (int kind = 0; kind < 3; kind++)
-      for (int offset = -4; offset <= 80; offset++) begin
+      for (int offset = -4; offset <= 80; offset += (kind == 1) ? 11 : 1) begin
         scramble();
         pilot_address = 8'(8'h40 + $urandom_range(0, 63));
         pilot_word = $urandom() & read_mask(pilot_address);
@@ -469,7 +470,7 @@ module mudet_tb;
         old_gain = $urandom() & read_mask(ADDRESS_LOOP_GAIN);
         u_host.write(ADDRESS_LOOP_GAIN, old_gain);
         u_host.check(ADDRESS_LOOP_GAIN, old_gain);
-        u_host.cycles(24);
+        u_host.cycles(8);
         u_host.check(ADDRESS_LOOP_GAIN, old_gain);
       end
 

@@ -102,7 +102,7 @@ module ring_host
         return;
       if (seen && value != placeholder)
         fail("ring host", $sformatf("unserved read of %h changed its data flit to %h", address, value));
-      cycles(1 + attempt % 3);
+      cycles(3 + attempt % 3);
     end
     fail("ring host", $sformatf("read of %h never served", address));
     value = 'x;
@@ -173,13 +173,22 @@ module ring_host
       requests++;
   endtask
 
+  // A write is part of the first packet only when its data flit leaves the node 5 ns before
+  // the first tone, so the tones start one ring cycle after the last write of the set-up.
+  task automatic release_tones();
+    if (driver_go)
+      return;
+    cycles(1);
+    driver_go = 1'b1;
+  endtask
+
   // requests of a case
   task automatic run();
     logic [95:0] item;
     for (int index = 0; index <= requests; index++) begin
       item = script[index];
       if (int'(item[95:80]) > 0)
-        driver_go = 1'b1;
+        release_tones();
       while (events_issued < int'(item[95:80]))
         step();
       case (item[79:72])
@@ -193,7 +202,7 @@ module ring_host
         default: ;
       endcase
     end
-    driver_go = 1'b1;
+    release_tones();
   endtask
 
 endmodule
