@@ -210,8 +210,11 @@ The LLRs of bin k leave L = 7 (b_last - b_first) + D cycles after the tone of bi
 Bit u of ``llr_valid`` is high for a bin when all of the following hold:
 
 * the bin is inside the unit and is not a pilot,
-* its tone was accepted in this data symbol,
+* its tone was accepted in this data symbol, and was not the first accepted tone after a tone dropped for bin order,
+* the symbol's last tone inside the unit was accepted,
 * the modulation of user u is not off.
+
+The front end fetches the channel of the next bin ahead of its tone, so the first tone accepted after an order drop is not processed and gets no LLRs. A missing tone therefore costs three LLR words: the missing bin, the bin dropped with the order error, and the next bin. A symbol whose last tone inside the unit is dropped is neither tracked nor detected and produces no LLRs. A tone that is lost in two consecutive data symbols leaves the word of two symbols before, whose parity matches, so that bin's LLRs are computed from stale values. This is a limit of the one-bit symbol parity.
 
 In every cycle where ``llr_valid`` is zero, ``llr_data`` and ``llr_bin`` are zero. When only one user is valid, the LLRs of the other user are zero. While the ``clk`` domain is in reset, ``llr_valid`` is zero. LLRs are produced for data symbols only. HE-LTF 1 and HE-LTF 2 produce none.
 
