@@ -200,19 +200,19 @@ module mudet_det (
   );
 
   for (genvar u = 0; u < 2; u++) begin : g_theta
-    logic signed [31:0] low;
-    logic signed [31:0] high;
+    logic [23:0] product_sum;
+    logic [23:0] product_carry;
 
     mudet_partial #(
       .A_WIDTH(20),
       .B_WIDTH(12),
-      .LOW_WIDTH(6)
+      .OUT_WIDTH(24)
     ) u_first (
       .clk(clk),
       .a(track.slope[u]),
       .b(first_offset),
-      .low(low),
-      .high(high)
+      .sum(product_sum),
+      .carry(product_carry)
     );
 
     always_ff @(posedge slope_clk) begin
@@ -223,7 +223,7 @@ module mudet_det (
     // three uses of the bin's phasors
     always_ff @(posedge theta_clk) begin
       if (load) begin
-        theta[u] <= {track.phase[u], 8'd0} + low[23:0] + high[23:0] + 24'd8192;
+        theta[u] <= {track.phase[u], 8'd0} + product_sum + product_carry + 24'd8192;
       end else begin
         theta[u] <= theta[u] + 24'($signed(slope[u]));
       end
@@ -313,27 +313,27 @@ module mudet_det (
     end
   end
 
-  logic signed [30:0] grid_re_low;
-  logic signed [30:0] grid_re_high;
-  logic signed [30:0] grid_im_low;
-  logic signed [30:0] grid_im_high;
-  logic signed [25:0] radius_low;
-  logic signed [25:0] radius_high;
-  logic signed [29:0] cancel_re_low;
-  logic signed [29:0] cancel_re_high;
-  logic signed [29:0] cancel_im_low;
-  logic signed [29:0] cancel_im_high;
+  logic [30:0] grid_re_sum;
+  logic [30:0] grid_re_carry;
+  logic [30:0] grid_im_sum;
+  logic [30:0] grid_im_carry;
+  logic [23:0] radius_sum;
+  logic [23:0] radius_carry;
+  logic [29:0] cancel_re_sum;
+  logic [29:0] cancel_re_carry;
+  logic [29:0] cancel_im_sum;
+  logic [29:0] cancel_im_carry;
 
-  mudet_partial #(.A_WIDTH(16), .B_WIDTH(15), .LOW_WIDTH(7)) u_grid_re (
-    .clk(clk), .a(grid_re), .b(grid_gain), .low(grid_re_low), .high(grid_re_high));
-  mudet_partial #(.A_WIDTH(16), .B_WIDTH(15), .LOW_WIDTH(7)) u_grid_im (
-    .clk(clk), .a(grid_im), .b(grid_gain), .low(grid_im_low), .high(grid_im_high));
-  mudet_partial #(.A_WIDTH(13), .B_WIDTH(13), .LOW_WIDTH(6)) u_radius (
-    .clk(clk), .a(radius), .b(radius), .low(radius_low), .high(radius_high));
-  mudet_partial #(.A_WIDTH(12), .B_WIDTH(18), .LOW_WIDTH(9)) u_cancel_re (
-    .clk(clk), .a(cancel_re), .b(cancel_ratio), .low(cancel_re_low), .high(cancel_re_high));
-  mudet_partial #(.A_WIDTH(12), .B_WIDTH(18), .LOW_WIDTH(9)) u_cancel_im (
-    .clk(clk), .a(cancel_im), .b(cancel_ratio), .low(cancel_im_low), .high(cancel_im_high));
+  mudet_partial #(.A_WIDTH(16), .B_WIDTH(15), .OUT_WIDTH(31)) u_grid_re (
+    .clk(clk), .a(grid_re), .b(grid_gain), .sum(grid_re_sum), .carry(grid_re_carry));
+  mudet_partial #(.A_WIDTH(16), .B_WIDTH(15), .OUT_WIDTH(31)) u_grid_im (
+    .clk(clk), .a(grid_im), .b(grid_gain), .sum(grid_im_sum), .carry(grid_im_carry));
+  mudet_partial #(.A_WIDTH(13), .B_WIDTH(13), .OUT_WIDTH(24)) u_radius (
+    .clk(clk), .a(radius), .b(radius), .sum(radius_sum), .carry(radius_carry));
+  mudet_partial #(.A_WIDTH(12), .B_WIDTH(18), .OUT_WIDTH(30)) u_cancel_re (
+    .clk(clk), .a(cancel_re), .b(cancel_ratio), .sum(cancel_re_sum), .carry(cancel_re_carry));
+  mudet_partial #(.A_WIDTH(12), .B_WIDTH(18), .OUT_WIDTH(30)) u_cancel_im (
+    .clk(clk), .a(cancel_im), .b(cancel_ratio), .sum(cancel_im_sum), .carry(cancel_im_carry));
 
   // the constants are not negative, so each product has the sign of its data and the
   // rounding bias is known before the sum
@@ -348,18 +348,18 @@ module mudet_det (
     grid_im_negative <= grid_im[15];
     cancel_re_negative <= cancel_re[11];
     cancel_im_negative <= cancel_im[11];
-    radius_square <= 24'(radius_low + radius_high);
+    radius_square <= 24'(radius_sum + radius_carry);
   end
 
-  logic signed [30:0] grid_re_sum;
-  logic signed [30:0] grid_im_sum;
-  logic signed [29:0] cancel_re_sum;
-  logic signed [29:0] cancel_im_sum;
+  logic signed [30:0] grid_re_total;
+  logic signed [30:0] grid_im_total;
+  logic signed [29:0] cancel_re_total;
+  logic signed [29:0] cancel_im_total;
 
-  assign grid_re_sum = grid_re_low + grid_re_high + 31'sd2048 - $signed({1'b0, grid_re_negative});
-  assign grid_im_sum = grid_im_low + grid_im_high + 31'sd2048 - $signed({1'b0, grid_im_negative});
-  assign cancel_re_sum = cancel_re_low + cancel_re_high + 30'sd2048 - $signed({1'b0, cancel_re_negative});
-  assign cancel_im_sum = cancel_im_low + cancel_im_high + 30'sd2048 - $signed({1'b0, cancel_im_negative});
+  assign grid_re_total = grid_re_sum + grid_re_carry + 31'sd2048 - $signed({1'b0, grid_re_negative});
+  assign grid_im_total = grid_im_sum + grid_im_carry + 31'sd2048 - $signed({1'b0, grid_im_negative});
+  assign cancel_re_total = cancel_re_sum + cancel_re_carry + 30'sd2048 - $signed({1'b0, cancel_re_negative});
+  assign cancel_im_total = cancel_im_sum + cancel_im_carry + 30'sd2048 - $signed({1'b0, cancel_im_negative});
 
   logic signed [17:0] strong_grid_re;
   logic signed [17:0] strong_grid_im;
@@ -386,21 +386,21 @@ module mudet_det (
   );
 
   always_ff @(posedge strong_grid_clk) begin
-    strong_grid_re <= grid_re_sum[29:12];
-    strong_grid_im <= grid_im_sum[29:12];
-    cancel_grid_re <= cancel_re_sum[29:12];
-    cancel_grid_im <= cancel_im_sum[29:12];
+    strong_grid_re <= grid_re_total[29:12];
+    strong_grid_im <= grid_im_total[29:12];
+    cancel_grid_re <= cancel_re_total[29:12];
+    cancel_grid_im <= cancel_im_total[29:12];
   end
 
   always_ff @(posedge weak_grid_clk) begin
-    weak_grid_re <= grid_re_sum[29:12];
-    weak_grid_im <= grid_im_sum[29:12];
+    weak_grid_re <= grid_re_total[29:12];
+    weak_grid_im <= grid_im_total[29:12];
   end
 
   // LLR weight of each row: r squared times the LLR scale
   logic [15:0] weight_scale;
-  logic signed [41:0] weight_low;
-  logic signed [41:0] weight_high;
+  logic [41:0] weight_sum;
+  logic [41:0] weight_carry;
   logic [25:0] weight_full;
   logic [15:0] weight_strong;
   logic [15:0] weight_weak;
@@ -414,12 +414,12 @@ module mudet_det (
     end
   end
 
-  mudet_partial #(.A_WIDTH(25), .B_WIDTH(17), .LOW_WIDTH(8)) u_weight (
+  mudet_partial #(.A_WIDTH(25), .B_WIDTH(17), .OUT_WIDTH(42)) u_weight (
     .clk(clk), .a($signed({1'b0, radius_square})), .b($signed({1'b0, weight_scale})),
-    .low(weight_low), .high(weight_high));
+    .sum(weight_sum), .carry(weight_carry));
 
   always_ff @(posedge clk) begin
-    weight_full <= 26'((weight_low + weight_high + 42'sd32768) >>> 16);
+    weight_full <= 26'((weight_sum + weight_carry + 42'sd32768) >>> 16);
   end
 
   assign weight_limited = (|weight_full[25:16]) ? 16'hffff : weight_full[15:0];
@@ -497,23 +497,23 @@ module mudet_det (
     end
   end
 
-  logic signed [30:0] rr_low;
-  logic signed [30:0] rr_high;
-  logic signed [30:0] ii_low;
-  logic signed [30:0] ii_high;
-  logic signed [30:0] ir_low;
-  logic signed [30:0] ir_high;
-  logic signed [30:0] ri_low;
-  logic signed [30:0] ri_high;
+  logic [31:0] rr_sum;
+  logic [31:0] rr_carry;
+  logic [31:0] ii_sum;
+  logic [31:0] ii_carry;
+  logic [31:0] ir_sum;
+  logic [31:0] ir_carry;
+  logic [31:0] ri_sum;
+  logic [31:0] ri_carry;
 
-  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .LOW_WIDTH(6)) u_rr (
-    .clk(clk), .a(rotate_re), .b(rotate_cosine), .low(rr_low), .high(rr_high));
-  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .LOW_WIDTH(6)) u_ii (
-    .clk(clk), .a(rotate_im), .b(rotate_sine), .low(ii_low), .high(ii_high));
-  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .LOW_WIDTH(6)) u_ir (
-    .clk(clk), .a(rotate_im), .b(rotate_cosine), .low(ir_low), .high(ir_high));
-  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .LOW_WIDTH(6)) u_ri (
-    .clk(clk), .a(rotate_re), .b(rotate_sine), .low(ri_low), .high(ri_high));
+  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .OUT_WIDTH(32)) u_rr (
+    .clk(clk), .a(rotate_re), .b(rotate_cosine), .sum(rr_sum), .carry(rr_carry));
+  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .OUT_WIDTH(32)) u_ii (
+    .clk(clk), .a(rotate_im), .b(rotate_sine), .sum(ii_sum), .carry(ii_carry));
+  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .OUT_WIDTH(32)) u_ir (
+    .clk(clk), .a(rotate_im), .b(rotate_cosine), .sum(ir_sum), .carry(ir_carry));
+  mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .OUT_WIDTH(32)) u_ri (
+    .clk(clk), .a(rotate_re), .b(rotate_sine), .sum(ri_sum), .carry(ri_carry));
 
   logic conjugate_1;
   logic signed [31:0] rotated_re;
@@ -525,11 +525,11 @@ module mudet_det (
 
   always_ff @(posedge clk) begin
     if (conjugate_1) begin
-      rotated_re <= 32'(rr_low) + 32'(rr_high) + 32'(ii_low) + 32'(ii_high);
-      rotated_im <= 32'(ir_low) + 32'(ir_high) - 32'(ri_low) - 32'(ri_high);
+      rotated_re <= rr_sum + rr_carry + ii_sum + ii_carry;
+      rotated_im <= ir_sum + ir_carry - ri_sum - ri_carry;
     end else begin
-      rotated_re <= 32'(rr_low) + 32'(rr_high) - 32'(ii_low) - 32'(ii_high);
-      rotated_im <= 32'(ir_low) + 32'(ir_high) + 32'(ri_low) + 32'(ri_high);
+      rotated_re <= rr_sum + rr_carry - ii_sum - ii_carry;
+      rotated_im <= ir_sum + ir_carry + ri_sum + ri_carry;
     end
   end
 

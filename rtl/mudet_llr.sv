@@ -72,28 +72,28 @@ module mudet_llr (
   end
 
   // y times weight
-  logic signed [34:0] scaled_low;
-  logic signed [34:0] scaled_high;
-  logic signed [34:0] scaled_sum;
+  logic [34:0] scaled_sum;
+  logic [34:0] scaled_carry;
+  logic signed [34:0] scaled_total;
   logic signed [26:0] scaled_2;
 
   mudet_partial #(
     .A_WIDTH(18),
     .B_WIDTH(17),
-    .LOW_WIDTH(8)
+    .OUT_WIDTH(35)
   ) u_scaled (
     .clk(clk),
     .a(y),
     .b($signed({1'b0, weight})),
-    .low(scaled_low),
-    .high(scaled_high)
+    .sum(scaled_sum),
+    .carry(scaled_carry)
   );
 
   // the sign of the product is the sign of y, so the rounding bias is known
-  assign scaled_sum = scaled_low + scaled_high + 35'sd128 - $signed({1'b0, negative_1});
+  assign scaled_total = scaled_sum + scaled_carry + 35'sd128 - $signed({1'b0, negative_1});
 
   always_ff @(posedge clk) begin
-    scaled_2 <= scaled_sum[34:8];
+    scaled_2 <= scaled_total[34:8];
   end
 
   for (genvar j = 0; j < 5; j++) begin : g_unit

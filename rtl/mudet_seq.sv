@@ -471,6 +471,20 @@ module mudet_seq
   logic [13:0] scalar_r11_round;
   logic [13:0] gram_short;
 
+  // operand selects and enables of the multipliers are registered a cycle ahead, away from the heavily loaded delay line
+  logic step_22;
+  logic step_23;
+  logic step_25;
+
+  always_ff @(posedge clk) begin
+    step_22 <= train_at(21);
+    step_23 <= train_at(22);
+    step_25 <= train_at(24);
+    multiply_enable[0] <= train_at(19) || train_at(21) || train_at(22) || train_at(24);
+    multiply_enable[1] <= train_at(19) || train_at(21) || train_at(22);
+    multiply_enable[2] <= train_at(19);
+  end
+
   always_comb begin
     multiply_a[0] = {2'b00, scalar_n1_short};
     multiply_b[0] = {1'b0, rsqrt_mantissa};
@@ -478,41 +492,34 @@ module mudet_seq
     multiply_b[1] = {1'b0, rsqrt_mantissa};
     multiply_a[2] = scalar_p_short_q;
     multiply_b[2] = {1'b0, rsqrt_mantissa};
-    if (train_at(22)) begin
+    if (step_22) begin
       multiply_a[0] = r12_double_i;
       multiply_b[0] = {1'b0, scalar_mantissa};
       multiply_a[1] = r12_double_q;
       multiply_b[1] = {1'b0, scalar_mantissa};
     end
-    if (train_at(23)) begin
+    if (step_23) begin
       multiply_a[0] = {2'b00, scalar_r11_round};
       multiply_a[1] = {2'b00, gram_short};
     end
-    if (train_at(25)) begin
+    if (step_25) begin
       multiply_a[0] = root_round;
       multiply_b[0] = {1'b0, scalar_mantissa};
     end
     multiply_addend[0] = '0;
     multiply_addend[1] = 29'd2048 - 29'(scalar_p_short_i < 0);
     multiply_addend[2] = 29'd2048 - 29'(scalar_p_short_q < 0);
-    if (train_at(22)) begin
+    if (step_22) begin
       multiply_addend[0] = 29'd2048 - 29'(r12_double_i < 0);
       multiply_addend[1] = 29'd2048 - 29'(r12_double_q < 0);
     end
-    if (train_at(23)) begin
-      multiply_addend[0] = '0;
+    if (step_23) begin
       multiply_addend[1] = 29'd4096;
     end
-    if (train_at(25)) begin
-      multiply_addend[0] = '0;
-    end
-    multiply_enable[0] = train_at(20) || train_at(22) || train_at(23) || train_at(25);
-    multiply_enable[1] = train_at(20) || train_at(22) || train_at(23);
-    multiply_enable[2] = train_at(20);
   end
 
   for (genvar m = 0; m < 3; m++) begin : g_multiply
-    mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .SLICES(2)) u_multiply (
+    mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13)) u_multiply (
       .clk(clk),
       .enable(multiply_enable[m]),
       .a(multiply_a[m]),
@@ -630,9 +637,11 @@ module mudet_seq
     end
   end
 
-  // 1/r22 as a 12-bit mantissa and exponent
+  // 1/r22 as a 12-bit mantissa and exponent, normalized at 25 and limited at 26
   logic [3:0] inverse_width;
   logic [12:0] inverse_rounded;
+  logic [3:0] scalar_inverse_width;
+  logic [12:0] scalar_inverse_rounded;
   logic [11:0] mantissa2;
   logic signed [6:0] exponent2;
 
@@ -645,10 +654,17 @@ module mudet_seq
 
   assign inverse_rounded = 13'(({1'b0, inverse_product[24:0]} + (26'd1 << (inverse_width - 1'b1))) >> inverse_width);
 
+  always_ff @(posedge clk) begin
+    if (train_at(25)) begin
+      scalar_inverse_width <= inverse_width;
+      scalar_inverse_rounded <= inverse_rounded;
+    end
+  end
+
   always_comb begin
-    mantissa2 = inverse_rounded[11:0];
-    exponent2 = scalar_exponent_base - $signed({3'b000, inverse_width});
-    if (inverse_rounded[12]) begin
+    mantissa2 = scalar_inverse_rounded[11:0];
+    exponent2 = scalar_exponent_base - $signed({3'b000, scalar_inverse_width});
+    if (scalar_inverse_rounded[12]) begin
       mantissa2 = 12'd2048;
       exponent2 = exponent2 - 7'sd1;
     end
@@ -666,11 +682,11 @@ module mudet_seq
   logic signed [6:0] scalar_exponent2;
 
   always_ff @(posedge clk) begin
-    if (train_at(25)) begin
+    if (train_at(26)) begin
       scalar_mantissa2 <= mantissa2;
       scalar_exponent2 <= exponent2;
-      train_mantissa2[half_of(25)] <= mantissa2;
-      train_shift2[half_of(25)] <= 5'(exponent2 + 7'sd5);
+      train_mantissa2[half_of(26)] <= mantissa2;
+      train_shift2[half_of(26)] <= 5'(exponent2 + 7'sd5);
     end
   end
 
@@ -695,8 +711,8 @@ module mudet_seq
   end
 
   always_ff @(posedge clk) begin
-    if (train_at(26)) begin
-      train_inv_r22[half_of(26)] <= inv_r22;
+    if (train_at(27)) begin
+      train_inv_r22[half_of(27)] <= inv_r22;
     end
   end
 
@@ -777,25 +793,32 @@ module mudet_seq
 
   assign sample = (slot == 3'd0) ? tone.data : sample_hold;
 
+  // read addresses are decoded a cycle ahead, so that the register file mux starts from flops
+  logic [4:0] next_read_address [6];
+
   always_comb begin
     for (int p = 0; p < 6; p++) begin
-      read_address[p] = '0;
+      next_read_address[p] = '0;
     end
     for (int r = 0; r < CHAINS; r++) begin
-      if (train_at(6 + r)) begin
-        read_address[0] = {group_of(6 + r), 3'(r)};
-        read_address[1] = {group_of(6 + r), 3'(4 + r)};
+      if (train_at(5 + r)) begin
+        next_read_address[0] = {group_of(5 + r), 3'(r)};
+        next_read_address[1] = {group_of(5 + r), 3'(4 + r)};
       end
-      if (train_at(PROJECTION_CYCLE[LANES][r])) begin
-        automatic logic [1:0] group = group_of(PROJECTION_CYCLE[LANES][r]);
-        read_address[WEAK_PORT[LANES][r]] = {group, train_order[group] ? 3'(r) : 3'(4 + r)};
-        read_address[STRONG_PORT[LANES][r]] = {group, train_order[group] ? 3'(4 + r) : 3'(r)};
+      if (train_at(PROJECTION_CYCLE[LANES][r] - 1)) begin
+        automatic logic [1:0] group = group_of(PROJECTION_CYCLE[LANES][r] - 1);
+        next_read_address[WEAK_PORT[LANES][r]] = {group, train_order[group] ? 3'(r) : 3'(4 + r)};
+        next_read_address[STRONG_PORT[LANES][r]] = {group, train_order[group] ? 3'(4 + r) : 3'(r)};
       end
-      if (train_at(SCALE_CYCLE[LANES][r])) begin
-        automatic logic [1:0] group = group_of(SCALE_CYCLE[LANES][r]);
-        read_address[SCALE_PORT[LANES][r]] = {group, train_order[group] ? 3'(r) : 3'(4 + r)};
+      if (train_at(SCALE_CYCLE[LANES][r] - 1)) begin
+        automatic logic [1:0] group = group_of(SCALE_CYCLE[LANES][r] - 1);
+        next_read_address[SCALE_PORT[LANES][r]] = {group, train_order[group] ? 3'(r) : 3'(4 + r)};
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address <= next_read_address;
   end
 
   always_comb begin

@@ -86,23 +86,23 @@ module mudet_track (
 
   logic [1:0][23:0] theta;
   logic [23:0] theta_difference;
-  logic signed [31:0] theta_low;
-  logic signed [31:0] theta_high;
-  logic [23:0] theta_sum;
+  logic [23:0] theta_product_sum;
+  logic [23:0] theta_product_carry;
+  logic [23:0] theta_next;
 
   mudet_partial #(
     .A_WIDTH(20),
     .B_WIDTH(12),
-    .LOW_WIDTH(6)
+    .OUT_WIDTH(24)
   ) u_theta (
     .clk(clk),
     .a(phase_pipe[0] ? $signed(slope[1]) : $signed(slope[0])),
     .b(phase_pipe[0] ? bin_offset_held : bin_offset),
-    .low(theta_low),
-    .high(theta_high)
+    .sum(theta_product_sum),
+    .carry(theta_product_carry)
   );
 
-  assign theta_sum = {predicted[phase_pipe[1]], 8'd0} + theta_low[23:0] + theta_high[23:0] + 24'd8192;
+  assign theta_next = {predicted[phase_pipe[1]], 8'd0} + theta_product_sum + theta_product_carry + 24'd8192;
 
   logic [2:0] theta_clk;
 
@@ -116,11 +116,11 @@ module mudet_track (
   end
 
   always_ff @(posedge theta_clk[0]) begin
-    theta[0] <= theta_sum;
+    theta[0] <= theta_next;
   end
 
   always_ff @(posedge theta_clk[1]) begin
-    theta[1] <= theta_sum;
+    theta[1] <= theta_next;
   end
 
   always_ff @(posedge theta_clk[2]) begin
@@ -206,10 +206,11 @@ module mudet_track (
   logic order_3;
   logic negative_strong_1;
   logic negative_weak_1;
-  logic negative_strong_2;
-  logic negative_weak_2;
+  logic cancel_negate_1;
   logic cancel_negative_1;
-  logic cancel_negative_2;
+  logic strong_sine_negate_2;
+  logic weak_sine_negate_2;
+  logic cancel_sine_negate_2;
   logic [4:0] index_1;
   logic [4:0] index_2;
   logic [4:0] index_3;
@@ -229,10 +230,11 @@ module mudet_track (
     order_3 <= order_2;
     negative_strong_1 <= negative[order];
     negative_weak_1 <= negative[!order];
-    negative_strong_2 <= negative_strong_1;
-    negative_weak_2 <= negative_weak_1;
+    cancel_negate_1 <= !(negative[0] ^ negative[1]);
     cancel_negative_1 <= !order;
-    cancel_negative_2 <= cancel_negative_1;
+    strong_sine_negate_2 <= !negative_strong_1;
+    weak_sine_negate_2 <= !negative_weak_1;
+    cancel_sine_negate_2 <= cancel_negate_1 ^ cancel_negative_1;
     index_1 <= pilot.index;
     index_2 <= index_1;
     index_3 <= index_2;
@@ -288,72 +290,62 @@ module mudet_track (
   assign cancel_operand = second ? cancel_re_held : record.cancel_im;
   assign cancel_phasor = second ? cancel_sine : cross_cosine;
 
-  logic signed [28:0] strong_low;
-  logic signed [28:0] strong_high;
-  logic signed [28:0] weak_low;
-  logic signed [28:0] weak_high;
-  logic signed [24:0] cancel_low;
-  logic signed [24:0] cancel_high;
+  logic [28:0] strong_sum;
+  logic [28:0] strong_carry;
+  logic [28:0] weak_sum;
+  logic [28:0] weak_carry;
+  logic [25:0] cancel_sum;
+  logic [25:0] cancel_carry;
 
-  mudet_partial #(.A_WIDTH(16), .B_WIDTH(13), .LOW_WIDTH(6)) u_strong (
-    .clk(clk), .a(strong_operand), .b(strong_phasor), .low(strong_low), .high(strong_high));
-  mudet_partial #(.A_WIDTH(16), .B_WIDTH(13), .LOW_WIDTH(6)) u_weak (
-    .clk(clk), .a(weak_operand), .b(weak_phasor), .low(weak_low), .high(weak_high));
-  mudet_partial #(.A_WIDTH(12), .B_WIDTH(13), .LOW_WIDTH(6)) u_cancel (
-    .clk(clk), .a(cancel_operand), .b(cancel_phasor), .low(cancel_low), .high(cancel_high));
-
-  logic signed [28:0] strong_first;
-  logic signed [28:0] weak_first;
-  logic signed [24:0] cancel_first;
-
-  always_ff @(posedge clk) begin
-    strong_first <= strong_low + strong_high;
-    weak_first <= weak_low + weak_high;
-    cancel_first <= cancel_low + cancel_high;
-  end
+  mudet_partial #(.A_WIDTH(16), .B_WIDTH(13), .OUT_WIDTH(29)) u_strong (
+    .clk(clk), .a(strong_operand), .b(strong_phasor), .sum(strong_sum), .carry(strong_carry));
+  mudet_partial #(.A_WIDTH(16), .B_WIDTH(13), .OUT_WIDTH(29)) u_weak (
+    .clk(clk), .a(weak_operand), .b(weak_phasor), .sum(weak_sum), .carry(weak_carry));
+  mudet_partial #(.A_WIDTH(12), .B_WIDTH(13), .OUT_WIDTH(26)) u_cancel (
+    .clk(clk), .a(cancel_operand), .b(cancel_phasor), .sum(cancel_sum), .carry(cancel_carry));
 
   // imaginary parts with the pilot signs, and the known pilot of the stronger user removed
-  // from the weaker row; every term is negated as two's complement inside one sum
-  logic negate_weak;
-  logic negate_cancel;
-  logic negate_cancel_second;
-  logic [31:0] strong_terms [3];
-  logic [31:0] weak_terms [6];
-  logic [2:0] strong_count;
-  logic [2:0] weak_count;
-  logic signed [30:0] strong_error;
-  logic signed [31:0] weak_error;
+  // from the weaker row. Each sign is applied to the carry-save rows as one's complement, and
+  // the missing ones go into a small count. The error fits 29 bits.
+  logic [28:0] cancel_shifted_sum;
+  logic [28:0] cancel_shifted_carry;
+  logic [2:0] first_count;
+  logic signed [28:0] strong_first;
+  logic signed [28:0] weak_first;
 
-  assign negate_weak = negative_weak_2;
-  assign negate_cancel = !(negative_strong_2 ^ negative_weak_2);
-  assign negate_cancel_second = negate_cancel ^ cancel_negative_2;
-
-  assign strong_terms[0] = 32'(strong_first) ^ {32{negative_strong_2}};
-  assign strong_terms[1] = 32'(strong_low) ^ {32{!negative_strong_2}};
-  assign strong_terms[2] = 32'(strong_high) ^ {32{!negative_strong_2}};
-  assign strong_count = negative_strong_2 ? 3'd1 : 3'd2;
-
-  assign weak_terms[0] = 32'(weak_first) ^ {32{negate_weak}};
-  assign weak_terms[1] = 32'(weak_low) ^ {32{!negate_weak}};
-  assign weak_terms[2] = 32'(weak_high) ^ {32{!negate_weak}};
-  assign weak_terms[3] = (32'(cancel_first) <<< 3) ^ {32{negate_cancel}};
-  assign weak_terms[4] = (32'(cancel_low) <<< 3) ^ {32{negate_cancel_second}};
-  assign weak_terms[5] = (32'(cancel_high) <<< 3) ^ {32{negate_cancel_second}};
-  assign weak_count = 3'(negate_weak) + 3'(!negate_weak) + 3'(!negate_weak) + 3'(negate_cancel)
-                    + 3'(negate_cancel_second) + 3'(negate_cancel_second);
+  assign cancel_shifted_sum = {cancel_sum, 3'd0};
+  assign cancel_shifted_carry = {cancel_carry, 3'd0};
+  assign first_count = {negative_weak_1 && cancel_negate_1, negative_weak_1 ^ cancel_negate_1, 1'b0};
 
   always_ff @(posedge clk) begin
-    strong_error <= 31'(strong_terms[0] + strong_terms[1] + strong_terms[2] + 32'(strong_count));
-    weak_error <= weak_terms[0] + weak_terms[1] + weak_terms[2] + weak_terms[3] + weak_terms[4]
-                + weak_terms[5] + 32'(weak_count);
+    strong_first <= (strong_sum ^ {29{negative_strong_1}}) + (strong_carry ^ {29{negative_strong_1}})
+                  + 29'({negative_strong_1, 1'b0});
+    weak_first <= (weak_sum ^ {29{negative_weak_1}}) + (weak_carry ^ {29{negative_weak_1}})
+                + (cancel_shifted_sum ^ {29{cancel_negate_1}}) + (cancel_shifted_carry ^ {29{cancel_negate_1}})
+                + 29'(first_count);
+  end
+
+  logic [2:0] second_count;
+  logic signed [28:0] strong_error;
+  logic signed [28:0] weak_error;
+
+  assign second_count = {weak_sine_negate_2 && cancel_sine_negate_2, weak_sine_negate_2 ^ cancel_sine_negate_2,
+                         1'b0};
+
+  always_ff @(posedge clk) begin
+    strong_error <= strong_first + (strong_sum ^ {29{strong_sine_negate_2}})
+                  + (strong_carry ^ {29{strong_sine_negate_2}}) + 29'({strong_sine_negate_2, 1'b0});
+    weak_error <= weak_first + (weak_sum ^ {29{weak_sine_negate_2}}) + (weak_carry ^ {29{weak_sine_negate_2}})
+                + (cancel_shifted_sum ^ {29{cancel_sine_negate_2}})
+                + (cancel_shifted_carry ^ {29{cancel_sine_negate_2}}) + 29'(second_count);
   end
 
   logic signed [12:0] strong_rounded;
   logic signed [12:0] weak_rounded;
 
-  mudet_round #(.IN_WIDTH(31), .SHIFT(11), .OUT_WIDTH(13)) u_strong_round (
+  mudet_round #(.IN_WIDTH(29), .SHIFT(11), .OUT_WIDTH(13)) u_strong_round (
     .value(strong_error), .result(strong_rounded));
-  mudet_round #(.IN_WIDTH(32), .SHIFT(11), .OUT_WIDTH(13)) u_weak_round (
+  mudet_round #(.IN_WIDTH(29), .SHIFT(11), .OUT_WIDTH(13)) u_weak_round (
     .value(weak_error), .result(weak_rounded));
 
   logic signed [12:0] error [2];
@@ -390,21 +382,21 @@ module mudet_track (
   );
 
   for (genvar u = 0; u < 2; u++) begin : g_sum
-    logic signed [24:0] phase_low;
-    logic signed [24:0] phase_high;
-    logic signed [24:0] slope_low;
-    logic signed [24:0] slope_high;
+    logic [25:0] phase_weighted_sum;
+    logic [25:0] phase_weighted_carry;
+    logic [25:0] slope_weighted_sum;
+    logic [25:0] slope_weighted_carry;
 
-    mudet_partial #(.A_WIDTH(13), .B_WIDTH(12), .LOW_WIDTH(6)) u_phase (
-      .clk(clk), .a(error[u]), .b(weight_entry.phase_weight), .low(phase_low), .high(phase_high));
-    mudet_partial #(.A_WIDTH(13), .B_WIDTH(12), .LOW_WIDTH(6)) u_slope (
-      .clk(clk), .a(error[u]), .b(weight_entry.slope_weight), .low(slope_low), .high(slope_high));
+    mudet_partial #(.A_WIDTH(13), .B_WIDTH(12), .OUT_WIDTH(26)) u_phase (
+      .clk(clk), .a(error[u]), .b(weight_entry.phase_weight), .sum(phase_weighted_sum), .carry(phase_weighted_carry));
+    mudet_partial #(.A_WIDTH(13), .B_WIDTH(12), .OUT_WIDTH(26)) u_slope (
+      .clk(clk), .a(error[u]), .b(weight_entry.slope_weight), .sum(slope_weighted_sum), .carry(slope_weighted_carry));
 
     logic signed [25:0] phase_next;
     logic signed [25:0] slope_next;
 
-    assign phase_next = 26'(phase_sum[u]) + 26'(phase_low) + 26'(phase_high);
-    assign slope_next = 26'(slope_sum[u]) + 26'(slope_low) + 26'(slope_high);
+    assign phase_next = 26'(phase_sum[u]) + phase_weighted_sum + phase_weighted_carry;
+    assign slope_next = 26'(slope_sum[u]) + slope_weighted_sum + slope_weighted_carry;
 
     always_ff @(posedge sum_clk) begin
       if (clear_sums) begin
@@ -464,14 +456,14 @@ module mudet_track (
 
   for (genvar u = 0; u < 2; u++) begin : g_loop
     logic signed [23:0] factor;
-    logic signed [32:0] gain_low;
-    logic signed [32:0] gain_high;
+    logic [37:0] gain_sum;
+    logic [37:0] gain_carry;
     logic factor_negative;
 
     assign factor = update_pipe[16] ? slope_sum[u] : phase_sum[u];
 
-    mudet_partial #(.A_WIDTH(24), .B_WIDTH(9), .LOW_WIDTH(4)) u_gain (
-      .clk(clk), .a(factor), .b($signed({1'b0, gain})), .low(gain_low), .high(gain_high));
+    mudet_partial #(.A_WIDTH(24), .B_WIDTH(9), .OUT_WIDTH(38)) u_gain (
+      .clk(clk), .a(factor), .b($signed({1'b0, gain})), .sum(gain_sum), .carry(gain_carry));
 
     always_ff @(posedge clk) begin
       factor_negative <= factor[23];
@@ -485,11 +477,11 @@ module mudet_track (
     logic signed [24:0] frequency_sum_next;
     logic [23:0] predict_total;
 
-    assign phase_total = {predicted[u], 16'd0} + 32'(gain_low) + 32'(gain_high) + 32'd32768
+    assign phase_total = {predicted[u], 16'd0} + 32'(gain_sum) + 32'(gain_carry) + 32'd32768
                        - 32'(factor_negative);
-    assign slope_total = $signed({slope[u], 17'd0}) + 38'(gain_low) + 38'(gain_high) + 38'sd65536
+    assign slope_total = 38'($signed({slope[u], 17'd0})) + 38'(gain_sum) + 38'(gain_carry) + 38'sd65536
                        - 38'($signed({1'b0, factor_negative}));
-    assign frequency_total = $signed({frequency[u], 9'd0}) + 34'(gain_low) + 34'(gain_high) + 34'sd256
+    assign frequency_total = 34'($signed({frequency[u], 9'd0})) + 34'(gain_sum) + 34'(gain_carry) + 34'sd256
                            - 34'($signed({1'b0, factor_negative}));
     assign slope_sum_next = slope_total[37:17];
     assign frequency_sum_next = frequency_total[33:9];

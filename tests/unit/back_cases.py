@@ -117,6 +117,7 @@ class Generator:
         self.words = 0
         self.bit_errors = 0
         self.bit_count = 0
+        self.largest_slope = 0
 
     def tone(self, valid_cycle, tag, k, unit=0, pilot=0, pilot_index=0, first=0, last=0, parity=0):
         word = pack([(1, 1), (tag, 2), (k, 11), (unit, 1), (pilot, 1), (pilot_index, 5),
@@ -124,7 +125,7 @@ class Generator:
         self.tones.append((valid_cycle, word))
 
     def packet(self, cfg, symbols, drop=0.0, noise=0.02, garbage=0.0, phase_drift=(0.002, -0.003),
-               slope=(2e-5, -3e-5)):
+               slope=(2e-5, -3e-5), slope_drift=(0.0, 0.0)):
         rng = self.rng
         # packet start: HE-LTF 1, bin 0; the configuration is active from the next cycle
         self.cycle += -self.cycle % 7
@@ -156,8 +157,8 @@ class Generator:
                           int(k == first), is_last, parity)
                 if not inside:
                     continue
-                phase = [2 * math.pi * (start_phase[u] + n * phase_drift[u] + slope[u] * (k - 1024))
-                         for u in range(2)]
+                phase = [2 * math.pi * (start_phase[u] + n * phase_drift[u]
+                                        + (slope[u] + n * slope_drift[u]) * (k - 1024)) for u in range(2)]
                 order = rng.randrange(2)
                 strong_user, weak_user = order, 1 - order
                 if is_pilot:
@@ -191,6 +192,7 @@ class Generator:
                     self.pilot_records.append((valid_cycle + 11, pack([(pilot_index[k], 5), (k, 11),
                                                                       (pack_record(record), 115)])))
             words = self.model.symbol(dict(self.buffer), parity, accepted_pilots)
+            self.largest_slope = max([self.largest_slope] + [abs(value) for value in self.model.slope])
             unit_last_west = base + 7 * last - 2
             for k, valid, data in words:
                 if valid and k in sent:
@@ -263,6 +265,22 @@ def main():
     cfg = make_cfg(rng, FULL_UNIT, [m.MOD_QAM64, m.MOD_QAM16], pilots, [4000, 9000])
     cfg.update(phase_gain=128, frequency_gain=32, slope_gain=128)
     g.packet(cfg, 4, drop=0.0, noise=0.01, slope=(3e-4, -3e-4))
+
+    # Clusters of four adjacent pilots, seven cycles apart, with a timing slope that grows by symbol until
+    # the tracked slope is several table steps per bin. Each pilot then takes other sines than the next
+    # one, which overwrites the phasor registers while the record still needs its own.
+    pilots = sorted(centre + offset for centre in (744, 824, 904, 984, 1064, 1144, 1224, 1304)
+                    for offset in (-1, 0, 1, 2))
+    weights = back.pilot_weights(pilots)
+    assert all(slope_weight != 0 for _, slope_weight in weights)
+    ranges = [(1, 700, 1350), (0, 0, 0), (0, 0, 0), (0, 0, 0)]
+    cfg = make_cfg(rng, ranges, [m.MOD_QAM256, m.MOD_QAM64], pilots, [2000, 5000])
+    cfg.update(phase_gain=128, frequency_gain=32, slope_gain=128)
+    g.largest_slope = 0
+    g.packet(cfg, 14, noise=0.005, slope=(2e-4, -2e-4), slope_drift=(2e-4, -2e-4))
+    steps = g.largest_slope / (1 << 14)
+    assert steps >= 2, steps
+    print(f"adjacent pilots: tracked slope up to {steps:.1f} table steps per bin")
 
     # 2x996 with the last tone of the unit a pilot, and a slot of full-scale records
     pilots = FULL_PILOTS[:31] + [2036]
