@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work began, by read
      - A lane with one product per cycle needs 26 issues per HE-LTF 2 tone, and three lanes give 21 slots in 7 cycles, so tones are lost.
      - serious
      - Each lane's four real multipliers form two real-by-complex or squared-magnitude products per cycle (about 70 real multiplies against 84 slots at 3 lanes).
-     - Cycle table per LANES in the specification; the workload built with LANES = 3 and LANES = 6 (``make test-lanes``).
+     - Cycle table per LANES in the specification; every run at the signed-off LANES = 3, and the workload built with LANES = 4 and LANES = 6 (``make test-lanes``).
    * - DR-3
      - A read's data flit leaves the node before the clk-domain value can return through the synchronizers, so every read returned the host's placeholder.
      - serious

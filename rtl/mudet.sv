@@ -1,5 +1,5 @@
 `ifndef MUDET_LANES
-`define MUDET_LANES 4
+`define MUDET_LANES 3
 `endif
 
 module mudet
