@@ -1,0 +1,77 @@
+# physical flow
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS := $(FLOW_WORK)/results/asap7/mudet/base
+STAMPS := $(FLOW_WORK)/stamps
+VIEWS := $(CURDIR)/build/views
+
+# the platform overwrites DONT_USE_CELLS, so it is given on the command line. DFFHQx4 has
+# no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_ARGS := DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(DONT_USE)'
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) NUM_CORES=$(NUM_CORES)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# a stage reruns when the hash of its inputs, and of the stage before it, changes. File
+# dates are not used, because every checkout has new ones.
+define run_stage
+@mkdir -p $(STAMPS)
+@key=$$( { cat $(STAMPS)/$(2).key 2>/dev/null; cat /dev/null $(3) | sha256sum; echo "$(ORFS_ARGS)"; } | sha256sum | cut -c1-32 ); \
+if [ -f $(STAMPS)/$(1).key ] && [ "$$key" = "$$(cat $(STAMPS)/$(1).key)" ]; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  rm -f $(STAMPS)/$(1).key; \
+  $(ORFS) $(4) $(if $(5),&& $(5)) && echo "$$key" > $(STAMPS)/$(1).key; \
+fi
+endef
+
+.PHONY: flow synth floorplan place check-floorplan place-picture cts route final views
+
+flow: final views
+
+synth:
+	$(call run_stage,synth,,design.json $(RTL) constraints/func.sdc flow/config.mk,do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,synth,flow/floorplan.tcl flow/scan_swap.tcl flow/register_file_region.tcl flow/tapcell.tcl flow/pdn.tcl,do-floorplan)
+
+place: floorplan
+	$(call run_stage,place,floorplan,flow/scan_stitch.tcl flow/netlist_trace.tcl flow/legalize.tcl,do-place)
+	@$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_ODB=$(RESULTS)/3_place.odb RUN_LOG_NAME_STEM=3_6_check_floorplan
+
+# placed layout, cell outlines only
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+place-picture: place
+	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(FLOW_WORK)/3_place.def openroad -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl
+	PICTURE_DEF=$(FLOW_WORK)/3_place.def PICTURE_PNG=$(FLOW_WORK)/place_layout.png PICTURE_LAYERS=OUTLINE \
+	PICTURE_LEFS="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef)" \
+	python3 flow/picture.py
+
+cts: place
+	$(call run_stage,cts,place,flow/post_cts.tcl flow/legalize.tcl,do-cts)
+
+route: cts
+	$(call run_stage,route,cts,flow/legalize.tcl,do-route)
+
+final: route
+	$(call run_stage,final,route,flow/layer_rc.tcl,do-finish do-gds)
+
+# hand-off views
+# each Liberty view is written in a session of its own, because with both corners loaded
+# the fast view takes the slow clock-to-output times.
+views: final
+	@mkdir -p $(VIEWS)
+	$(call run_stage,views_ss,final,,do-generate_abstract CORNER=WC,cp $(RESULTS)/mudet_typ.lib $(VIEWS)/mudet_ss.lib)
+	$(call run_stage,views_ff,views_ss,,do-generate_abstract CORNER=BC,cp $(RESULTS)/mudet_typ.lib $(VIEWS)/mudet_ff.lib)
+	cp $(RESULTS)/mudet.lef $(VIEWS)/mudet.lef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/mudet.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/mudet.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/mudet.spef
+	cp constraints/func.sdc $(VIEWS)/mudet_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/mudet_shift.sdc
