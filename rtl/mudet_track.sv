@@ -310,59 +310,138 @@ module mudet_track (
   logic [28:0] cancel_shifted_sum;
   logic [28:0] cancel_shifted_carry;
   logic [2:0] first_count;
-  logic signed [28:0] strong_first;
-  logic signed [28:0] weak_first;
 
   assign cancel_shifted_sum = {cancel_sum, 3'd0};
   assign cancel_shifted_carry = {cancel_carry, 3'd0};
   assign first_count = {negative_weak_1 && cancel_negate_1, negative_weak_1 ^ cancel_negate_1, 1'b0};
 
+  function automatic logic [1:0][28:0] reduce(input logic [28:0] x, input logic [28:0] y, input logic [28:0] z);
+    reduce[0] = x ^ y ^ z;
+    reduce[1] = ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // the error stays in two rows until the low eleven bits are added in the second cycle
+  logic [1:0][28:0] strong_first;
+  logic [1:0][28:0] weak_first;
+  logic [1:0][28:0] weak_first_a;
+  logic [1:0][28:0] weak_first_b;
+
+  assign weak_first_a = reduce(weak_sum ^ {29{negative_weak_1}}, weak_carry ^ {29{negative_weak_1}},
+                               cancel_shifted_sum ^ {29{cancel_negate_1}});
+  assign weak_first_b = reduce(weak_first_a[0], weak_first_a[1], cancel_shifted_carry ^ {29{cancel_negate_1}});
+
   always_ff @(posedge clk) begin
-    strong_first <= (strong_sum ^ {29{negative_strong_1}}) + (strong_carry ^ {29{negative_strong_1}})
-                  + 29'({negative_strong_1, 1'b0});
-    weak_first <= (weak_sum ^ {29{negative_weak_1}}) + (weak_carry ^ {29{negative_weak_1}})
-                + (cancel_shifted_sum ^ {29{cancel_negate_1}}) + (cancel_shifted_carry ^ {29{cancel_negate_1}})
-                + 29'(first_count);
+    strong_first <= reduce(strong_sum ^ {29{negative_strong_1}}, strong_carry ^ {29{negative_strong_1}},
+                           29'({negative_strong_1, 1'b0}));
+    weak_first <= reduce(weak_first_b[0], weak_first_b[1], 29'(first_count));
   end
 
   logic [2:0] second_count;
-  logic signed [28:0] strong_error;
-  logic signed [28:0] weak_error;
+  logic [1:0][28:0] strong_second_a;
+  logic [1:0][28:0] strong_second_b;
+  logic [1:0][28:0] strong_rows;
+  logic [1:0][28:0] weak_second_a;
+  logic [1:0][28:0] weak_second_b;
+  logic [1:0][28:0] weak_second_c;
+  logic [1:0][28:0] weak_second_d;
+  logic [1:0][28:0] weak_rows;
 
   assign second_count = {weak_sine_negate_2 && cancel_sine_negate_2, weak_sine_negate_2 ^ cancel_sine_negate_2,
                          1'b0};
+  assign strong_second_a = reduce(strong_first[0], strong_first[1], strong_sum ^ {29{strong_sine_negate_2}});
+  assign strong_second_b = reduce(strong_second_a[0], strong_second_a[1], strong_carry ^ {29{strong_sine_negate_2}});
+  assign strong_rows = reduce(strong_second_b[0], strong_second_b[1], 29'({strong_sine_negate_2, 1'b0}));
+  assign weak_second_a = reduce(weak_first[0], weak_first[1], weak_sum ^ {29{weak_sine_negate_2}});
+  assign weak_second_b = reduce(weak_carry ^ {29{weak_sine_negate_2}}, cancel_shifted_sum ^ {29{cancel_sine_negate_2}},
+                                cancel_shifted_carry ^ {29{cancel_sine_negate_2}});
+  assign weak_second_c = reduce(weak_second_a[0], weak_second_a[1], weak_second_b[0]);
+  assign weak_second_d = reduce(weak_second_c[0], weak_second_c[1], weak_second_b[1]);
+  assign weak_rows = reduce(weak_second_d[0], weak_second_d[1], 29'(second_count));
+
+  logic [11:0] strong_low;
+  logic [11:0] weak_low;
+  logic [11:0] strong_error_low;
+  logic [11:0] weak_error_low;
+  logic [1:0][17:0] strong_error_high;
+  logic [1:0][17:0] weak_error_high;
+
+  assign strong_low = strong_rows[0][10:0] + strong_rows[1][10:0];
+  assign weak_low = weak_rows[0][10:0] + weak_rows[1][10:0];
 
   always_ff @(posedge clk) begin
-    strong_error <= strong_first + (strong_sum ^ {29{strong_sine_negate_2}})
-                  + (strong_carry ^ {29{strong_sine_negate_2}}) + 29'({strong_sine_negate_2, 1'b0});
-    weak_error <= weak_first + (weak_sum ^ {29{weak_sine_negate_2}}) + (weak_carry ^ {29{weak_sine_negate_2}})
-                + (cancel_shifted_sum ^ {29{cancel_sine_negate_2}})
-                + (cancel_shifted_carry ^ {29{cancel_sine_negate_2}}) + 29'(second_count);
+    strong_error_low <= strong_low;
+    weak_error_low <= weak_low;
+    strong_error_high[0] <= strong_rows[0][28:11];
+    strong_error_high[1] <= strong_rows[1][28:11];
+    weak_error_high[0] <= weak_rows[0][28:11];
+    weak_error_high[1] <= weak_rows[1][28:11];
   end
 
-  logic signed [12:0] strong_rounded;
-  logic signed [12:0] weak_rounded;
+  // round(e, 11) from the upper rows and the carry of the lower bits. The floor and the next
+  // value are formed and saturated side by side, and the lower bits and the sign choose one.
+  function automatic logic [12:0] saturate_error(input logic [17:0] value);
+    if (!value[17] && |value[16:12]) begin
+      saturate_error = 13'h0fff;
+    end else if (value[17] && !(&value[16:12])) begin
+      saturate_error = 13'h1000;
+    end else begin
+      saturate_error = value[12:0];
+    end
+  endfunction
 
-  mudet_round #(.IN_WIDTH(29), .SHIFT(11), .OUT_WIDTH(13)) u_strong_round (
-    .value(strong_error), .result(strong_rounded));
-  mudet_round #(.IN_WIDTH(29), .SHIFT(11), .OUT_WIDTH(13)) u_weak_round (
-    .value(weak_error), .result(weak_rounded));
+  function automatic logic [12:0] round_error(input logic [1:0][17:0] high, input logic [11:0] low);
+    logic [17:0] floor_value;
+    logic [17:0] ceiling_value;
+    logic up;
+
+    floor_value = high[0] + high[1] + 18'(low[11]);
+    ceiling_value = high[0] + high[1] + 18'({low[11], !low[11]});
+    up = low[10] && (|low[9:0] || !floor_value[17]);
+    round_error = up ? saturate_error(ceiling_value) : saturate_error(floor_value);
+  endfunction
 
   logic signed [12:0] error [2];
 
   always_ff @(posedge clk) begin
-    error[order_3] <= strong_rounded;
-    error[!order_3] <= weak_rounded;
+    error[order_3] <= round_error(strong_error_high, strong_error_low);
+    error[!order_3] <= round_error(weak_error_high, weak_error_low);
   end
 
-  // weighted sums per user, saturating at 24 bits
-  logic [20:0] update_pipe;
+  // weighted sums per user, saturating at 24 bits. The sum is split at bit 13, and the upper
+  // half is formed and saturated for both carries before the lower half selects one.
+  function automatic logic [23:0] accumulate(input logic [23:0] total, input logic [25:0] sum,
+                                             input logic [25:0] carry);
+    logic [25:0] extended;
+    logic [25:0] row_a;
+    logic [25:0] row_b;
+    logic [13:0] low;
+    logic [12:0] high;
+    logic [23:0] limited [2];
+
+    extended = 26'($signed(total));
+    row_a = extended ^ sum ^ carry;
+    row_b = ((extended & sum) | (extended & carry) | (sum & carry)) << 1;
+    low = {1'b0, row_a[12:0]} + {1'b0, row_b[12:0]};
+    for (int select = 0; select < 2; select++) begin
+      high = row_a[25:13] + row_b[25:13] + 13'(select);
+      if (!high[12] && |high[11:10]) begin
+        limited[select] = 24'h7fffff;
+      end else if (high[12] && !(&high[11:10])) begin
+        limited[select] = 24'h800000;
+      end else begin
+        limited[select] = {high[10:0], low[12:0]};
+      end
+    end
+    accumulate = limited[low[13]];
+  endfunction
+
+  logic [22:0] update_pipe;
 
   always_ff @(posedge clk) begin
     if (rst || packet_start) begin
       update_pipe <= '0;
     end else begin
-      update_pipe <= {update_pipe[19:0], unit_end};
+      update_pipe <= {update_pipe[21:0], unit_end};
     end
   end
 
@@ -392,37 +471,21 @@ module mudet_track (
     mudet_partial #(.A_WIDTH(13), .B_WIDTH(12), .OUT_WIDTH(26)) u_slope (
       .clk(clk), .a(error[u]), .b(weight_entry.slope_weight), .sum(slope_weighted_sum), .carry(slope_weighted_carry));
 
-    logic signed [25:0] phase_next;
-    logic signed [25:0] slope_next;
-
-    assign phase_next = 26'(phase_sum[u]) + phase_weighted_sum + phase_weighted_carry;
-    assign slope_next = 26'(slope_sum[u]) + slope_weighted_sum + slope_weighted_carry;
-
     always_ff @(posedge sum_clk) begin
       if (clear_sums) begin
         phase_sum[u] <= '0;
         slope_sum[u] <= '0;
       end else begin
-        if (!phase_next[25] && |phase_next[24:23]) begin
-          phase_sum[u] <= 24'sd8388607;
-        end else if (phase_next[25] && !(&phase_next[24:23])) begin
-          phase_sum[u] <= -24'sd8388608;
-        end else begin
-          phase_sum[u] <= phase_next[23:0];
-        end
-        if (!slope_next[25] && |slope_next[24:23]) begin
-          slope_sum[u] <= 24'sd8388607;
-        end else if (slope_next[25] && !(&slope_next[24:23])) begin
-          slope_sum[u] <= -24'sd8388608;
-        end else begin
-          slope_sum[u] <= slope_next[23:0];
-        end
+        phase_sum[u] <= accumulate(phase_sum[u], phase_weighted_sum, phase_weighted_carry);
+        slope_sum[u] <= accumulate(slope_sum[u], slope_weighted_sum, slope_weighted_carry);
       end
     end
   end
 
   // loop filter: one multiplier per user takes the slope gain, the phase gain and the
-  // frequency gain in turn, and each step is added to the state as it is rounded
+  // frequency gain in turn. Each product is rounded in the cycle after it and added to its
+  // state in the next, and the frequency sum is saturated a cycle later again, so that no
+  // cycle holds a carry chain and a saturation of the full width.
   logic [7:0] gain;
 
   always_comb begin
@@ -435,17 +498,25 @@ module mudet_track (
     end
   end
 
-  logic phase_load;
   logic slope_load;
+  logic phase_load;
   logic frequency_load;
   logic predict_load;
 
-  assign slope_load = update_pipe[17];
-  assign phase_load = update_pipe[18];
-  assign frequency_load = update_pipe[19];
-  assign predict_load = update_pipe[20];
+  assign slope_load = update_pipe[18];
+  assign phase_load = update_pipe[19];
+  assign frequency_load = update_pipe[21];
+  assign predict_load = update_pipe[22];
 
+  logic step_clk;
   logic state_clk;
+
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(|update_pipe[20:17]),
+    .test_enable(test_enable),
+    .gated_clk(step_clk)
+  );
 
   clock_gate u_state_gate (
     .clk(clk),
@@ -458,33 +529,58 @@ module mudet_track (
     logic signed [23:0] factor;
     logic [37:0] gain_sum;
     logic [37:0] gain_carry;
-    logic factor_negative;
+    logic [16:0] bias;
 
     assign factor = update_pipe[16] ? slope_sum[u] : phase_sum[u];
 
     mudet_partial #(.A_WIDTH(24), .B_WIDTH(9), .OUT_WIDTH(38)) u_gain (
       .clk(clk), .a(factor), .b($signed({1'b0, gain})), .sum(gain_sum), .carry(gain_carry));
 
+    // the product fits 32 bits, and the gains are not negative, so it has the sign of its
+    // factor and the rounding bias is set in the cycle of the issue. Every step keeps product
+    // bits 31:9, and the slope and phase steps are taken from its upper bits.
     always_ff @(posedge clk) begin
-      factor_negative <= factor[23];
+      if (update_pipe[16]) begin
+        bias <= 17'd65536 - 17'(factor[23]);
+      end else if (update_pipe[17]) begin
+        bias <= 17'd32768 - 17'(factor[23]);
+      end else begin
+        bias <= 17'd256 - 17'(factor[23]);
+      end
     end
 
-    // the gains are not negative, so the product has the sign of its sum
-    logic [31:0] phase_total;
-    logic signed [37:0] slope_total;
-    logic signed [33:0] frequency_total;
-    logic signed [20:0] slope_sum_next;
-    logic signed [24:0] frequency_sum_next;
+    logic [31:0] product;
+    logic [24:0] step;
+    logic signed [24:0] frequency_next;
+
+    assign frequency_next = 25'($signed(frequency[u])) + 25'($signed(step));
+
+    assign product = gain_sum[31:0] + gain_carry[31:0] + 32'(bias);
+
+    always_ff @(posedge step_clk) begin
+      if (update_pipe[20]) begin
+        step <= frequency_next;
+      end else begin
+        step <= 25'($signed(product[31:9]));
+      end
+    end
+
+    // the slope sum in two halves, the upper one for both carries, saturated before the select
+    logic [14:0] slope_low;
+    logic signed [6:0] slope_high [2];
+    logic [19:0] slope_limited [2];
+
+    assign slope_low = {1'b0, slope[u][13:0]} + {1'b0, step[21:8]};
+
+    for (genvar carry = 0; carry < 2; carry++) begin : g_slope
+      assign slope_high[carry] = 7'($signed(slope[u][19:14])) + {7{step[22]}} + 7'(carry);
+      assign slope_limited[carry] = (slope_high[carry][6] == slope_high[carry][5])
+                                  ? {slope_high[carry][5:0], slope_low[13:0]}
+                                  : {slope_high[carry][6], {19{!slope_high[carry][6]}}};
+    end
+
     logic [23:0] predict_total;
 
-    assign phase_total = {predicted[u], 16'd0} + 32'(gain_sum) + 32'(gain_carry) + 32'd32768
-                       - 32'(factor_negative);
-    assign slope_total = 38'($signed({slope[u], 17'd0})) + 38'(gain_sum) + 38'(gain_carry) + 38'sd65536
-                       - 38'($signed({1'b0, factor_negative}));
-    assign frequency_total = 34'($signed({frequency[u], 9'd0})) + 34'(gain_sum) + 34'(gain_carry) + 34'sd256
-                           - 34'($signed({1'b0, factor_negative}));
-    assign slope_sum_next = slope_total[37:17];
-    assign frequency_sum_next = frequency_total[33:9];
     assign predict_total = {predicted[u], 8'd0} + 24'(frequency[u]) + 24'd128 - 24'(frequency[u][23]);
 
     always_ff @(posedge state_clk) begin
@@ -493,19 +589,15 @@ module mudet_track (
         slope[u] <= '0;
         frequency[u] <= '0;
       end else if (slope_load) begin
-        if (slope_sum_next[20] == slope_sum_next[19]) begin
-          slope[u] <= slope_sum_next[19:0];
-        end else begin
-          slope[u] <= {slope_sum_next[20], {19{!slope_sum_next[20]}}};
-        end
+        slope[u] <= slope_limited[slope_low[14]];
       end else if (frequency_load) begin
-        if (frequency_sum_next[24] == frequency_sum_next[23]) begin
-          frequency[u] <= frequency_sum_next[23:0];
+        if (step[24] == step[23]) begin
+          frequency[u] <= step[23:0];
         end else begin
-          frequency[u] <= {frequency_sum_next[24], {23{!frequency_sum_next[24]}}};
+          frequency[u] <= {step[24], {23{!step[24]}}};
         end
       end else if (phase_load) begin
-        predicted[u] <= phase_total[31:16];
+        predicted[u] <= predicted[u] + step[22:7];
       end else begin
         predicted[u] <= predict_total[23:8];
       end

@@ -92,9 +92,11 @@ The tracker computes both users' phasors at the pilot bin from the tone in slot 
 
 e_s belongs to the stronger user and e_w to the weaker. Both are close to the phase error in radians times 2048. The factor 8 aligns c (2^-8) with the rows (2^-11), so that e_w is the error of the weaker row after the stronger user's known pilot, rotated by its predicted phase, is removed.
 
-Each user's error is weighted into two sums, which start at zero at every packet start and after every loop update:
+Each user's error is weighted into two sums, which start at zero at every packet start and after every loop update. Each addition saturates to 24 bits:
 
-A_u = A_u + e_u phase_weight_i and B_u = B_u + e_u slope_weight_i (34 bits, exact).
+A_u = sat_24(A_u + e_u phase_weight_i) and B_u = sat_24(B_u + e_u slope_weight_i).
+
+A sum that has saturated can therefore move back from the limit with a later error of the opposite sign.
 
 Loop filter
 ~~~~~~~~~~~
@@ -107,7 +109,7 @@ The loop is updated once per data symbol at a fixed time after the last tone of 
    * - quantity
      - step
    * - a, b
-     - sat_24(A_u), sat_24(B_u)
+     - A_u, B_u
    * - phase step
      - round(a phase_gain, 16)
    * - frequency step
@@ -123,14 +125,14 @@ The loop is updated once per data symbol at a fixed time after the last tone of 
    * - P for the next symbol
      - (phase of the symbol + round(F, 8)) mod 2^16
 
-The phase and slope of the symbol go to the detector in ``track`` (``track.valid`` pulses once) and are used for the same symbol. ``track.phase`` and ``track.slope`` are driven from the loop state registers P and S, so they hold the symbol's values only in the cycle of ``track.valid`` and the cycle after it. The detector takes the slope in the first of these cycles and the phase in the second. P takes the round(F, 8) term at the end of the cycle after ``track.valid``. The frequency term lets the loop follow a steady phase drift from symbol to symbol. With the gains taken as integers, the phase loop is stable for 0 < phase_gain < 256 and 0 < frequency_gain < 1024 - 4 phase_gain, and the slope loop for every slope gain above 0. A phase gain of 128 removes the measured error from the symbol itself.
+The phase and slope of the symbol go to the detector in ``track`` (``track.valid`` pulses once) and are used for the same symbol. ``track.phase`` and ``track.slope`` are driven from the loop state registers P and S. S holds the symbol's slope from the cycle of ``track.valid`` on, and P holds the symbol's phase only in the three cycles after it. The detector takes the slope in the cycle of ``track.valid`` and the phase in the cycle after it. P takes the round(F, 8) term at the end of the third cycle after ``track.valid``. The frequency term lets the loop follow a steady phase drift from symbol to symbol. With the gains taken as integers, the phase loop is stable for 0 < phase_gain < 256 and 0 < frequency_gain < 1024 - 4 phase_gain, and the slope loop for every slope gain above 0. A phase gain of 128 removes the measured error from the symbol itself.
 
 Tracker schedule
 ~~~~~~~~~~~~~~~~
 
-Cycles count from the cycle in which the pilot record arrives. The tracker has three multipliers for the pilot errors, one per row (stronger row, weaker row and cancel coefficient). Each takes the cosine product in cycle 0 and the sine product in cycle 1, so the sine phasors and the real parts of the record are held for cycle 1. The error sums are formed in cycle 2, rounded in cycle 3, weighted in cycle 4 and added to A and B in cycle 5. Pilots are at least 7 cycles apart, so the multipliers are free again before the next record.
+Cycles count from the cycle in which the pilot record arrives. The tracker has three multipliers for the pilot errors, one per row (stronger row, weaker row and cancel coefficient). Each takes the cosine product in cycle 0 and the sine product in cycle 1, so the sine phasors and the real parts of the record are held for cycle 1. The signed cosine terms (weak row plus 8 times the cancel term) are summed in cycle 1. The sums stay in carry-save form until cycle 2 adds the sine terms and the lower 11 bits. Cycle 3 adds the upper bits and rounds, cycle 4 weights the errors and cycle 5 adds them to A and B. Pilots are at least 7 cycles apart, so the multipliers are free again before the next record.
 
-The loop filter has one multiplier per user, split over two cycles like every multiplier of the tracker. Counting from the cycle in which the last tone of the unit is in slot 0, it takes b times ``slope_gain`` in cycle 17, a times ``phase_gain`` in cycle 18 and a times ``frequency_gain`` in cycle 19. Each step is rounded and added to its state register in the following cycle, S in cycle 18, P in cycle 19 and F in cycle 20, and ``track.valid`` is set in cycle 20. A and B are cleared at the end of cycle 19.
+The loop filter has one multiplier per user, split over two cycles like every multiplier of the tracker. Counting from the cycle in which the last tone of the unit is in slot 0, it takes b times ``slope_gain`` in cycle 17, a times ``phase_gain`` in cycle 18 and a times ``frequency_gain`` in cycle 19. Each product is completed and rounded in the following cycle and added to its state register in the cycle after that, S in cycle 19 and P in cycle 20. The frequency sum is formed in cycle 21 and saturated into F in cycle 22, and P takes the round(F, 8) term in cycle 23. ``track.valid`` is set in cycle 20. A and B are cleared at the end of cycle 19.
 
 Clock gating
 ~~~~~~~~~~~~
