@@ -75,3 +75,39 @@ views: final
 	cp $(RESULTS)/6_final.spef $(VIEWS)/mudet.spef
 	cp constraints/func.sdc $(VIEWS)/mudet_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/mudet_shift.sdc
+
+# tests and sign-off
+
+SIGNOFF := signoff run signoff/mudet.toml -j $(NUM_CORES)
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci test test-bench test-unit test-lanes test-xreset signoff-function signoff-early signoff
+
+test: test-bench test-unit test-lanes test-xreset
+
+test-bench:
+	tests/run_bench.sh
+
+test-unit:
+	python3 tests/unit/front_run.py --lanes 3 4 5 6
+	python3 tests/unit/rsqrt_run.py
+	python3 tests/unit/ring_run.py --seeds 1 2 3
+	sh tests/unit/run_back.sh 1
+
+test-lanes:
+	tests/run_lanes.sh
+
+test-xreset:
+	tests/xreset/run.sh
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+signoff-early: place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+ci: signoff-function test-xreset test-lanes signoff-early
+
+signoff: flow
+	$(SIGNOFF) --out $(SIGNOFF_OUT)/mudet
+	$(MAKE) --no-print-directory test-xreset
