@@ -38,6 +38,8 @@ module mudet_lane
   logic [3:0] init_shift_q;
   logic [1:0] mode_q;
   logic [1:0][5:0] out_shift_q;
+  logic [1:0] round_enable_q;
+  logic [1:0][29:0] round_below_q;
   logic [1:0] out_width_q;
   logic [3:0] bypass_shift_q;
   logic load_q;
@@ -68,22 +70,25 @@ module mudet_lane
     init_shift_q <= init_shift;
     mode_q <= mode;
     for (int k = 0; k < 2; k++) begin
-      out_shift_q[k] <= (out_shift[k] > 6'd32) ? 6'd32 : out_shift[k];
+      automatic logic [5:0] shift = (out_shift[k] > 6'd32) ? 6'd32 : out_shift[k];
+      out_shift_q[k] <= shift;
+      round_enable_q[k] <= mode == MODE_OUT && shift > 6'd4;
+      round_below_q[k] <= ~(30'h3fffffff << (shift - 6'd5));
     end
     out_width_q <= out_width;
     bypass_shift_q <= 4'(bypass_shift - 6'd3);
   end
 
-  // rounding half or initial value
+  // rounding half or initial value, the half taken from the registered mask of the bits below it
   logic signed [29:0] addend [4];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       automatic logic negative = x_q[i][15] ^ y_q[i][12] ^ negate_q[i];
-      automatic logic [5:0] shift = out_shift_q[i / 2];
+      automatic logic [29:0] below = round_below_q[i / 2];
       addend[i] = '0;
-      if (mode_q == MODE_OUT && shift > 6'd4) begin
-        addend[i] = negative ? ~(30'h3fffffff << (shift - 6'd5)) : (30'd1 << (shift - 6'd5));
+      if (round_enable_q[i / 2]) begin
+        addend[i] = negative ? below : {below[28:0], 1'b1} & ~below;
       end
       if (mode_q == MODE_CLEAR && i % 2 == 0) begin
         addend[i] = 30'(init_q[i / 2]) <<< init_shift_q;

@@ -254,8 +254,6 @@ module mudet_seq
   assign cross_q = lane_acc_im[1][26:0];
   assign order_now = norm_b > norm_a;
 
-  logic signed [26:0] scalar_cross_i;
-  logic signed [26:0] scalar_cross_q;
   logic [25:0] scalar_n1;
   logic [25:0] scalar_n2;
   logic signed [26:0] scalar_p_i;
@@ -263,8 +261,6 @@ module mudet_seq
 
   always_ff @(posedge clk) begin
     if (train_at(13)) begin
-      scalar_cross_i <= cross_i;
-      scalar_cross_q <= cross_q;
       scalar_n1 <= order_now ? norm_a : norm_b;
       scalar_n2 <= order_now ? norm_b : norm_a;
       scalar_p_i <= cross_i;
@@ -288,73 +284,119 @@ module mudet_seq
     end
   end
 
-  // Gram determinant on one multiplier, norm product at 13 and squares of p at 14 and 15
-  localparam int GRAM_SLICES = 4;
+  // Gram determinant n1 n2 - (Re p)^2 - (Im p)^2, one 7-bit slice of each right operand per step, top slice first
   localparam int GRAM_SLICE = 7;
+  localparam int GRAM_DIGITS = 4;
+  localparam int GRAM_ROWS = 3 * GRAM_DIGITS;
 
-  logic gram_enable;
-  logic signed [26:0] gram_a;
-  logic signed [26:0] gram_b;
-  logic signed [27:0] gram_b_wide;
-  logic signed [34:0] gram_partial [GRAM_SLICES];
-  logic [51:0] gram_product;
-  logic [51:0] gram_acc;
+  logic [27:0] gram_right [3];
+  logic signed [26:0] gram_left [3];
+  logic gram_step;
+  logic [51:0] gram_rows [GRAM_ROWS];
+  logic [2:0] gram_signs;
+  logic [51:0] gram_part_sum;
+  logic [51:0] gram_part_carry;
+  logic [2:0] gram_part_signs;
+  logic [103:0] gram_merge;
+  logic [51:0] gram_sum;
+  logic [51:0] gram_carry;
 
-  assign gram_enable = train_at(13) || train_at(14) || train_at(15);
-
-  always_comb begin
-    gram_a = {1'b0, norm_a};
-    gram_b = {1'b0, norm_b};
-    if (train_at(14)) begin
-      gram_a = scalar_cross_i;
-      gram_b = scalar_cross_i;
-    end
-    if (train_at(15)) begin
-      gram_a = scalar_cross_q;
-      gram_b = scalar_cross_q;
-    end
-  end
-
-  assign gram_b_wide = 28'(gram_b);
-
-  // radix-4 Booth partial product of one 7-bit slice, the top slice carries the sign
-  function automatic logic signed [34:0] gram_booth(input logic signed [26:0] x, input logic [6:0] slice, input logic top);
-    logic [8:0] bits;
-    logic signed [34:0] total;
-    bits = {top & slice[6], slice, 1'b0};
-    total = '0;
-    for (int j = 0; j < 4; j++) begin
-      automatic logic [2:0] triple = bits[2*j +: 3];
-      automatic logic one = triple[1] ^ triple[0];
-      automatic logic two = (triple == 3'b100) || (triple == 3'b011);
-      automatic logic signed [27:0] magnitude = two ? {x, 1'b0} : one ? {x[26], x} : 28'sd0;
-      automatic logic signed [27:0] row = magnitude ^ {28{triple[2]}};
-      total = total + (35'(row) <<< (2 * j)) + (35'(triple[2]) << (2 * j));
-    end
-    return total;
-  endfunction
+  assign gram_step = train_at(14) || train_at(15) || train_at(16) || train_at(17);
+  assign gram_left[0] = {1'b0, scalar_n1};
+  assign gram_left[1] = scalar_p_i;
+  assign gram_left[2] = scalar_p_q;
 
   always_ff @(posedge clk) begin
-    if (gram_enable) begin
-      for (int k = 0; k < GRAM_SLICES; k++) begin
-        gram_partial[k] <= gram_booth(gram_a, gram_b_wide[k*GRAM_SLICE +: GRAM_SLICE], k == GRAM_SLICES - 1);
+    if (train_at(13)) begin
+      gram_right[0] <= {2'b00, order_now ? norm_b : norm_a};
+      gram_right[1] <= 28'(cross_i);
+      gram_right[2] <= 28'(order_now ? cross_q : -cross_q);
+    end else if (gram_step) begin
+      for (int k = 0; k < 3; k++) begin
+        gram_right[k] <= gram_right[k] << GRAM_SLICE;
       end
     end
   end
 
-  always_comb begin
-    gram_product = '0;
-    for (int k = 0; k < GRAM_SLICES; k++) begin
-      gram_product = gram_product + (52'(gram_partial[k]) << (k * GRAM_SLICE));
+  function automatic logic [103:0] gram_csa(input logic [51:0] a, input logic [51:0] b, input logic [51:0] c);
+    return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
+  endfunction
+
+  // carry-save reduction, the carry out of bit 51 is dropped since G is formed modulo 2^52
+  function automatic logic [103:0] gram_reduce(input logic [51:0] rows [GRAM_ROWS]);
+    logic [51:0] work [GRAM_ROWS];
+    int count;
+    work = rows;
+    count = GRAM_ROWS;
+    while (count > 2) begin
+      automatic int next = 0;
+      automatic int i = 0;
+      while (i + 2 < count) begin
+        {work[next + 1], work[next]} = gram_csa(work[i], work[i + 1], work[i + 2]);
+        next = next + 2;
+        i = i + 3;
+      end
+      while (i < count) begin
+        work[next] = work[i];
+        next = next + 1;
+        i = i + 1;
+      end
+      count = next;
     end
+    return {work[1], work[0]};
+  endfunction
+
+  // radix-4 Booth rows of the current slice, the first slice carries the sign of the operand
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      automatic logic [8:0] bits = {train_at(14) & gram_right[k][27], gram_right[k][27:21], 1'b0};
+      automatic logic [GRAM_DIGITS-1:0] signs;
+      for (int j = 0; j < GRAM_DIGITS; j++) begin
+        automatic logic [2:0] triple = bits[2*j +: 3];
+        automatic logic one = triple[1] ^ triple[0];
+        automatic logic two = (triple == 3'b100) || (triple == 3'b011);
+        automatic logic signed [27:0] magnitude = two ? {gram_left[k], 1'b0} : one ? {gram_left[k][26], gram_left[k]} : 28'sd0;
+        automatic logic signed [27:0] row;
+        signs[j] = triple[2] ^ (k != 0);
+        row = magnitude ^ {28{signs[j]}};
+        gram_rows[GRAM_DIGITS * k + j] = 52'(row) << (2 * j);
+      end
+      // the one of a negated row sits in the free low bits of the next row, the last one joins the accumulation
+      for (int j = 1; j < GRAM_DIGITS; j++) begin
+        gram_rows[GRAM_DIGITS * k + j][2 * j - 2] = signs[j - 1];
+      end
+      gram_signs[k] = signs[GRAM_DIGITS - 1];
+    end
+  end
+
+  // slice products at 14 to 17, accumulated one cycle later
+  always_ff @(posedge clk) begin
+    if (gram_step) begin
+      {gram_part_carry, gram_part_sum} <= gram_reduce(gram_rows);
+      gram_part_signs <= gram_signs;
+    end
+  end
+
+  always_comb begin
+    automatic logic [103:0] first;
+    automatic logic [103:0] second;
+    automatic logic [51:0] low_sum = gram_sum << GRAM_SLICE;
+    automatic logic [51:0] low_carry = gram_carry << GRAM_SLICE;
+    automatic logic [51:0] low_sign = '0;
+    low_sum[GRAM_SLICE - 1] = gram_part_signs[0];
+    low_carry[GRAM_SLICE - 1] = gram_part_signs[1];
+    low_sign[GRAM_SLICE - 1] = gram_part_signs[2];
+    first = gram_csa(low_sum, low_carry, gram_part_sum);
+    second = gram_csa(first[51:0], first[103:52], gram_part_carry);
+    gram_merge = gram_csa(second[51:0], second[103:52], low_sign);
   end
 
   always_ff @(posedge clk) begin
     if (train_at(14)) begin
-      gram_acc <= gram_product;
-    end
-    if (train_at(15)) begin
-      gram_acc <= gram_acc - gram_product;
+      gram_sum <= '0;
+      gram_carry <= '0;
+    end else if (train_at(15) || train_at(16) || train_at(17)) begin
+      {gram_carry, gram_sum} <= gram_merge;
     end
   end
 
@@ -394,27 +436,32 @@ module mudet_seq
     end
   end
 
-  logic [51:0] gram;
-  logic [51:0] scalar_gram_raw;
+  // the carry-propagate add of G is split over cycles 18 and 19, low half first
+  logic [26:0] scalar_gram_low;
+  logic [25:0] scalar_gram_high_sum;
+  logic [25:0] scalar_gram_high_carry;
+  logic [51:0] gram_raw;
   logic [51:0] scalar_gram;
   logic scalar_gram_zero;
 
-  assign gram = gram_acc - gram_product;
-
   always_ff @(posedge clk) begin
-    if (train_at(16)) begin
-      scalar_gram_raw <= gram;
+    if (train_at(18)) begin
+      scalar_gram_low <= 27'(gram_merge[25:0]) + 27'(gram_merge[77:52]);
+      scalar_gram_high_sum <= gram_merge[51:26];
+      scalar_gram_high_carry <= gram_merge[103:78];
     end
   end
+
+  assign gram_raw = {scalar_gram_high_sum + scalar_gram_high_carry + 26'(scalar_gram_low[26]), scalar_gram_low[25:0]};
 
   logic [51:0] gram_used;
   logic gram_zero;
 
-  assign gram_used = scalar_n1_zero ? 52'(scalar_n2) : scalar_gram_raw;
+  assign gram_used = scalar_n1_zero ? 52'(scalar_n2) : gram_raw;
   assign gram_zero = gram_used == '0;
 
   always_ff @(posedge clk) begin
-    if (train_at(17)) begin
+    if (train_at(19)) begin
       scalar_gram <= gram_used;
       scalar_gram_zero <= gram_zero;
     end
@@ -426,7 +473,7 @@ module mudet_seq
     if (train_at(14)) begin
       rsqrt_issue = 1'b1;
     end
-    if (train_at(17)) begin
+    if (train_at(19)) begin
       rsqrt_issue = 1'b1;
       rsqrt_value = gram_zero ? 52'd1 : gram_used;
     end
@@ -473,15 +520,15 @@ module mudet_seq
 
   // operand selects and enables of the multipliers are registered a cycle ahead, away from the heavily loaded delay line
   logic step_22;
-  logic step_23;
   logic step_25;
+  logic step_28;
 
   always_ff @(posedge clk) begin
     step_22 <= train_at(21);
-    step_23 <= train_at(22);
     step_25 <= train_at(24);
-    multiply_enable[0] <= train_at(19) || train_at(21) || train_at(22) || train_at(24);
-    multiply_enable[1] <= train_at(19) || train_at(21) || train_at(22);
+    step_28 <= train_at(27);
+    multiply_enable[0] <= train_at(19) || train_at(21) || train_at(24) || train_at(27);
+    multiply_enable[1] <= train_at(19) || train_at(21) || train_at(24);
     multiply_enable[2] <= train_at(19);
   end
 
@@ -498,13 +545,13 @@ module mudet_seq
       multiply_a[1] = r12_double_q;
       multiply_b[1] = {1'b0, scalar_mantissa};
     end
-    if (step_23) begin
+    if (step_25) begin
       multiply_a[0] = {2'b00, scalar_r11_round};
       multiply_a[1] = {2'b00, gram_short};
     end
-    if (step_25) begin
+    if (step_28) begin
       multiply_a[0] = root_round;
-      multiply_b[0] = {1'b0, scalar_mantissa};
+      multiply_b[0] = {1'b0, train_mantissa[half_of(28)]};
     end
     multiply_addend[0] = '0;
     multiply_addend[1] = 29'd2048 - 29'(scalar_p_short_i < 0);
@@ -513,7 +560,7 @@ module mudet_seq
       multiply_addend[0] = 29'd2048 - 29'(r12_double_i < 0);
       multiply_addend[1] = 29'd2048 - 29'(r12_double_q < 0);
     end
-    if (step_23) begin
+    if (step_25) begin
       multiply_addend[1] = 29'd4096;
     end
   end
@@ -619,10 +666,10 @@ module mudet_seq
   assign gram_scaled = {14'd0, scalar_gram, 12'd0} >> {scalar_gram_shift, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (train_at(18)) begin
+    if (train_at(20)) begin
       scalar_gram_shift <= gram_shift;
     end
-    if (train_at(19)) begin
+    if (train_at(21)) begin
       gram_short <= gram_scaled[13:0];
     end
   end
@@ -630,14 +677,14 @@ module mudet_seq
   logic scalar_gram_zero_late;
 
   always_ff @(posedge clk) begin
-    if (train_at(23)) begin
-      scalar_exponent_base <= 7'sd11 - $signed({3'b000, train_shift[half_of(23)]}) + $signed({2'b00, rsqrt_shift});
-      scalar_r22_shift <= 6'(6'(train_shift[half_of(23)]) + 6'd24 - 6'(rsqrt_shift));
+    if (train_at(25)) begin
+      scalar_exponent_base <= 7'sd11 - $signed({3'b000, train_shift[half_of(25)]}) + $signed({2'b00, rsqrt_shift});
+      scalar_r22_shift <= 6'(6'(train_shift[half_of(25)]) + 6'd24 - 6'(rsqrt_shift));
       scalar_gram_zero_late <= scalar_gram_zero;
     end
   end
 
-  // 1/r22 as a 12-bit mantissa and exponent, normalized at 25 and limited at 26
+  // 1/r22 as a 12-bit mantissa and exponent, normalized at 27 and limited at 28
   logic [3:0] inverse_width;
   logic [12:0] inverse_rounded;
   logic [3:0] scalar_inverse_width;
@@ -655,7 +702,7 @@ module mudet_seq
   assign inverse_rounded = 13'(({1'b0, inverse_product[24:0]} + (26'd1 << (inverse_width - 1'b1))) >> inverse_width);
 
   always_ff @(posedge clk) begin
-    if (train_at(25)) begin
+    if (train_at(27)) begin
       scalar_inverse_width <= inverse_width;
       scalar_inverse_rounded <= inverse_rounded;
     end
@@ -682,11 +729,11 @@ module mudet_seq
   logic signed [6:0] scalar_exponent2;
 
   always_ff @(posedge clk) begin
-    if (train_at(26)) begin
+    if (train_at(28)) begin
       scalar_mantissa2 <= mantissa2;
       scalar_exponent2 <= exponent2;
-      train_mantissa2[half_of(26)] <= mantissa2;
-      train_shift2[half_of(26)] <= 5'(exponent2 + 7'sd5);
+      train_mantissa2[half_of(28)] <= mantissa2;
+      train_shift2[half_of(28)] <= 5'(exponent2 + 7'sd5);
     end
   end
 
@@ -711,8 +758,8 @@ module mudet_seq
   end
 
   always_ff @(posedge clk) begin
-    if (train_at(27)) begin
-      train_inv_r22[half_of(27)] <= inv_r22;
+    if (train_at(29)) begin
+      train_inv_r22[half_of(29)] <= inv_r22;
     end
   end
 
@@ -723,11 +770,11 @@ module mudet_seq
   assign r22_field = round_second(scalar_r22_sum);
 
   always_ff @(posedge clk) begin
-    if (train_at(27)) begin
+    if (train_at(30)) begin
       scalar_r22_sum <= round_first(41'(r22_product), scalar_r22_shift);
     end
-    if (train_at(28)) begin
-      train_r22[half_of(28)] <= scalar_gram_zero_late ? 12'd0 : (r22_field > 16'sd4095) ? 12'd4095 : r22_field[11:0];
+    if (train_at(31)) begin
+      train_r22[half_of(31)] <= scalar_gram_zero_late ? 12'd0 : (r22_field > 16'sd4095) ? 12'd4095 : r22_field[11:0];
     end
   end
 
@@ -838,6 +885,23 @@ module mudet_seq
       lane_bypass_shift[l] = '0;
     end
 
+    // Q^H y operands on lanes 0 and 1
+    // chain 0 operands are selected by the slot alone to keep the tone decode off the operand mux, and the training steps below take precedence
+    for (int r = 0; r < CHAINS; r++) begin
+      if ((r == 0) ? slot == 3'd0 : data_at(r)) begin
+        for (int c = 0; c < 2; c++) begin
+          lane_x[c][0] = q_i(4 * c + r);
+          lane_x[c][1] = q_q(4 * c + r);
+          lane_x[c][2] = q_i(4 * c + r);
+          lane_x[c][3] = q_q(4 * c + r);
+          lane_y[c][0] = 13'($signed(sample[24*r+12 +: 12]));
+          lane_y[c][1] = 13'($signed(sample[24*r +: 12]));
+          lane_y[c][2] = 13'($signed(sample[24*r +: 12]));
+          lane_y[c][3] = 13'($signed(sample[24*r+12 +: 12]));
+        end
+      end
+    end
+
     // norms on lane 0, correlation on lane 1
     for (int r = 0; r < CHAINS; r++) begin
       if (train_at(6 + r)) begin
@@ -918,14 +982,6 @@ module mudet_seq
       if (data_at(r)) begin
         for (int c = 0; c < 2; c++) begin
           lane_load[c] = 1'b1;
-          lane_x[c][0] = q_i(4 * c + r);
-          lane_x[c][1] = q_q(4 * c + r);
-          lane_x[c][2] = q_i(4 * c + r);
-          lane_x[c][3] = q_q(4 * c + r);
-          lane_y[c][0] = 13'($signed(sample[24*r+12 +: 12]));
-          lane_y[c][1] = 13'($signed(sample[24*r +: 12]));
-          lane_y[c][2] = 13'($signed(sample[24*r +: 12]));
-          lane_y[c][3] = 13'($signed(sample[24*r+12 +: 12]));
           lane_negate[c] = 4'b1000;
           lane_mode[c] = (r == 0) ? MODE_CLEAR : MODE_ACCUMULATE;
           lane_bypass_shift[c] = 6'd11;
