@@ -81,7 +81,7 @@ views: final
 SIGNOFF := signoff run signoff/mudet.toml -j $(NUM_CORES)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci test test-bench test-unit test-lanes test-xreset signoff-function signoff-early signoff
+.PHONY: ci test test-bench test-unit test-lanes test-xreset test-scan-placed test-scan signoff-function signoff-early signoff
 
 test: test-bench test-unit test-lanes test-xreset
 
@@ -100,14 +100,20 @@ test-lanes:
 test-xreset:
 	tests/xreset/run.sh
 
+test-scan-placed: place
+	tests/scan/run.sh $(RESULTS)/3_place.odb
+
+test-scan: final
+	tests/scan/run.sh $(RESULTS)/6_final.odb
+
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 signoff-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-ci: signoff-function test-xreset test-lanes signoff-early
+ci: signoff-function test-xreset test-lanes signoff-early test-scan-placed
 
 signoff: flow
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/mudet
-	$(MAKE) --no-print-directory test-xreset
+	$(MAKE) --no-print-directory test-xreset test-scan
