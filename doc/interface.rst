@@ -176,6 +176,8 @@ The previous tone is the last tone with a non-zero tag that was on the grid, whe
 
 A missing tone therefore costs that tone and the next one. For example, when bin 40 is lost, bin 41 is dropped with an order error and becomes the previous tone, and bin 42 is accepted again. A symbol whose bin 0 is off the grid is dropped tone by tone until the next bin 0 on the grid. The error flags are sticky bits of the STATUS register. While the ``clk`` domain is in reset no tone is accepted and no flag is set.
 
+Bin 0 always starts a symbol, so a symbol may also stop short of bin 2047. A short symbol is detected like a full one when two conditions hold. The next symbol's last tone inside the unit must arrive after the symbol's last LLR word has left, and the next symbol's tone of each bin must arrive at least L cycles after this symbol's tone of that bin. Full symbols at the shortest symbol period meet both.
+
 Packet start
 ~~~~~~~~~~~~
 

@@ -22,16 +22,16 @@ Bench structure
    * - ``llr_scoreboard``
      - compares every LLR word with the model, measures L and D, counts words per user and symbol
    * - ``mudet_tb``
-     - clocks, resets, the directed ring and reset sequences, the watchdog and the verdict
+     - clocks, resets, ``scan_mode``, the directed ring and reset sequences, the watchdog and the verdict
 
-The ``clk`` period is taken from ``+period_ns`` (0.893 ns in sign-off), and ``ring_clk`` runs at 10 ns. Both resets are applied at their minimum length at the start of every run. ``ring_id`` is strapped to 9, so that a data word decoded by mistake as a header for node 0 cannot be served.
+The ``clk`` period is taken from ``+period_ns`` (0.893 ns in sign-off), and ``ring_clk`` runs at 10 ns. Both resets are applied at their minimum length at the start of every run. ``ring_id`` is strapped to 9, so that a data word decoded by mistake as a header for node 0 cannot be served. ``scan_en`` is tied low, and ``scan_mode`` is low except in the scan reset check of the ``ring`` run.
 
 The configuration writes that a case makes before its first packet finish one ``ring_clk`` cycle before the first tone is driven. A write is part of a packet only when its data flit leaves the node at least 5 ns before the packet's first tone (mudet interface, Configuration timing), so a write that ends closer to the tone may or may not be included.
 
 Build and run
 -------------
 
-``tests/run_bench.sh`` builds the bench once with Verilator and makes every run listed in ``design.json``, or only the runs named on its command line. It prints the last line of each run and a final count of passed and failed runs, and it exits non-zero when a run fails. All nine runs take about 36 s at 0.893 ns. ``tests/run_lanes.sh`` builds the RTL with ``+define+MUDET_LANES=3`` and then 6 and makes the ``workload`` run on each, and it fails unless both end with ``BENCH PASS``. The bench itself never overrides a parameter. Build output goes to ``build/benchfix/``.
+``tests/run_bench.sh`` builds the bench once with Verilator and makes every run listed in ``design.json``, or only the runs named on its command line. It prints the last line of each run and a final count of passed and failed runs, and it exits non-zero when a run fails. All nine runs take about 30 s at 0.893 ns. ``tests/run_lanes.sh`` builds the RTL with ``+define+MUDET_LANES=3`` and then 6 and makes the ``workload`` run on each, and it fails unless both end with ``BENCH PASS``. The bench itself never overrides a parameter. Build output goes to ``build/bench/``, or to the directory named by ``BENCH_OUT``.
 
 Two simulation models are written there from the platform at every build. The SRAM model is a copy of ``fakeram7_2048x39`` whose write replaces the addressed word, because the platform's model ORs the new word into the old one and so corrupts every later symbol in the tone buffer. The clock gate is ``ICGx1_ASAP7_75t_R`` with its ``altos_latch`` primitive, renamed to the ``_L`` cell that ``clock_gate`` instantiates.
 
@@ -69,7 +69,7 @@ Each run is started with ``+test=NAME``.
      - The 2x996 unit with 32 pilots, HE-LTF 1, HE-LTF 2 and four data symbols at the 15,232-cycle period, both users at 1024-QAM. Exactly 1,960 LLR words per user in each data symbol. Prints the figures below.
      - DR-1, DR-8, SR-1
    * - ``modulations``
-     - Three packets of two data symbols on small units of one and two ranges, with the modulation pairs (off, QPSK), (BPSK, 16-QAM) and (256-QAM, off). With the other runs, every modulation is used for both users. The stronger user alternates between packets. Pilot signs, mapping signs and polarity offsets change per packet, so pilot values change from symbol to symbol. The next packet's configuration is written while the current packet runs, and must take effect only at the next packet start.
+     - Three packets of two data symbols on small units of one and two ranges, with the modulation pairs (off, QPSK), (BPSK, 16-QAM) and (256-QAM, off). The stronger user alternates between packets. Pilot signs, mapping signs and polarity offsets change per packet, so pilot values change from symbol to symbol. The next packet's configuration is written while the current packet runs, and must take effect only at the next packet start. Then 36 short packets, one for every ordered pair of modulations from BPSK to 1024-QAM, each with two data symbols of bins 0 to 48 (see `Short packets`_). Their units inside bins 8 to 40 lie on range 0, 1, 2 or 3 alone, on ranges 0 and 2, on ranges 1 and 3, and on all four. LLR_SCALE runs from 0x0010, which leaves most LLRs below 31, to 0xFFFF, which saturates the row weight. Polarity offsets of 126 make the polarity index wrap, and user phases of up to 1.4 rad turn both phasors and their difference through every quadrant. Two packets carry exact channels whose norms and Gram determinants cover every base-4 digit of the reciprocal square root input, with determinants from 256 to 200,000 for a weak column of norm 1 or 0, so that the determinant's low bits reach the r22 field. Two packets receive the weaker user's data 32 dB above its HE-LTF, which saturates its normalized row and its derotated row. A last packet has 130 data symbols of four tones on a unit of bins 2 and 3 with its pilot at bin 2, so that the symbol count of the pilot values wraps, and loop gains of 255, outside the stable range, so that the frequency term saturates.
      - SR-1
    * - ``pilot_last``
      - A unit of two ranges whose first and last tones are pilots, two data symbols. The first word of each symbol leaves 48 cycles after the last tone.
@@ -81,7 +81,7 @@ Each run is started with ``+test=NAME``.
      - A tone out of order before the grid is set, tones with tag 0 off the slot (no effect), tones off the slot, a tone with the wrong bin and a tone with the wrong tag on the slot. The status flags are read and cleared between the symbols. Four tones are lost: bin 77 of data symbol 0, whose neighbour 78 must not be detected from its HE-LTF 1 word; bin 300, the unit's last tone, in data symbol 1, which must be neither tracked nor detected while its pilots still count in the next loop update; bin 208 of data symbol 3, so that pilot 210 is accepted without its QR word and sends no pilot record. The first tone accepted after each lost or misordered tone gives no LLRs, because its QR word was not fetched ahead. The rest is compared bit-exactly.
      - tone input and data path rules
    * - ``ring``
-     - Reset values of every register, every configuration register written and read back with three patterns, unmapped and read-only addresses, a repeated read of one address after its value changed (configuration and status), both status flags set and cleared one at a time, a clear of the slot flag swept in one-cycle steps across a new slot error, requests to a busy node, requests for another node, requests already served, orphan data flits and a header whose data flit comes late.
+     - Reset values of every register, every configuration register written and read back with three patterns, unmapped and read-only addresses, a repeated read of one address after its value changed (configuration and status), both status flags set and cleared one at a time, a clear of the slot flag swept in one-cycle steps across a new slot error, requests to a busy node, requests for another node, requests already served, orphan data flits and a header whose data flit comes late. A retry of a read 5, 17, 29 and 41 ``ring_clk`` edges after the data flit of its first pass must be served at once with the fetched value. Then the scan reset check: with ``scan_mode`` high, a ``rst_n`` pulse of two ``clk`` cycles must return the written registers to their reset values, and a ``ring_rst_n`` pulse of one ``ring_clk`` cycle must invalidate a fetched read, whose next pass then goes unserved.
      - DR-3, DR-6, SR-2
    * - ``ring_reset``
      - ``ring_rst_n`` alone at its minimum length in the middle of a data symbol, with a request in the first cycle in which the node must pass it again, while a packet runs and is compared bit-exactly. Then ``ring_rst_n`` asserted, and released, in each cycle around a two-flit write whose data word reads as a write header for another register. After each trial the target register holds the new value exactly when the header came back served and directly followed by its data flit, and the old value otherwise. The other register is unchanged, and a new write and two reads follow.
@@ -102,7 +102,7 @@ The clear of a status flag meeting a set in the same cycle cannot be told apart 
 Figures
 -------
 
-Every run that carries LLRs prints D and these two figures. Sign-off reads them from the ``workload`` run and takes the maximum over all runs. ``first_llr_cycles`` is 41 in every run except ``pilot_last``, where it is 48.
+Every run that carries LLRs prints D and these two figures. Sign-off reads them from the ``workload`` run and takes the maximum over all runs. ``first_llr_cycles`` is 41 in every run except ``pilot_last`` and ``modulations``, where a pilot on the first tone of a unit makes it 48.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +116,58 @@ Every run that carries LLRs prints D and these two figures. Sign-off reads them 
    * - ``first_llr_cycles``
      - the largest number of cycles from the unit's last tone at the west port to the symbol's first LLR word at the east port
      - 48
+
+Mutants and branches that no legal input reaches
+------------------------------------------------
+
+Before the short packets and the scan reset check were added, the sign-off mutant draw left nine survivors. Five are caught now: the low bit of the Gram determinant in ``u_seq`` and the leading base-4 digit 6 of ``u_rsqrt`` by the exact channels of ``modulations``, the first bin of a unit that starts on range 2 by its range 2 packet, and the ``scan_mode`` selection of ``rst`` and the invalidation of the holding register by the ``ring`` run. Each was checked by building the mutated design and making the run fail, with every run passing without a mutant. The other four cannot be shown by any input that the interface document allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - reason
+   * - ``u_det.in_unit``, ``read_bin >= ranges[0].first`` stuck at 1
+     - The read sequence starts at the first bin of the lowest enabled range and only counts up to b_last. The enabled ranges must be in ascending order, so an enabled range 0 is the lowest, and every bin read is at or above its first bin. A range 0 enabled above another enabled range is forbidden.
+   * - ``u_det.u_scale.gain``, the default arm set to a non-zero gain
+     - The default arm is taken for modulation 0 (off) and 7 (reserved, must not be written). An off user slices to 0 because its limit is 0, its cancel ratio is 0, and its LLRs are forced to zero with its valid low, so its gain reaches no output.
+   * - ``u_lane[0].low_p1``, carry into bit 29 at level 1 of the low sum of product 2
+     - Lane 0 carries an addend in product 2 only for the projection of chain 2 (h2 in Q, shifted by s1 + 1). A model of the low sum shows that the carry differs only for a shift of 13 or more with h2 above about 1,100, that is s1 = 12 and n1 of at least 2^24. One despread component pair holds at most 2048^2 + 1 in a^2 + b^2, and at most 4,190,213 when one part is above 1,000, so n1 + n2 stays below 2^25 and n1 of 2^24 with n2 >= n1 and such an h2 cannot occur.
+   * - ``u_lane[2].mode_p2[0]`` stuck at 1
+     - Lane 2 is never given the accumulate mode, and its ``out_valid`` is not used. The mutant only writes lane 2's accumulator after each rounded operation. The only read of that accumulator is the scaling of chain 0 in cycle 29, which takes the projection written at the end of cycle 28, and no operation ends in that cycle (LANES = 4).
+
+All nine runs together reach 99.7 % of the lines and 99.0 % of the branches (948 of 958). The branches below are not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - branch
+     - reason
+   * - ``mudet_lane``, ``out_shift > 32`` clamp
+     - Unreachable. The largest output shift is 21, for q2 (e2 + 9, with e2 at most 12 as shown for the stored exponent). The others are s1 + 7 (at most 19) and the 4-bit exponents of the stored reciprocals.
+   * - ``mudet_lane``, both saturation arms of the bypass
+     - Not reached. The bypass carries z short (four times Q^H y) and the residual w (four times the projected column). With unit columns of Q and samples within 12 bits both stay below about 23,200 (4 sqrt(8) 2047). Only a q2 column that saturates at 10 bits, from a nearly singular channel, could exceed 32,767 together with samples near full scale. It is left for review rather than excluded.
+   * - ``mudet_round_shift``, ``shifted < LOW``
+     - Unreachable. Despreading halves the difference of two 12-bit samples, at least -4,095, which rounds to -2048. The r11 rounding takes a positive product.
+   * - ``mudet_seq``, negative arm of ``round_second``
+     - Unreachable. p_s = round(2p, s1) is at most 4 sqrt(n2), about 23,200, because 2^s1 > sqrt(n1) / 2. The r11 and r22 fields are never negative.
+   * - ``mudet_seq``, r11 field above 4095
+     - Unreachable. n1 <= n2 and n1 + n2 < 2^25 + 8, so the r11 field is at most about 2048.
+   * - ``mudet_seq``, r22 field above 4095
+     - Unreachable. The r22 field is sqrt(G / n1) / 2 <= sqrt(n2) / 2, at most about 2897.
+   * - ``mudet_seq``, stored 1/r22 exponent above 15
+     - Unreachable. e2 = 11 - w - s1 + sg with sg <= s1 + 13. When sg = s1 + 13 the product V lies in about [2^23.5, 2^24], so w >= 12, and otherwise w >= 11. e2 is at most 12 and the stored exponent at most 15.
+   * - ``mudet_track``, saturation of the slope S
+     - Not reached. S saturates at 2^19, 1/32 turn per bin. The slope weights of ``pilot_weights()`` do not fit 12 bits for pilots close enough to bin 1024 to need such a slope, so only weights written outside that rule could reach it.
+   * - ``mudet_sine``, table index 139
+     - Reachable (a phase near 0.136 turn in any quadrant), not hit by the phases of the present cases.
+
+Short packets
+-------------
+
+A short packet is cut after bin 48 (symbols of 343 cycles) or after bin 3 (symbols of 49 cycles), and the generator keeps the orderings that a full symbol gives by its length. The detector of a symbol emits its last word 7 (b_last - b_first) + 37 cycles after the unit's last tone, at most 261 cycles, before the next symbol's unit ends. It reads a bin before the next symbol writes it. The first data symbol of the four-tone packet starts 12 slots after its HE-LTF 2, after the QR word of bin 3 is written. The first short packet follows the last long one after 300 idle slots, because the detector is still emitting the long symbol's words.
 
 Case files
 ----------

@@ -216,7 +216,7 @@ class Case:
     def symbol(self, start, tag, tones, edit=None):
         """Sends the tones (bin -> sample words) from start, one every slot, through edit."""
         schedule = [(start + mudet.SLOT_CYCLES * tone_bin, tag, tone_bin, tones[tone_bin])
-                    for tone_bin in range(mudet.BINS)]
+                    for tone_bin in range(len(tones))]
         if edit:
             schedule = edit(schedule)
         for cycle, tone_tag, tone_bin, data in sorted(schedule, key=lambda item: item[0]):
@@ -254,6 +254,7 @@ class Packet:
         self.drift = drift
         self.slope = slope
         self.phase = [self.rng.uniform(-0.3, 0.3), self.rng.uniform(-0.3, 0.3)]
+        self.boost = (1.0, 1.0)
         self.exact = {}
 
     def set_exact(self, tone_bin, columns):
@@ -265,9 +266,9 @@ class Packet:
     def noise_sample(self):
         return complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
 
-    def ltf(self, index):
+    def ltf(self, index, count=mudet.BINS):
         tones = []
-        for tone_bin in range(mudet.BINS):
+        for tone_bin in range(count):
             sign = mudet.ltf.ltf_sign(tone_bin)
             samples = []
             if tone_bin in self.exact:
@@ -283,11 +284,11 @@ class Packet:
             tones.append(pack_tone(samples))
         return tones
 
-    def data(self, number):
+    def data(self, number, count=mudet.BINS):
         cfg = self.case.block.cfg
         modulation = [m if m else 2 for m in cfg["modulation"]]
         tones = []
-        for tone_bin in range(mudet.BINS):
+        for tone_bin in range(count):
             index = mudet.pilot_index(cfg, tone_bin)
             symbols = []
             for user in range(2):
@@ -296,7 +297,7 @@ class Packet:
                 else:
                     value = pilot_value(cfg, index, user, number)
                 angle = self.phase[user] + self.drift[user] * number + self.slope[user] * (tone_bin - 1024)
-                symbols.append(value * cmath.exp(1j * angle))
+                symbols.append(value * self.boost[user] * cmath.exp(1j * angle))
             matrix = self.channel.at(tone_bin)
             samples = []
             for chain in range(4):
@@ -306,20 +307,22 @@ class Packet:
         return tones
 
 
-def send_packet(case, start, packet, data_symbols, period=SHORT_PERIOD, edits=None, next_config=None):
+def send_packet(case, start, packet, data_symbols, period=SHORT_PERIOD, edits=None, next_config=None,
+                count=mudet.BINS):
     """HE-LTF 1, HE-LTF 2 and the data symbols, one symbol period apart. Returns the next free cycle.
 
     next_config writes the registers of the next packet while this one runs, from its HE-LTF 2 on.
+    A symbol holds bins 0 to count - 1.
     """
     edits = edits or {}
-    case.symbol(start, mudet.TAG_LTF1, packet.ltf(0), edits.get("ltf1"))
+    case.symbol(start, mudet.TAG_LTF1, packet.ltf(0, count), edits.get("ltf1"))
     if next_config:
         case.trigger = len(case.events)
         next_config()
         case.trigger = None
-    case.symbol(start + period, mudet.TAG_LTF2, packet.ltf(1), edits.get("ltf2"))
+    case.symbol(start + period, mudet.TAG_LTF2, packet.ltf(1, count), edits.get("ltf2"))
     for number in range(data_symbols):
-        case.symbol(start + (2 + number) * period, mudet.TAG_DATA, packet.data(number), edits.get(number))
+        case.symbol(start + (2 + number) * period, mudet.TAG_DATA, packet.data(number, count), edits.get(number))
     return start + (2 + data_symbols) * period
 
 
@@ -349,6 +352,7 @@ SMALL_UNITS = [
     [(6, 126), (130, 250)],
     [(300, 541)],
 ]
+SMALL_BINS = 560
 
 
 def small_pilots(ranges, count):
@@ -371,21 +375,155 @@ def configure_small(case, number):
     case.write_pilots(pilots, signs=[(index + number) % 4 for index in range(len(pilots))])
 
 
+# Every ordered pair of modulations follows, one packet each, on symbols cut after bin 48 so that
+# the 36 packets stay short. The detector reads a bin 7 (b_last - b_first) + 21 cycles after its
+# tone, at most 245 cycles here, and the next symbol writes it 343 cycles after the tone.
+SHORT_BINS = 49
+SHORT_UNITS = [
+    [(8, 40), None, None, None],
+    [None, (8, 40), None, None],
+    [None, None, (8, 40), None],
+    [None, None, None, (8, 40)],
+    [(8, 20), None, (24, 40), None],
+    [None, (8, 20), None, (24, 40)],
+    [(8, 14), (16, 22), (26, 32), (34, 40)],
+]
+SHORT_PILOTS = [12, 30, 38]
+SHORT_SCALES = [0x0010, 0x0030, 0x0080, 0x0200, 0xFFFF]
+
+
+MODULATION_ORDERED = [(user0, user1) for user0 in range(1, 7) for user1 in range(1, 7)]
+SWEEP_PACKETS = [29, 35]
+
+# The data of the weaker user arrives 32 dB above its HE-LTF, so that its row saturates.
+BOOST_PACKETS = [31, 33]
+
+
+def configure_pairs(case, number):
+    """Unit, modulations and LLR scales of a short packet, and before the first one its pilots."""
+    if number == 0:
+        for index in range(4):
+            if index < len(SHORT_PILOTS):
+                case.write(mudet.ADDRESS_PILOT + 2 * index, (1 << 31) | (index << 12) | SHORT_PILOTS[index])
+                phase, slope = back.pilot_weights(SHORT_PILOTS)[index]
+                case.write(mudet.ADDRESS_PILOT + 2 * index + 1, ((slope & 0xFFF) << 16) | (phase & 0xFFF))
+            else:
+                case.write(mudet.ADDRESS_PILOT + 2 * index, 0)
+        case.write(mudet.ADDRESS_LOOP_GAIN, 128 | 24 << 8 | 128 << 16)
+    unit = SHORT_UNITS[number % len(SHORT_UNITS)]
+    for index in range(4):
+        word = mudet.range_word(1, *unit[index]) if unit[index] else 0
+        if case.block.registers[mudet.ADDRESS_RANGE + index] != word:
+            case.write(mudet.ADDRESS_RANGE + index, word)
+    user0, user1 = MODULATION_ORDERED[number]
+    case.write(mudet.ADDRESS_MODULATION, user0 | user1 << 4)
+    offset = 126 if number % 4 == 1 else number * 37 % 127
+    case.write(mudet.ADDRESS_PILOT_SEQUENCE, (number * 0x35 & 0xFF) << 8 | offset)
+    if number in SWEEP_PACKETS:
+        scale = 0x0100 | 0x4000 << 16
+    else:
+        scale = SHORT_SCALES[number % len(SHORT_SCALES)] | SHORT_SCALES[(number + 2) % len(SHORT_SCALES)] << 16
+    case.write(mudet.ADDRESS_LLR_SCALE, scale)
+
+
+def sweep_columns(rng):
+    """Exact columns whose norms and Gram determinants cover every base-4 digit of the rsqrt input.
+
+    User 1 is the stronger user, so that the r22 field of a small determinant weighs user 1's LLRs.
+    """
+    columns = []
+    zero = (0, 0)
+    for digit in range(0, 11):
+        weak = 1 << digit
+        for fraction in (1.0, 1.6):
+            value = min(2047, int(weak * fraction))
+            strong = min(2047, 2 * value + 3)
+            columns.append(([(value, 0), zero, zero, zero], [(0, 0), (strong, 1), zero, zero]))
+    for gram in (256, 529, 1600, 4096, 6000, 10000, 14000, 40000, 200000):
+        side = int(gram ** 0.5)
+        rest = gram - side * side
+        columns.append(([(1, 0), zero, zero, zero],
+                        [(rng.randint(40, 900), 0), (side, 0), (int(rest ** 0.5), 0), zero]))
+        columns.append(([zero, zero, zero, zero], [(side, 0), (int(rest ** 0.5), 0), zero, zero]))
+    for scale in (1000, 1500, 2047):
+        columns.append(([(scale, -scale), (scale, scale), zero, zero],
+                        [zero, zero, (-scale, scale), (scale, scale)]))
+    return columns
+
+
 def case_modulations():
     case = Case("modulations", 2)
     configure_small(case, 0)
     start = 1
     count = len(MODULATION_PAIRS)
+    period = mudet.SLOT_CYCLES * SMALL_BINS
     for number in range(count):
         gains = (300.0, 180.0) if number % 2 else (170.0, 310.0)
         packet = Packet(case, gains=gains)
-        following = None
         if number + 1 < count:
             following = lambda: configure_small(case, number + 1)
-        start = send_packet(case, start, packet, 2, next_config=following)
-    case.finish(latency_tail(SMALL_UNITS[-1]))
+        else:
+            following = lambda: configure_pairs(case, 0)
+        start = send_packet(case, start, packet, 2, period=period, next_config=following, count=SMALL_BINS)
+
+    # the last long symbol is still being detected when a short symbol would end its unit
+    start += mudet.SLOT_CYCLES * 300
+    rng = case.rng
+    period = mudet.SLOT_CYCLES * SHORT_BINS
+    for number in range(len(MODULATION_ORDERED)):
+        gains = (310.0, 170.0) if number % 2 else (160.0, 300.0)
+        drift = (rng.uniform(-0.4, 0.4), rng.uniform(-0.4, 0.4))
+        packet = Packet(case, gains=gains, drift=drift)
+        packet.phase = [rng.uniform(-1.4, 1.4), rng.uniform(-1.4, 1.4)]
+        if number in BOOST_PACKETS:
+            packet = Packet(case, gains=(30.0, 60.0), drift=(0.0, 0.0))
+            packet.phase = [0.8, -0.8] if number == BOOST_PACKETS[0] else [-0.7, 2.2]
+            packet.boost = (40.0, 1.0)
+        if number in SWEEP_PACKETS:
+            packet.phase = [0.8, -0.8]
+            data_bins = [k for k in range(8, 41) if k not in SHORT_PILOTS]
+            first = SWEEP_PACKETS.index(number) * len(data_bins)
+            for tone_bin, columns in zip(data_bins, sweep_columns(rng)[first:]):
+                packet.set_exact(tone_bin, columns)
+        if number + 1 < len(MODULATION_ORDERED):
+            following = lambda: configure_pairs(case, number + 1)
+        else:
+            following = lambda: configure_long(case)
+        start = send_packet(case, start, packet, 2, period=period, next_config=following, count=SHORT_BINS)
+
+    send_long_packet(case, start + period)
+    case.finish()
     return case
 
+
+# A packet of 130 data symbols of four tones each, on a unit of bins 2 and 3 with its pilot at bin
+# 2, so that the pilot symbol count wraps after 127 symbols. The phase and frequency gains of 255
+# are outside the stable range, so that the frequency term saturates.
+LONG_SYMBOLS = 130
+LONG_BINS = 4
+LONG_PERIOD = 7 * mudet.SLOT_CYCLES
+
+
+def configure_long(case):
+    case.write(mudet.ADDRESS_RANGE, mudet.range_word(1, 2, 3))
+    for index in range(1, 4):
+        case.write(mudet.ADDRESS_RANGE + index, 0)
+    case.write(mudet.ADDRESS_PILOT, (1 << 31) | 2)
+    case.write(mudet.ADDRESS_PILOT + 1, back.pilot_weights([2])[0][0])
+    case.write(mudet.ADDRESS_MODULATION, 0x64)
+    case.write(mudet.ADDRESS_LOOP_GAIN, 255 | 255 << 8)
+    case.write(mudet.ADDRESS_PILOT_SEQUENCE, 0xA500 | 100)
+
+
+def send_long_packet(case, start):
+    packet = Packet(case, gains=(250.0, 330.0), drift=(3.0, -2.9))
+    case.symbol(start, mudet.TAG_LTF1, packet.ltf(0, LONG_BINS))
+    case.symbol(start + LONG_PERIOD, mudet.TAG_LTF2, packet.ltf(1, LONG_BINS))
+
+    # the QR word of bin 3 is written 35 cycles after its HE-LTF 2 tone
+    first = start + LONG_PERIOD + 12 * mudet.SLOT_CYCLES
+    for number in range(LONG_SYMBOLS):
+        case.symbol(first + number * LONG_PERIOD, mudet.TAG_DATA, packet.data(number, LONG_BINS))
 
 
 def configure(case, ranges, modulation, pilots, sequence=0):

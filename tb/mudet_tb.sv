@@ -26,6 +26,7 @@ module mudet_tb;
   logic         ring_out_head;
   logic [31:0]  ring_out_data;
   logic [7:0]   scan_out;
+  logic         scan_mode = 1'b0;
 
   string test;
 
@@ -53,7 +54,7 @@ module mudet_tb;
     .ring_out_data(ring_out_data),
     .ring_id(NODE_ID),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -311,6 +312,57 @@ module mudet_tb;
     u_host.cycles(20);
     u_host.check(ADDRESS_LLR_SCALE, 32'h3333_4444);
     u_host.cycles(20);
+
+    // fetched value kept until the retry
+    for (int wait_cycles = 4; wait_cycles <= 40; wait_cycles += 12) begin
+      u_host.pass(u_host.header(NODE_ID, 1'b0, ADDRESS_LLR_SCALE), 32'h0, seen, served, value, decision);
+      if (served)
+        fail("ring", "the first pass of a read was served");
+      u_host.cycles(wait_cycles);
+      u_host.pass(u_host.header(NODE_ID, 1'b0, ADDRESS_LLR_SCALE), 32'h0, seen, served, value, decision);
+      if (!served || !u_host.data_seen || value != 32'h3333_4444)
+        fail("ring", $sformatf("retry %0d cycles after the data flit: served %0d, value %h", wait_cycles + 1, served, value));
+      u_host.cycles(10);
+    end
+
+    test_scan_resets();
+  endtask
+
+  // With scan_mode high both resets come straight from their pins, so pulses far shorter than
+  // the minimum lengths still reset the registers and the node.
+  task automatic test_scan_resets();
+    logic [31:0] value;
+    bit seen;
+    bit served;
+    longint decision;
+
+    u_host.write(ADDRESS_LLR_SCALE, 32'h5555_aaaa);
+    u_host.write(ADDRESS_PILOT_SEQUENCE, 32'h0000_3c15);
+    u_host.cycles(10);
+    scan_mode = 1'b1;
+    u_tones.step();
+    u_tones.hold_reset(2);
+    u_tones.step();
+    u_host.cycles(4);
+    scan_mode = 1'b0;
+    u_host.cycles(4);
+    u_host.check(ADDRESS_LLR_SCALE, reset_value(ADDRESS_LLR_SCALE));
+    u_host.check(ADDRESS_PILOT_SEQUENCE, 32'h0);
+
+    // a fetch dropped by a one-cycle ring_rst_n
+    u_host.pass(u_host.header(NODE_ID, 1'b0, ADDRESS_ID), 32'h0, seen, served, value, decision);
+    u_host.cycles(6);
+    scan_mode = 1'b1;
+    u_host.pulse_reset(1);
+    u_host.cycles(4);
+    scan_mode = 1'b0;
+    u_host.pass(u_host.header(NODE_ID, 1'b0, ADDRESS_ID), 32'h0, seen, served, value, decision);
+    if (served)
+      fail("scan mode", "ring_rst_n in scan mode left the holding register valid");
+    u_host.cycles(8);
+    u_host.pass(u_host.header(NODE_ID, 1'b0, ADDRESS_ID), 32'h0, seen, served, value, decision);
+    if (!served || value != ID_VALUE)
+      fail("scan mode", $sformatf("read of ID after ring_rst_n in scan mode: served %0d, value %h", served, value));
   endtask
 
 

@@ -1,12 +1,14 @@
 #!/bin/bash
 # Usage: tests/run_bench.sh [TEST...]
-# With no TEST every run of design.json is made. LANES=n builds the RTL with that lane count.
+# With no TEST every run of design.json is made. LANES=n builds the RTL with that lane count,
+# and BENCH_OUT moves the build directory.
 set -u
 
 cd "$(dirname "$0")/.."
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-WORK=build/benchfix/default
-[ -n "${LANES:-}" ] && WORK=build/benchfix/lanes$LANES
+OUT=${BENCH_OUT:-build/bench}
+WORK=$OUT/default
+[ -n "${LANES:-}" ] && WORK=$OUT/lanes$LANES
 mkdir -p "$WORK/models"
 
 # run-time models
