@@ -107,7 +107,7 @@ test-scan: final
 	tests/scan/run.sh $(RESULTS)/6_final.odb
 
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 signoff-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
@@ -117,3 +117,7 @@ ci: signoff-function test-xreset test-lanes signoff-early test-scan-placed
 signoff: flow
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/mudet
 	$(MAKE) --no-print-directory test-xreset test-scan
+
+# placed timing at SS, grouped by unit
+report-place: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl REPORT_ODB=$(RESULTS)/3_place.odb RUN_LOG_NAME_STEM=3_7_report_timing
