@@ -195,6 +195,8 @@ Internal interfaces
 
 .. include:: spec/ring.rst
 
+.. include:: spec/floorplan.rst
+
 Latency
 -------
 
