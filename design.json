@@ -14,6 +14,8 @@
     "rtl/mudet_ltf_table.sv",
     "rtl/mudet_multiply.sv",
     "rtl/mudet_partial.sv",
+    "rtl/mudet_product_sum.sv",
+    "rtl/mudet_row_sum.sv",
     "rtl/mudet_qr.sv",
     "rtl/mudet_reset.sv",
     "rtl/mudet_rf.sv",

@@ -170,6 +170,7 @@ module mudet_det (
   logic [1:0][23:0] theta;
   logic [23:0] theta_difference;
   logic load;
+  logic base_ready;
   logic signed [11:0] first_offset;
 
   assign first_offset = $signed({1'b0, first_bin_held}) - 12'sd1024;
@@ -177,12 +178,15 @@ module mudet_det (
   always_ff @(posedge clk) begin
     if (rst) begin
       load <= 1'b0;
+      base_ready <= 1'b0;
     end else begin
       load <= track.valid;
+      base_ready <= load;
     end
   end
 
   logic slope_clk;
+  logic base_clk;
   logic theta_clk;
 
   clock_gate u_slope_gate (
@@ -192,9 +196,16 @@ module mudet_det (
     .gated_clk(slope_clk)
   );
 
+  clock_gate u_base_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(test_enable),
+    .gated_clk(base_clk)
+  );
+
   clock_gate u_theta_gate (
     .clk(clk),
-    .enable(load || read_pipe[5]),
+    .enable(base_ready || read_pipe[5]),
     .test_enable(test_enable),
     .gated_clk(theta_clk)
   );
@@ -220,10 +231,23 @@ module mudet_det (
     end
 
     // theta carries the rounding offset of the table index, and steps only after the
-    // three uses of the bin's phasors
+    // three uses of the bin's phasors. the first bin's theta is held in two rows for one
+    // cycle, which is free before the first table index.
+    logic [23:0] phase_row;
+    logic [23:0] base_sum;
+    logic [23:0] base_carry;
+
+    assign phase_row = {track.phase[u], 8'd0} + 24'd8192;
+
+    always_ff @(posedge base_clk) begin
+      base_sum <= phase_row ^ product_sum ^ product_carry;
+      base_carry <= {((phase_row[22:0] & product_sum[22:0]) | (phase_row[22:0] & product_carry[22:0])
+                      | (product_sum[22:0] & product_carry[22:0])), 1'b0};
+    end
+
     always_ff @(posedge theta_clk) begin
-      if (load) begin
-        theta[u] <= {track.phase[u], 8'd0} + product_sum + product_carry + 24'd8192;
+      if (base_ready) begin
+        theta[u] <= base_sum + base_carry;
       end else begin
         theta[u] <= theta[u] + 24'($signed(slope[u]));
       end
@@ -361,21 +385,19 @@ module mudet_det (
   assign cancel_re_total = cancel_re_sum + cancel_re_carry + 30'sd2048 - $signed({1'b0, cancel_re_negative});
   assign cancel_im_total = cancel_im_sum + cancel_im_carry + 30'sd2048 - $signed({1'b0, cancel_im_negative});
 
-  logic signed [17:0] strong_grid_re;
-  logic signed [17:0] strong_grid_im;
   logic signed [17:0] weak_grid_re;
   logic signed [17:0] weak_grid_im;
   logic signed [17:0] cancel_grid_re;
   logic signed [17:0] cancel_grid_im;
 
-  logic strong_grid_clk;
+  logic cancel_grid_clk;
   logic weak_grid_clk;
 
-  clock_gate u_strong_grid_gate (
+  clock_gate u_cancel_grid_gate (
     .clk(clk),
     .enable(read_pipe[4]),
     .test_enable(test_enable),
-    .gated_clk(strong_grid_clk)
+    .gated_clk(cancel_grid_clk)
   );
 
   clock_gate u_weak_grid_gate (
@@ -385,9 +407,7 @@ module mudet_det (
     .gated_clk(weak_grid_clk)
   );
 
-  always_ff @(posedge strong_grid_clk) begin
-    strong_grid_re <= grid_re_total[29:12];
-    strong_grid_im <= grid_im_total[29:12];
+  always_ff @(posedge cancel_grid_clk) begin
     cancel_grid_re <= cancel_re_total[29:12];
     cancel_grid_im <= cancel_im_total[29:12];
   end
@@ -472,28 +492,31 @@ module mudet_det (
     .sine(rotate_sine)
   );
 
-  logic strong_cycle;
-  logic cancel_cycle;
+  // rotate operands
+  // every row is multiplied by the conjugate of its phasor, so the signs of the add below are
+  // fixed. for order 1 the cancel coefficient enters conjugated and leaves as conj(C), and the
+  // slicer corrects this with the signs of the points that multiply its Q part.
   logic signed [17:0] rotate_re;
   logic signed [17:0] rotate_im;
-  logic rotate_conjugate;
+  logic rotate_clk;
 
-  assign strong_cycle = read_pipe[5];
-  assign cancel_cycle = read_pipe[6];
+  clock_gate u_rotate_gate (
+    .clk(clk),
+    .enable(read_pipe[4] || read_pipe[5] || read_pipe[6]),
+    .test_enable(test_enable),
+    .gated_clk(rotate_clk)
+  );
 
-  always_comb begin
-    if (strong_cycle) begin
-      rotate_re = strong_grid_re;
-      rotate_im = strong_grid_im;
-      rotate_conjugate = 1'b1;
-    end else if (cancel_cycle) begin
-      rotate_re = cancel_grid_re;
-      rotate_im = cancel_grid_im;
-      rotate_conjugate = !order_pipe[3];
+  always_ff @(posedge rotate_clk) begin
+    if (read_pipe[4]) begin
+      rotate_re <= grid_re_total[29:12];
+      rotate_im <= grid_im_total[29:12];
+    end else if (read_pipe[5]) begin
+      rotate_re <= cancel_grid_re;
+      rotate_im <= order_pipe[2] ? -cancel_grid_im : cancel_grid_im;
     end else begin
-      rotate_re = weak_grid_re;
-      rotate_im = weak_grid_im;
-      rotate_conjugate = 1'b1;
+      rotate_re <= weak_grid_re;
+      rotate_im <= weak_grid_im;
     end
   end
 
@@ -515,23 +538,45 @@ module mudet_det (
   mudet_partial #(.A_WIDTH(18), .B_WIDTH(13), .OUT_WIDTH(32)) u_ri (
     .clk(clk), .a(rotate_re), .b(rotate_sine), .sum(ri_sum), .carry(ri_carry));
 
-  logic conjugate_1;
+  // a subtracted product enters as its inverted rows, plus two in the free low bits of the
+  // carry rows
+  function automatic logic [1:0][31:0] add_four(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                                                input logic [31:0] d, input logic subtract);
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [31:0] first_sum;
+    logic [31:0] first_carry;
+    logic [31:0] second_sum;
+    logic [31:0] second_carry;
+    x = c ^ {32{subtract}};
+    y = d ^ {32{subtract}};
+    first_sum = a ^ b ^ x;
+    first_carry = {31'((a & b) | (a & x) | (b & x)), subtract};
+    second_sum = first_sum ^ first_carry ^ y;
+    second_carry = {31'((first_sum & first_carry) | (first_sum & y) | (first_carry & y)), subtract};
+    return {second_carry, second_sum};
+  endfunction
+
+  // four-row add, split at bit 20 so that the upper bits are added in front of the rounding
+  logic [1:0][31:0] rotated_rows [2];
+  logic [1:0][20:0] rotated_low;
+  logic [1:0][1:0][11:0] rotated_upper;
   logic signed [31:0] rotated_re;
   logic signed [31:0] rotated_im;
 
-  always_ff @(posedge clk) begin
-    conjugate_1 <= rotate_conjugate;
-  end
+  assign rotated_rows[0] = add_four(rr_sum, rr_carry, ii_sum, ii_carry, 1'b0);
+  assign rotated_rows[1] = add_four(ir_sum, ir_carry, ri_sum, ri_carry, 1'b1);
 
   always_ff @(posedge clk) begin
-    if (conjugate_1) begin
-      rotated_re <= rr_sum + rr_carry + ii_sum + ii_carry;
-      rotated_im <= ir_sum + ir_carry - ri_sum - ri_carry;
-    end else begin
-      rotated_re <= rr_sum + rr_carry - ii_sum - ii_carry;
-      rotated_im <= ir_sum + ir_carry + ri_sum + ri_carry;
+    for (int d = 0; d < 2; d++) begin
+      rotated_low[d] <= {1'b0, rotated_rows[d][0][19:0]} + {1'b0, rotated_rows[d][1][19:0]};
+      rotated_upper[d][0] <= rotated_rows[d][0][31:20];
+      rotated_upper[d][1] <= rotated_rows[d][1][31:20];
     end
   end
+
+  assign rotated_re = {rotated_upper[0][0] + rotated_upper[0][1] + 12'(rotated_low[0][20]), rotated_low[0][19:0]};
+  assign rotated_im = {rotated_upper[1][0] + rotated_upper[1][1] + 12'(rotated_low[1][20]), rotated_low[1][19:0]};
 
   logic signed [21:0] rotated_re_rounded;
   logic signed [21:0] rotated_im_rounded;
@@ -541,8 +586,9 @@ module mudet_det (
   mudet_round #(.IN_WIDTH(32), .SHIFT(11), .OUT_WIDTH(22)) u_rotated_im_round (
     .value(rotated_im), .result(rotated_im_rounded));
 
-  logic [1:0][17:0] strong_y;
+  logic [1:0][21:0] strong_rounded;
   logic [1:0][17:0] strong_next;
+  logic [17:0] strong_quadrature_y;
   logic [1:0][17:0] cancel_rotated;
   logic [1:0][18:0] weak_rotated;
   logic signed [21:0] rounded [2];
@@ -552,25 +598,25 @@ module mudet_det (
 
   always_comb begin
     for (int d = 0; d < 2; d++) begin
-      if (!rounded[d][21] && |rounded[d][20:17]) begin
+      if (!strong_rounded[d][21] && |strong_rounded[d][20:17]) begin
         strong_next[d] = 18'sd131071;
-      end else if (rounded[d][21] && !(&rounded[d][20:17])) begin
+      end else if (strong_rounded[d][21] && !(&strong_rounded[d][20:17])) begin
         strong_next[d] = -18'sd131072;
       end else begin
-        strong_next[d] = rounded[d][17:0];
+        strong_next[d] = strong_rounded[d][17:0];
       end
     end
   end
 
-  logic strong_y_clk;
+  logic strong_rounded_clk;
   logic cancel_rotated_clk;
   logic weak_rotated_clk;
 
-  clock_gate u_strong_y_gate (
+  clock_gate u_strong_rounded_gate (
     .clk(clk),
     .enable(read_pipe[7]),
     .test_enable(test_enable),
-    .gated_clk(strong_y_clk)
+    .gated_clk(strong_rounded_clk)
   );
 
   clock_gate u_cancel_rotated_gate (
@@ -587,13 +633,15 @@ module mudet_det (
     .gated_clk(weak_rotated_clk)
   );
 
-  always_ff @(posedge strong_y_clk) begin
-    strong_y <= strong_next;
+  always_ff @(posedge strong_rounded_clk) begin
+    strong_rounded[0] <= rounded[0];
+    strong_rounded[1] <= rounded[1];
   end
 
   always_ff @(posedge cancel_rotated_clk) begin
     cancel_rotated[0] <= rounded[0][17:0];
     cancel_rotated[1] <= rounded[1][17:0];
+    strong_quadrature_y <= strong_next[1];
   end
 
   always_ff @(posedge weak_rotated_clk) begin
@@ -625,7 +673,7 @@ module mudet_det (
   for (genvar d = 0; d < 2; d++) begin : g_slice
     logic signed [9:0] odd;
 
-    assign odd = $signed({strong_y[d][17:9], 1'b1});
+    assign odd = $signed({strong_next[d][17:9], 1'b1});
 
     always_comb begin
       if (d == 1 && strong_modulation == MOD_BPSK) begin
@@ -640,59 +688,89 @@ module mudet_det (
     end
   end
 
-  logic signed [5:0] point_10 [2];
+  // points, signed for the cancel terms so that both terms are additions
+  logic signed [5:0] point_negative_10 [2];
+  logic signed [5:0] cancel_point_re_10;
+  logic signed [5:0] cancel_point_im_10;
 
   always_ff @(posedge clk) begin
-    point_10[0] <= point[0];
-    point_10[1] <= point[1];
+    for (int d = 0; d < 2; d++) begin
+      point_negative_10[d] <= -point[d];
+    end
+    cancel_point_re_10 <= order_pipe[5] ? -point[1] : point[1];
+    cancel_point_im_10 <= order_pipe[5] ? point[0] : -point[0];
   end
 
   // cancel the stronger user from the weaker row
-  logic signed [23:0] term_rr;
-  logic signed [23:0] term_ii;
-  logic signed [23:0] term_ri;
-  logic signed [23:0] term_ir;
+  logic [1:0][24:0] term_sum;
+  logic [1:0][24:0] term_carry;
 
-  always_ff @(posedge clk) begin
-    term_rr <= $signed(cancel_rotated[0]) * point_10[0];
-    term_ii <= $signed(cancel_rotated[1]) * point_10[1];
-    term_ri <= $signed(cancel_rotated[0]) * point_10[1];
-    term_ir <= $signed(cancel_rotated[1]) * point_10[0];
-  end
+  mudet_product_sum #(.A_WIDTH(18), .B_WIDTH(6), .OUT_WIDTH(25)) u_term_re (
+    .clk(clk), .a0(cancel_rotated[0]), .b0(point_negative_10[0]), .a1(cancel_rotated[1]), .b1(cancel_point_re_10),
+    .sum(term_sum[0]), .carry(term_carry[0]));
+  mudet_product_sum #(.A_WIDTH(18), .B_WIDTH(6), .OUT_WIDTH(25)) u_term_im (
+    .clk(clk), .a0(cancel_rotated[0]), .b0(point_negative_10[1]), .a1(cancel_rotated[1]), .b1(cancel_point_im_10),
+    .sum(term_sum[1]), .carry(term_carry[1]));
 
-  logic signed [25:0] weak_difference [2];
+  // weak row minus the terms in three carry-select segments of 9, 8 and 8 bits, the upper
+  // one only checked for overflow with both carries
   logic [1:0][17:0] weak_next;
-  logic [1:0][17:0] weak_y;
+  logic [17:0] weak_quadrature_y;
 
-  assign weak_difference[0] = 26'($signed(weak_rotated[0])) - 26'(term_rr) + 26'(term_ii);
-  assign weak_difference[1] = 26'($signed(weak_rotated[1])) - 26'(term_ri) - 26'(term_ir);
+  for (genvar d = 0; d < 2; d++) begin : g_weak
+    logic [24:0] row;
+    logic [24:0] reduced_sum;
+    logic [24:0] reduced_carry;
+    logic [9:0] low;
+    logic [8:0] middle_0;
+    logic [8:0] middle_1;
+    logic [8:0] middle;
+    logic [7:0] high;
+    logic [7:0] high_next;
+    logic fits_0;
+    logic fits_1;
+    logic fits;
+    logic negative;
 
-  always_comb begin
-    for (int d = 0; d < 2; d++) begin
-      if (!weak_difference[d][25] && |weak_difference[d][24:17]) begin
-        weak_next[d] = 18'sd131071;
-      end else if (weak_difference[d][25] && !(&weak_difference[d][24:17])) begin
-        weak_next[d] = -18'sd131072;
+    assign row = 25'($signed(weak_rotated[d]));
+    assign reduced_sum = row ^ term_sum[d] ^ term_carry[d];
+    assign reduced_carry = ((row & term_sum[d]) | (row & term_carry[d]) | (term_sum[d] & term_carry[d])) << 1;
+    assign low = {1'b0, reduced_sum[8:0]} + {1'b0, reduced_carry[8:0]};
+    assign middle_0 = {1'b0, reduced_sum[16:9]} + {1'b0, reduced_carry[16:9]};
+    assign middle_1 = {1'b0, reduced_sum[16:9]} + {1'b0, reduced_carry[16:9]} + 9'd1;
+    assign middle = low[9] ? middle_1 : middle_0;
+    assign high = reduced_sum[24:17] + reduced_carry[24:17];
+    assign high_next = high + 8'd1;
+    assign fits_0 = high == 8'h00 || high == 8'hff;
+    assign fits_1 = high == 8'hff || high == 8'hfe;
+    assign fits = middle[8] ? fits_1 : fits_0;
+    assign negative = middle[8] ? high_next[7] : high[7];
+
+    always_comb begin
+      if (fits) begin
+        weak_next[d] = {high[0] ^ middle[8], middle[7:0], low[8:0]};
+      end else if (negative) begin
+        weak_next[d] = 18'h20000;
       end else begin
-        weak_next[d] = weak_difference[d][17:0];
+        weak_next[d] = 18'h1ffff;
       end
     end
   end
 
-  logic weak_y_clk;
+  logic weak_quadrature_clk;
 
-  clock_gate u_weak_y_gate (
+  clock_gate u_weak_quadrature_gate (
     .clk(clk),
     .enable(read_pipe[10]),
     .test_enable(test_enable),
-    .gated_clk(weak_y_clk)
+    .gated_clk(weak_quadrature_clk)
   );
 
-  always_ff @(posedge weak_y_clk) begin
-    weak_y <= weak_next;
+  always_ff @(posedge weak_quadrature_clk) begin
+    weak_quadrature_y <= weak_next[1];
   end
 
-  // one LLR unit takes a dimension per cycle: stronger user in bin cycles 9 and 10, weaker in 12 and 13,
+  // one LLR unit takes a dimension per cycle: stronger user in bin cycles 10 and 11, weaker in 12 and 13,
   // from registers loaded in the cycle before
   logic [17:0] issue_y;
   logic [15:0] issue_weight;
@@ -703,24 +781,24 @@ module mudet_det (
 
   clock_gate u_issue_gate (
     .clk(clk),
-    .enable(read_pipe[7] || read_pipe[8] || read_pipe[10] || read_pipe[11]),
+    .enable(read_pipe[8] || read_pipe[9] || read_pipe[10] || read_pipe[11]),
     .test_enable(test_enable),
     .gated_clk(issue_clk)
   );
 
   always_ff @(posedge issue_clk) begin
-    if (read_pipe[7]) begin
+    if (read_pipe[8]) begin
       issue_y <= strong_next[0];
       issue_weight <= weight_strong;
-      issue_modulation <= modulation[order_pipe[4]];
-    end else if (read_pipe[8]) begin
-      issue_y <= strong_y[1];
+      issue_modulation <= modulation[order_pipe[5]];
+    end else if (read_pipe[9]) begin
+      issue_y <= strong_quadrature_y;
     end else if (read_pipe[10]) begin
       issue_y <= weak_next[0];
       issue_weight <= weight_weak;
       issue_modulation <= modulation[!order_pipe[7]];
     end else begin
-      issue_y <= weak_y[1];
+      issue_y <= weak_quadrature_y;
     end
   end
 
@@ -742,14 +820,14 @@ module mudet_det (
 
   clock_gate u_strong_in_phase_gate (
     .clk(clk),
-    .enable(read_pipe[13]),
+    .enable(read_pipe[14]),
     .test_enable(test_enable),
     .gated_clk(strong_in_phase_clk)
   );
 
   clock_gate u_strong_quadrature_gate (
     .clk(clk),
-    .enable(read_pipe[14]),
+    .enable(read_pipe[15]),
     .test_enable(test_enable),
     .gated_clk(strong_quadrature_clk)
   );

@@ -33,25 +33,36 @@ module mudet_llr (
     weight_2 <= weight_1;
   end
 
-  logic signed [8:0] half_grid;
-  logic signed [9:0] index_sum;
+  logic [4:0] in_range;
   logic [4:0] index;
   logic high_clamp;
   logic low_clamp;
 
-  assign half_grid = y[17:9];
-  assign index_sum = half_grid + $signed({1'b0, levels[5:1]});
   assign high_clamp = y >= $signed({1'b0, levels, 8'd0});
   assign low_clamp = y < -$signed({1'b0, levels, 8'd0});
 
   // nearest point and its gray code
+  // inside the grid the index is y / 512 + levels / 2, which is the lower bits of y / 512
+  // with the top one inverted
   always_comb begin
-    if (index_sum < 0) begin
+    for (int j = 0; j < 5; j++) begin
+      if (3'(j + 1) < bits) begin
+        in_range[j] = y[9 + j];
+      end else if (3'(j + 1) == bits) begin
+        in_range[j] = !y[9 + j];
+      end else begin
+        in_range[j] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    if (low_clamp) begin
       index = 5'd0;
-    end else if (index_sum >= $signed({4'd0, levels})) begin
+    end else if (high_clamp) begin
       index = 5'(levels - 6'd1);
     end else begin
-      index = index_sum[4:0];
+      index = in_range;
     end
   end
 
@@ -71,16 +82,15 @@ module mudet_llr (
     negative_1 <= y[17];
   end
 
-  // y times weight
-  logic [34:0] scaled_sum;
-  logic [34:0] scaled_carry;
-  logic signed [34:0] scaled_total;
-  logic signed [26:0] scaled_2;
+  // y times weight, two bits wider than the product so that the rounded rows can be
+  // added modulo 2^29 after the shift
+  logic [36:0] scaled_sum;
+  logic [36:0] scaled_carry;
 
   mudet_partial #(
     .A_WIDTH(18),
     .B_WIDTH(17),
-    .OUT_WIDTH(35)
+    .OUT_WIDTH(37)
   ) u_scaled (
     .clk(clk),
     .a(y),
@@ -89,12 +99,18 @@ module mudet_llr (
     .carry(scaled_carry)
   );
 
+  // round by the carry of the low byte, which can be 0, 1 or 2, and keep two rows
   // the sign of the product is the sign of y, so the rounding bias is known
-  assign scaled_total = scaled_sum + scaled_carry + 35'sd128 - $signed({1'b0, negative_1});
+  logic [9:0] round_low;
+  logic [1:0] round_carry;
+  logic [28:0] scaled_a;
+  logic [28:0] scaled_b;
 
-  always_ff @(posedge clk) begin
-    scaled_2 <= scaled_total[34:8];
-  end
+  assign round_low = {2'b0, scaled_sum[7:0]} + {2'b0, scaled_carry[7:0]} + 10'd128 - {9'd0, negative_1};
+  assign round_carry = round_low[9:8];
+  assign scaled_a = scaled_sum[36:8] ^ scaled_carry[36:8] ^ {27'd0, round_carry};
+  assign scaled_b = ((scaled_sum[36:8] & scaled_carry[36:8]) | (scaled_sum[36:8] & {27'd0, round_carry})
+                     | (scaled_carry[36:8] & {27'd0, round_carry})) << 1;
 
   for (genvar j = 0; j < 5; j++) begin : g_unit
     localparam logic signed [18:0] HALF_PERIOD = 19'sd1 <<< (j + 9);
@@ -145,34 +161,84 @@ module mudet_llr (
     assign magnitude = above ? distance_1 : -distance_1;
     assign half_count = magnitude[18:9];
     assign count = (half_count >= 10'(1 << j)) ? 5'(1 << j) : 5'(half_count + 10'd1);
-    assign offset = (above ? boundary_1 : -boundary_1) + $signed({3'd0, count}) - 8'sd1;
+    assign offset = (above ? -boundary_1 : boundary_1) - $signed({3'd0, count}) + 8'sd1;
 
     logic above_2;
+    logic [28:0] signed_a_2;
+    logic [28:0] signed_b_2;
     logic [4:0] count_2;
     logic [4:0] count_3;
     logic [4:0] count_4;
     logic signed [7:0] offset_2;
-    logic signed [24:0] offset_scaled_3;
-    logic signed [27:0] signed_scaled_3;
 
     always_ff @(posedge clk) begin
       above_2 <= above;
+      signed_a_2 <= scaled_a ^ {29{!above}};
+      signed_b_2 <= scaled_b ^ {29{!above}};
       count_2 <= count;
       count_3 <= count_2;
       count_4 <= count_3;
       offset_2 <= offset;
-      offset_scaled_3 <= offset_2 * $signed({1'b0, weight_2});
-      signed_scaled_3 <= above_2 ? 28'(scaled_2) : -28'(scaled_2);
     end
 
-    // excess over the nearest competitor, never negative, clamped where the LLR saturates anyway
-    logic signed [28:0] excess;
+    // sigma Y - offset W as one carry-save sum: Baugh-Wooley rows of the negated offset times W,
+    // and the two rows of Y, inverted for sigma = -1 with the two this needs in bit 1 of the
+    // constant row. each unit inverts its own copy of Y in the stage before, because the sign
+    // would otherwise drive 58 gates in front of the tree.
+    localparam logic [28:0] CORRECTION = (29'd1 << 16) + (29'd1 << 7) - (29'd1 << 24);
+
+    logic [28:0] rows [11];
+    logic [28:0] excess_sum_3;
+    logic [28:0] excess_carry_3;
+
+    for (genvar i = 0; i < 8; i++) begin : g_row
+      logic [15:0] terms;
+
+      assign terms = weight_2 & {16{offset_2[i]}};
+
+      if (i < 7) begin : g_plain
+        assign rows[i] = 29'({1'b1, terms}) << i;
+      end else begin : g_sign
+        assign rows[i] = 29'({1'b0, ~terms}) << i;
+      end
+    end
+
+    assign rows[8] = signed_a_2;
+    assign rows[9] = signed_b_2;
+    assign rows[10] = CORRECTION | {27'd0, !above_2, 1'b0};
+
+    mudet_row_sum #(
+      .WIDTH(29),
+      .ROWS(11)
+    ) u_excess (
+      .clk(clk),
+      .rows(rows),
+      .sum(excess_sum_3),
+      .carry(excess_carry_3)
+    );
+
+    // X is known to lie in 0 to 2^28, so only its low eleven bits are added. the upper rows
+    // give zero for a carry-in of 0 when a ^ b == (a | b) << 1, and for a carry-in of 1 when
+    // b == ~a.
+    logic [11:0] excess_low;
+    logic [17:0] upper_sum;
+    logic [17:0] upper_carry;
+    logic zero_0;
+    logic zero_1;
+    logic clamp;
+
+    assign excess_low = {1'b0, excess_sum_3[10:0]} + {1'b0, excess_carry_3[10:0]};
+    assign upper_sum = excess_sum_3[28:11];
+    assign upper_carry = excess_carry_3[28:11];
+    assign zero_0 = (upper_sum ^ upper_carry) == ((upper_sum | upper_carry) << 1);
+    assign zero_1 = (upper_sum ^ upper_carry) == 18'h3ffff;
+    assign clamp = excess_low[11] ? !zero_1 : !zero_0;
+
+    // never negative, clamped where the LLR saturates anyway
     logic [10:0] excess_4;
 
-    assign excess = 29'(signed_scaled_3) - 29'(offset_scaled_3);
-
     always_ff @(posedge clk) begin
-      excess_4 <= (|excess[27:11]) ? 11'd2047 : excess[10:0];
+      excess_4 <= clamp ? 11'd2047 : excess_low[10:0];
     end
 
     logic [15:0] product;

@@ -1,7 +1,7 @@
 Pilot tracker and detector
 --------------------------
 
-``u_track`` estimates the common phase and the timing slope of each user from the pilots of the current data symbol and filters them across symbols. ``u_det`` reads the normalized records of a symbol back from the tone buffer in bin order, derotates both rows, detects the stronger user, cancels it from the weaker row, detects the weaker user and forms the max-log LLRs of both. ``u_llr_out`` holds the east port registers. The detector is built from ``mudet_sine`` (phasor table), ``mudet_scale`` (constellation constants), ``mudet_llr`` (LLR unit), ``mudet_partial`` (a multiplier split over two cycles) and ``mudet_round``. ``model/back.py`` performs every step below in the same order, and ``model/gen_back_tables.py`` generates ``mudet_sine`` and ``mudet_scale`` from it.
+``u_track`` estimates the common phase and the timing slope of each user from the pilots of the current data symbol and filters them across symbols. ``u_det`` reads the normalized records of a symbol back from the tone buffer in bin order, derotates both rows, detects the stronger user, cancels it from the weaker row, detects the weaker user and forms the max-log LLRs of both. ``u_llr_out`` holds the east port registers. The detector is built from ``mudet_sine`` (phasor table), ``mudet_scale`` (constellation constants), ``mudet_llr`` (LLR unit), ``mudet_partial`` (a multiplier split over two cycles), ``mudet_product_sum`` (the sum of two products in carry-save form), ``mudet_row_sum`` (a carry-save adder of any number of rows) and ``mudet_round``. ``model/back.py`` performs every step below in the same order, and ``model/gen_back_tables.py`` generates ``mudet_sine`` and ``mudet_scale`` from it.
 
 The notation is that of the factorization section: round(x, k) is x / 2^k rounded to nearest with ties away from zero, sat_n() saturates to n signed bits and usat_n() to n unsigned bits. A complex value is written (I, Q), and conj() negates Q. Users are numbered 0 and 1. In a record the stronger user is user ``order`` and the weaker user is the other one.
 
@@ -203,7 +203,7 @@ For each j < m:
    * - sigma
      - +1 when y >= 256 t, otherwise -1
    * - a
-     - |y - 256 t| (grid 2^-8)
+     - \|y - 256 t\| (grid 2^-8)
    * - n
      - min(floor(a / 512) + 1, 2^j)
    * - X
@@ -261,11 +261,11 @@ The detector handles one bin every 7 cycles with one sine table, one complex mul
    * - 8
      - weak row times conj(P_w)
    * - 9
-     - y_s ready, slice, LLR unit takes the stronger user's I dimension
+     - y_s saturated, slice
    * - 10
-     - LLR unit takes the stronger user's Q dimension, C x_s
+     - C x_s in carry-save form, LLR unit takes the stronger user's I dimension
    * - 11
-     - y_w
+     - y_w, LLR unit takes the stronger user's Q dimension
    * - 12, 13
      - LLR unit takes the weaker user's I and Q dimensions
    * - 18
@@ -275,4 +275,8 @@ The detector handles one bin every 7 cycles with one sine table, one complex mul
    * - 20
      - the word is at the east port
 
-The first read of a symbol comes 19 cycles after its last tone is in slot 0, that is 21 cycles after the tone was at the west port. The tracker's result for the symbol arrives one cycle later, and the phase of the first bin is ready in cycle 4 of that bin, in time for its first table index. The read itself does not depend on the tracker.
+A derotation takes three cycles from its cycle in the table. The first forms the four real products in carry-save form, the second adds them and resolves the lower 20 bits, and the third adds the upper bits and rounds. Saturation of y_s is left to the slicer cycle. Every row is multiplied by the conjugate of its phasor. Where the cancel coefficient needs D itself (order 1), its Q part enters the multiplier negated, which gives the conjugate of C, and the slicer compensates by negating the points that multiply the Q part of C. y_w is then the derotated weak row plus one carry-save sum of both cancel terms, added in three carry-select segments of 9, 8 and 8 bits.
+
+The LLR unit keeps Y = round(y W, 8) in two rows and forms sigma Y - (sigma t + n - 1) W as one carry-save sum in its third stage. Because X lies from 0 to 2^28, the fourth stage adds only its lower 11 bits and tests the upper bits for zero, which is all that min(X, 2047) needs.
+
+The first read of a symbol comes 19 cycles after its last tone is in slot 0, that is 21 cycles after the tone was at the west port. The tracker's result for the symbol arrives one cycle later. The phase of the first bin is held in two rows in cycle 2 of that bin, added in cycle 3 and ready in cycle 4, in time for its first table index. The read itself does not depend on the tracker.
