@@ -6,6 +6,18 @@ read_sdc $::env(MUDET_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# cell flavours
+# the SLVT share is counted over placed standard cells, taps and fill aside
+set total 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]]} continue
+  incr total
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+puts [format "cells %d, SLVT %d (%.1f%%)" $total $slvt [expr {100.0 * $slvt / $total}]]
+
 # totals
 report_worst_slack -max
 report_tns
