@@ -118,43 +118,41 @@ module mudet_lane
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  // radix-4 Booth rows, negated with the product
-  function automatic logic signed [29:0] booth_sum(input logic signed [15:0] a, input logic signed [12:0] b,
-                                                  input logic flip, input int first, input int last,
-                                                  input logic signed [29:0] extra);
+  // radix-4 Booth rows, negated with the product, and the addend reduced to carry-save form
+  function automatic logic [59:0] booth_tree(input logic signed [15:0] a, input logic signed [12:0] b, input logic flip,
+                                             input logic signed [29:0] extra);
     logic [14:0] bits;
-    logic [31:0] rows [5];
-    logic [31:0] signs;
-    logic [63:0] level1;
-    logic [63:0] level2;
+    logic [31:0] rows [9];
+    logic [63:0] level1 [3];
+    logic [63:0] level2 [2];
     logic [63:0] level3;
     logic [63:0] level4;
-    bits = {b[12], b[12:0], 1'b0};
-    signs = '0;
-    rows[4] = 32'(extra);
-    for (int j = first; j <= first + 3; j++) begin
-      rows[j - first] = '0;
-      if (j <= last) begin
-        automatic logic [2:0] triple = bits[2*j +: 3];
-        automatic logic one = triple[1] ^ triple[0];
-        automatic logic two = (triple == 3'b100) || (triple == 3'b011);
-        automatic logic sign = triple[2] ^ flip;
-        automatic logic signed [16:0] magnitude = two ? {a, 1'b0} : one ? {a[15], a} : 17'sd0;
-        automatic logic signed [16:0] row = magnitude ^ {17{sign}};
-        rows[j - first] = 32'(row) << (2 * (j - first));
-        signs[2 * (j - first)] = sign;
-      end
+    bits = {b[12], b, 1'b0};
+    rows[7] = '0;
+    rows[8] = 32'(extra);
+    for (int j = 0; j < 7; j++) begin
+      automatic logic [2:0] triple = bits[2*j +: 3];
+      automatic logic one = triple[1] ^ triple[0];
+      automatic logic two = (triple == 3'b100) || (triple == 3'b011);
+      automatic logic sign = triple[2] ^ flip;
+      automatic logic signed [16:0] magnitude = two ? {a, 1'b0} : one ? {a[15], a} : 17'sd0;
+      automatic logic signed [16:0] row = magnitude ^ {17{sign}};
+      rows[j] = 32'(row) << (2 * j);
+      rows[7][2 * j] = sign;
     end
-    level1 = carry_save(rows[0], rows[1], rows[2]);
-    level2 = carry_save(rows[3], rows[4], signs);
-    level3 = carry_save(level1[31:0], level1[63:32], level2[31:0]);
-    level4 = carry_save(level3[31:0], level3[63:32], level2[63:32]);
-    return 30'(prefix_add(level4[31:0], level4[63:32]));
+    for (int k = 0; k < 3; k++) begin
+      level1[k] = carry_save(rows[3 * k], rows[3 * k + 1], rows[3 * k + 2]);
+    end
+    level2[0] = carry_save(level1[0][31:0], level1[0][63:32], level1[1][31:0]);
+    level2[1] = carry_save(level1[1][63:32], level1[2][31:0], level1[2][63:32]);
+    level3 = carry_save(level2[0][31:0], level2[0][63:32], level2[1][31:0]);
+    level4 = carry_save(level3[31:0], level3[63:32], level2[1][63:32]);
+    return {level4[61:32], level4[29:0]};
   endfunction
 
-  // multipliers, digits 0 to 2 in the low part and 3 to 6 in the high part
-  logic signed [22:0] high_p1 [4];
-  logic signed [29:0] low_p1 [4];
+  // multipliers, the carry-propagate add is left to the second stage
+  logic [29:0] sum_p1 [4];
+  logic [29:0] carry_p1 [4];
   logic [1:0] mode_p1;
   logic [1:0][5:0] out_shift_p1;
   logic [1:0] out_width_p1;
@@ -171,8 +169,9 @@ module mudet_lane
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      high_p1[i] <= 23'(booth_sum(x_q[i], y_q[i], negate_q[i], 3, 6, 30'sd0));
-      low_p1[i] <= booth_sum(x_q[i], y_q[i], negate_q[i], 0, 2, addend[i]);
+      automatic logic [59:0] tree = booth_tree(x_q[i], y_q[i], negate_q[i], addend[i]);
+      sum_p1[i] <= tree[29:0];
+      carry_p1[i] <= tree[59:30];
     end
     mode_p1 <= mode_q;
     out_shift_p1 <= out_shift_q;
@@ -181,7 +180,8 @@ module mudet_lane
   end
 
   logic signed [29:0] product_p2 [4];
-  logic [1:0] mode_p2;
+  logic add_p2;
+  logic round_p2;
   logic [1:0][5:0] out_shift_p2;
   logic [1:0] out_width_p2;
   logic [3:0] bypass_shift_p2;
@@ -197,9 +197,10 @@ module mudet_lane
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      product_p2[i] <= 30'(prefix_add(32'(high_p1[i]) << 6, 32'(low_p1[i])));
+      product_p2[i] <= 30'(prefix_add(32'(sum_p1[i]), 32'(carry_p1[i])));
     end
-    mode_p2 <= mode_p1;
+    add_p2 <= mode_p1 == MODE_ACCUMULATE;
+    round_p2 <= mode_p1 == MODE_OUT;
     out_shift_p2 <= out_shift_p1;
     out_width_p2 <= out_width_p1;
     bypass_shift_p2 <= bypass_shift_p1;
@@ -215,9 +216,9 @@ module mudet_lane
   logic [63:0] sum_re;
   logic [63:0] sum_im;
 
-  assign accumulate = valid_p2 && mode_p2 != MODE_OUT;
-  assign base_re = (mode_p2 == MODE_ACCUMULATE) ? acc_re : '0;
-  assign base_im = (mode_p2 == MODE_ACCUMULATE) ? acc_im : '0;
+  assign accumulate = valid_p2 && !round_p2;
+  assign base_re = add_p2 ? acc_re : '0;
+  assign base_im = add_p2 ? acc_im : '0;
   assign sum_re = carry_save(32'(base_re), 32'(product_p2[0]), 32'(product_p2[1]));
   assign sum_im = carry_save(32'(base_im), 32'(product_p2[2]), 32'(product_p2[3]));
 
@@ -261,7 +262,7 @@ module mudet_lane
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= valid_p2 && mode_p2 == MODE_OUT;
+      out_valid <= valid_p2 && round_p2;
     end
   end
 

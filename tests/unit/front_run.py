@@ -183,7 +183,9 @@ def main():
         result = subprocess.run([os.path.join(folder, "obj", "Vfront_tb")], cwd=arguments.out, capture_output=True, text=True)
         lines = result.stdout.strip().splitlines()
         print("\n".join(lines[-12:]))
-        if not lines or not lines[-1].startswith("FRONT PASS"):
+        # verilator prints its own report after $finish, so the verdict is not the last line
+        verdicts = [line for line in lines if line.startswith("FRONT ")]
+        if result.returncode != 0 or len(verdicts) != 1 or not verdicts[0].startswith("FRONT PASS"):
             failed = True
     sys.exit(1 if failed else 0)
 
