@@ -3,6 +3,7 @@
 # written from the kit's Liberty files
 set -e
 cd "$(dirname "$0")/../.."
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 odb=${1:-build/flow/results/asap7/mudet/base/6_final.odb}
 out=build/scan
 mkdir -p $out

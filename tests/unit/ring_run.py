@@ -14,7 +14,7 @@ VERILATOR = ["verilator", "--binary", "--timing", "-j", "4", "--build-jobs", "4"
 
 def write_cell_models(path):
     # the kit models the clock gate only in its RVT flavour
-    stdcell = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")
+    stdcell = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
     with open(os.path.join(stdcell, "asap7sc7p5t_SEQ_RVT_TT_220101.v")) as handle:
         sequential = handle.read()
     with open(os.path.join(stdcell, "asap7sc7p5t_INVBUF_RVT_TT_201020.v")) as handle:

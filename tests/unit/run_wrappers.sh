@@ -2,6 +2,7 @@
 # the SRAM wrapper and the synchronizer against their behaviour in the specification
 set -e
 cd "$(dirname "$0")/../.."
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 out=build/unit/wrappers
 mkdir -p $out
 python3 tests/sim_models.py $out/models

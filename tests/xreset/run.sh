@@ -2,6 +2,7 @@
 # four-state reset check of the whole block in Icarus, on the RTL as Yosys elaborates it
 set -e
 cd "$(dirname "$0")/../.."
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 out=build/xreset
 mkdir -p $out
 python3 tests/sim_models.py $out/models
