@@ -66,19 +66,19 @@ The plan was reviewed against the requirements before design work began, by read
      - Pilot values were constant across symbols, but Wi-Fi 6 pilots change sign every data symbol, so the tracker would move the wrong way on real stations.
      - serious
      - Each pilot's value follows the per-symbol polarity and mapping rule of the specification, counted from the first data symbol of the packet.
-     - ``test=modulations``: pilots whose value changes from symbol to symbol.
+     - ``test=workload``, ``test=modulations`` and ``test=tone_errors``: pilot values that change from symbol to symbol, with polarity offsets that wrap.
    * - SR-2
      - A repeated read of one address returned the old holding-register value, so polling a status flag never saw it set.
      - serious
      - The holding register is invalidated when it serves a read, when a write is accepted and on either reset.
-     - ``test=ring``: a repeated read after the value changed.
+     - ``test=ring``: a repeated read after the value changed, and retries served late.
    * - SR-3
      - A zero weak column made G zero and 1/r22 undefined, and destroyed the stronger user's result.
      - serious
      - n1 = 0 is taken as 1, so G = n2, and G = 0 with n1 nonzero gives 1/r22 = 0.
-     - ``test=degenerate``: zero and near-collinear columns, bit-exact.
+     - ``test=degenerate``: zero, collinear and near-collinear columns, bit-exact; ``test=modulations``: Gram determinants over every magnitude.
    * - SR-4
      - An asynchronous assertion of rst_n into the ring_clk domain let the node's output flops sample an untimed signal and send a mixed served word.
      - serious
      - The assertion is synchronized in the ring_clk domain and applied between request pairs, and the clk-domain reset waits a fixed count that is part of rst_n's minimum length.
-     - ``test=core_reset``: rst_n asserted in each cycle of a served read.
+     - ``test=core_reset`` and ``test=reset_min``: rst_n asserted in each cycle of a served read, and the resets at their minimum length.
