@@ -23,21 +23,21 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# worst endpoints grouped by the units at either end
+# failing endpoints grouped by the units at either end
 proc unit {pin} {
   set name [get_full_name $pin]
   if {[regexp {^(u_lane\[\d+\]\.u_lane|u_[a-z_]+)/} $name -> unit]} { return [regsub {\[\d+\]} $unit {[*]}] }
   return top
 }
 set groups [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max -0.045] {
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
   set key "[unit [get_property $path startpoint]] -> [unit [get_property $path endpoint]]"
   set slack [get_property $path slack]
   if {![dict exists $groups $key]} { dict set groups $key [list $slack 0] }
   lassign [dict get $groups $key] worst count
   dict set groups $key [list [expr {min($worst, $slack)}] [incr count]]
 }
-puts "endpoints worse than -45 ps, by units"
+puts "endpoints with negative slack, by units"
 foreach key [lsort [dict keys $groups]] {
   lassign [dict get $groups $key] worst count
   puts [format "  %-40s %8.1f ps %6d endpoints" $key $worst $count]

@@ -1052,6 +1052,27 @@ module mudet_seq
     end
   end
 
+  // The pilot fields are registered a cycle ahead, because the tracker decodes the pilot
+  // table entry from them in the record cycle.
+  logic pilot_valid;
+  logic [4:0] pilot_index;
+  logic [10:0] pilot_bin;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pilot_valid <= 1'b0;
+    end else begin
+      pilot_valid <= data_at(10) && data_pilot[half_of(10)] && data_match[half_of(10)];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_at(10)) begin
+      pilot_index <= data_pilot_index[half_of(10)];
+      pilot_bin <= data_bin[half_of(10)];
+    end
+  end
+
   always_comb begin
     automatic logic half = half_of(11);
     record_write = data_at(11);
@@ -1067,9 +1088,9 @@ module mudet_seq
     record_data.weak_re = lane_out[2][0];
     record_data.strong_im = lane_out[2][3];
     record_data.strong_re = lane_out[2][2];
-    pilot.valid = record_write && data_pilot[half] && data_match[half];
-    pilot.index = data_pilot_index[half];
-    pilot.bin = data_bin[half];
+    pilot.valid = pilot_valid;
+    pilot.index = pilot_index;
+    pilot.bin = pilot_bin;
     pilot.record = record_data;
   end
 
