@@ -4,7 +4,7 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The core is sized from the starting utilization of 52%, counted as (synthesized standard-cell area + macro area) / core area, at an aspect ratio of 0.77 (height over width), so that the block is wide east-west. The current synthesis gives 18,017 um2 of standard cells and 30,483 um2 for the nine SRAMs (20.33 x 166.6 um each), so the core is 93,216 um2:
+The core is sized from the starting utilization of 52%, counted as (synthesized standard-cell area + macro area) / core area, at an aspect ratio of 0.77 (height over width), so that the block is wide east-west. The synthesis of commit c9edc36 gives 18,330 um2 of standard cells and 30,483 um2 for the nine SRAMs (20.33 x 166.6 um each), so the core is 93,788 um2:
 
 .. list-table::
    :header-rows: 1
@@ -12,17 +12,17 @@ The core is sized from the starting utilization of 52%, counted as (synthesized 
    * - quantity
      - value
    * - core
-     - 348.0 x 267.8 um
+     - 349.1 x 268.7 um
    * - die, with a 2.16 um margin
-     - 352.4 x 272.3 um (1.29 : 1)
+     - 353.5 x 273.2 um (1.29 : 1)
    * - macro row, 9 x 20.33 um and four channels of 12 um
      - 231.0 x 166.6 um
    * - north strip above the row and its 2 um halo
-     - about 99 um
+     - about 100 um
    * - west column (front end, west port registers)
-     - 46.8 um
+     - 47.3 um
    * - east column (detector, east port registers)
-     - 70.3 um
+     - 70.9 um
 
 The outline follows the synthesis until the RTL is frozen. It is then fixed as die and core coordinates in the floorplan script.
 

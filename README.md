@@ -5,14 +5,14 @@ mudet is the uplink MU-MIMO detector of a Wi-Fi 6 access-point baseband. It take
 
 ![placed layout](runs/place_layout.png)
 
-The picture is the placed design of commit PLACE_COMMIT (cell outlines, SRAM row on the south edge, register file region over the middle channel).
+The picture is the placed design of commit c9edc36 (cell outlines, SRAM row on the south edge, register file region over the middle channel).
 
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [runs](runs/README.rst).
 
 Status
 ------
 
-The design is not signed off. The RTL, the reference model and the testbench are complete and agree bit for bit, and the flow runs through placement with every floorplan and scan check passing. Setup timing at the slow corner is not closed, the clock tree and routing are still being brought up, and the design is about three times the plan's cell estimate. No whole `signoff run` has been made yet, so the layout, timing and deck checks are open; signoff/pending lists every open item. The LTF sign table and the default pilot table are stand-ins (the project holds no copy of the IEEE 802.11ax sequences), which the specification states.
+The design is not signed off. The RTL, the reference model and the testbench are complete and agree bit for bit, and the flow runs through placement with every floorplan and scan check passing. Placed setup timing at the slow corner is within 17 ps of the clock (one scan output), the clock tree and routing are still being brought up, and the design is about three times the plan's cell estimate. No whole `signoff run` has been made yet, so the layout, timing and deck checks are open; signoff/pending lists every open item. The LTF sign table and the default pilot table are stand-ins (the project holds no copy of the IEEE 802.11ax sequences), which the specification states.
 
 Targets against measured results
 --------------------------------
@@ -22,19 +22,19 @@ Targets against measured results
 | throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_tone_cycles`) | sign-off function checks, commit c64fce5 |
 | latency | first LLR of a symbol at most 48 cycles after its last tone | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) | sign-off function checks, commit c64fce5 |
 | results | bit-exact against the model | every LLR word of the nine runs matches | sign-off bench, commit c64fce5 |
-| main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS PLACE_WNS ps, TNS PLACE_TNS ns after placement, ideal clocks | `make report-place`, commit PLACE_COMMIT |
-| hold | met at SS and FF | +PLACE_HOLD ps at SS after placement, ideal clocks; FF not yet timed | `make report-place`, commit PLACE_COMMIT |
-| size | about 50,000 placed cells | PLACE_CELLS placed cells (SYNTH_CELLS after synthesis) at LANES = 3 | `make place`, commit PLACE_COMMIT |
-| SLVT share | at most 35% of cells | PLACE_SLVT% | `make report-place`, commit PLACE_COMMIT |
-| starting utilization | 52% | 52.0% synthesized, PLACE_UTIL% placed | `make place` floorplan check, commit PLACE_COMMIT |
-| outline | about 1.3:1, wide east-west, macros unrotated | die PLACE_DIE um; SRAMs MY and R0 in one row | floorplan check, commit PLACE_COMMIT |
-| edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | floorplan check, commit PLACE_COMMIT |
-| scan | full scan, eight chains, no chain across a domain | eight chains flush through PLACE_CHAINS flops | `make test-scan-placed`, commit PLACE_COMMIT |
+| main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS -16.7 ps, TNS -0.017 ns after placement, ideal clocks | `make report-place`, commit c9edc36 |
+| hold | met at SS and FF | +11.3 ps at SS after placement, ideal clocks; FF not yet timed | `make report-place`, commit c9edc36 |
+| size | about 50,000 placed cells | 142,625 placed cells (149,766 after synthesis) at LANES = 3, about three times the estimate | `make place`, commit c9edc36 |
+| SLVT share | at most 35% of cells | 19.2% | `make report-place`, commit c9edc36 |
+| starting utilization | 52% | 52.0% synthesized, 53.2% placed | `make place` floorplan check, commit c9edc36 |
+| outline | about 1.3:1, wide east-west, macros unrotated | die 353.5 x 273.2 (1.29 : 1) um; SRAMs MY and R0 in one row | floorplan check, commit c9edc36 |
+| edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | floorplan check, commit c9edc36 |
+| scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,121 or 2,122 `clk` flops and one of 127 `ring_clk` flops | `make test-scan-placed`, commit c9edc36 |
 | reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit c64fce5 |
 | mutants | 85% of 30 and 70% of 20 caught | 27 of 30 and 19 of 20 | sign-off function checks, commit c64fce5 |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | sign-off function checks, commit c64fce5 |
 | static IR drop | at most 3% per rail, 1.5 mW per SRAM | not measured: no routed database | |
-| register file | one placement region abutting the lanes; single-cycle read paths without exceptions | one inclusive region, two lanes on each side; no exception in the SDC | floorplan check, commit PLACE_COMMIT |
+| register file | one placement region abutting the lanes; single-cycle read paths without exceptions | one inclusive region, two lanes on each side; no exception in the SDC | floorplan check, commit c9edc36 |
 
 Figures that rest on the SRAM's timing or power come from its typical-only model and are estimates.
 
