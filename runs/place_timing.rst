@@ -64,7 +64,18 @@ Commit c9edc36. One endpoint is left, a scan output that carries half a clk peri
     tns max -16.66
       u_lane[*].u_lane -> top                     -16.7 ps      1 endpoints
 
-This is within the -45 ps (5% of the period) set for the placed design. All eight chains flush on this database (``make test-scan-placed``).
+This is within the -45 ps (5% of the period) set for the placed design. All eight chains flush on this database (``make test-scan-placed``). The path is the chain's end, a flop in lane 1 in the middle of the north strip, driven to its pin on the north edge through seven repair buffers::
+
+    Startpoint: u_lane[1].u_lane/product_p2[0][28]$_DFF_P_
+    Endpoint: scan_out[2] (output port clocked by clk)
+     104.5  104.5 v u_lane[1].u_lane/product_p2[0][28]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      44.7  149.2 v load_slew14971/Y (BUFx6f_ASAP7_75t_L)
+      ...
+      49.0  436.0 v scan_out_2__buffer/Y (BUFx2_ASAP7_75t_L)
+    -446.0  420.0   output external delay
+             -16.7   slack (VIOLATED)
+
+The chains are cut from one serpentine order of all ``clk`` flops, so a chain can end anywhere in the die. Ending each chain on the flop nearest its scan output pin would remove this path; that change to the stitching is still open.
 
 .. list-table::
    :header-rows: 1
