@@ -54,7 +54,7 @@ Units
      - ``u_ring``, ``u_cfg``
      - ring protocol, configuration and status registers, the crossing between the clocks
 
-``LANES`` is the sizing parameter of the top. Every value from 3 to 6 is a working design.
+``LANES`` is the sizing parameter of the top. Every value from 3 to 6 is a working design, and the block is built with 3, the floor at which the factorization fits the tone period, because the first synthesis came to three times the planned cell count.
 
 Tone timing
 -----------
