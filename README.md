@@ -48,7 +48,7 @@ Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of lock, design, bench, coverage and mutants, the four-state reset check, the workload at LANES = 4 and 6, synthesis and placement with the floorplan check, the early sign-off on the placed database and the scan flush |
+| `make ci` | the test command: sign-off checks of lock, design, bench, coverage, mutants and the throughput and latency goals, the four-state reset check, the workload at LANES = 4 and 6, synthesis and placement with the floorplan check, the early sign-off on the placed database and the scan flush |
 | `make test-bench` | the nine bench runs on RTL, with a closing line of passes and failures |
 | `make test-unit` | unit tests of the front end, the reciprocal square root, the wrappers, the ring and the back end |
 | `make place`, `make report-place` | synthesis, floorplan and placement; the placed timing by unit |
