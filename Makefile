@@ -16,10 +16,10 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS) NUM_C
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 # a stage reruns when the hash of its inputs, and of the stage before it, changes. File
-# dates are not used, because every checkout has new ones.
+# dates and the checkout's own path are left out, so that a copied build folder is reused.
 define run_stage
 @mkdir -p $(STAMPS)
-@key=$$( { cat $(STAMPS)/$(2).key 2>/dev/null; cat /dev/null $(3) | sha256sum; echo "$(ORFS_ARGS)"; } | sha256sum | cut -c1-32 ); \
+@key=$$( { cat $(STAMPS)/$(2).key 2>/dev/null; cat /dev/null $(3) | sha256sum; echo "$(subst $(CURDIR),.,$(ORFS_ARGS))"; } | sha256sum | cut -c1-32 ); \
 if [ -f $(STAMPS)/$(1).key ] && [ "$$key" = "$$(cat $(STAMPS)/$(1).key)" ]; then \
   echo "$(1): inputs unchanged"; \
 else \
@@ -28,7 +28,7 @@ else \
 fi
 endef
 
-.PHONY: flow synth floorplan place check-floorplan place-picture cts route final views
+.PHONY: flow synth floorplan place check-floorplan place-picture congestion-map final-picture cts grt route final views
 
 flow: final views
 
@@ -39,36 +39,56 @@ floorplan: synth
 	$(call run_stage,floorplan,synth,flow/floorplan.tcl flow/scan_swap.tcl flow/register_file_region.tcl flow/tapcell.tcl flow/pdn.tcl,do-floorplan)
 
 place: floorplan
-	$(call run_stage,place,floorplan,flow/scan_stitch.tcl flow/netlist_trace.tcl flow/legalize.tcl,do-place)
-	@$(MAKE) --no-print-directory check-floorplan
+	$(call run_stage,place,floorplan,flow/scan_stitch.tcl flow/netlist_trace.tcl flow/legalize.tcl,do-place,$(MAKE) --no-print-directory check-floorplan)
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_ODB=$(RESULTS)/3_place.odb RUN_LOG_NAME_STEM=3_6_check_floorplan
 
-# placed layout, cell outlines only
+# layout pictures
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef)
+
+# placed layout, cell outlines only
 place-picture: place
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(FLOW_WORK)/3_place.def openroad -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl
 	PICTURE_DEF=$(FLOW_WORK)/3_place.def PICTURE_PNG=$(FLOW_WORK)/place_layout.png PICTURE_LAYERS=OUTLINE \
-	PICTURE_LEFS="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef)" \
-	python3 flow/picture.py
+	PICTURE_LEFS="$(PICTURE_LEFS)" python3 flow/picture.py
+
+# global-route congestion over the macro row
+congestion-map: grt
+	CONGESTION_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_PNG=$(FLOW_WORK)/congestion_map.png QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_splash flow/congestion_map.tcl
+
+# routed layout
+final-picture: final
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(FLOW_WORK)/final_layout.png \
+	PICTURE_LEFS="$(PICTURE_LEFS)" python3 flow/picture.py
+
+# the stages from the clock tree on read flow/layout.mk, which adds their settings to
+# flow/config.mk, so that a change there does not rerun synthesis.
+LAYOUT := DESIGN_CONFIG=$(CURDIR)/flow/layout.mk
 
 cts: place
-	$(call run_stage,cts,place,flow/post_cts.tcl flow/legalize.tcl,do-cts)
+	$(call run_stage,cts,place,flow/layout.mk flow/pre_cts.tcl flow/post_cts.tcl flow/legalize.tcl,$(LAYOUT) do-cts)
 
-route: cts
-	$(call run_stage,route,cts,flow/legalize.tcl,do-route)
+# detailed routing starts only from a global route without overflow, which global_route
+# itself enforces.
+grt: cts
+	$(call run_stage,grt,cts,flow/pre_global_route.tcl flow/post_global_route.tcl,$(LAYOUT) do-5_1_grt)
+
+route: grt
+	$(call run_stage,route,grt,,$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
-	$(call run_stage,final,route,flow/layer_rc.tcl,do-finish do-gds)
+	$(call run_stage,final,route,flow/layer_rc.tcl,$(LAYOUT) do-finish do-gds)
 
 # hand-off views
 # each Liberty view is written in a session of its own, because with both corners loaded
 # the fast view takes the slow clock-to-output times.
 views: final
 	@mkdir -p $(VIEWS)
-	$(call run_stage,views_ss,final,,do-generate_abstract CORNER=WC,cp $(RESULTS)/mudet_typ.lib $(VIEWS)/mudet_ss.lib)
-	$(call run_stage,views_ff,views_ss,,do-generate_abstract CORNER=BC,cp $(RESULTS)/mudet_typ.lib $(VIEWS)/mudet_ff.lib)
+	$(call run_stage,views_ss,final,,$(LAYOUT) do-generate_abstract CORNERS= CORNER=WC,cp $(RESULTS)/mudet_typ.lib $(VIEWS)/mudet_ss.lib)
+	$(call run_stage,views_ff,views_ss,,$(LAYOUT) do-generate_abstract CORNERS= CORNER=BC,cp $(RESULTS)/mudet_typ.lib $(VIEWS)/mudet_ff.lib)
 	cp $(RESULTS)/mudet.lef $(VIEWS)/mudet.lef
 	cp $(RESULTS)/6_final.gds $(VIEWS)/mudet.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/mudet.v
@@ -91,6 +111,7 @@ test-bench:
 test-unit:
 	python3 tests/unit/front_run.py --lanes 3 4 5 6
 	python3 tests/unit/rsqrt_run.py
+	tests/unit/run_wrappers.sh
 	python3 tests/unit/ring_run.py --seeds 1 2 3
 	sh tests/unit/run_back.sh 1
 
@@ -107,7 +128,7 @@ test-scan: final
 	tests/scan/run.sh $(RESULTS)/6_final.odb
 
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/function
 
 signoff-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early

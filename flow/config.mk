@@ -54,13 +54,7 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/legalize.tcl
 
-# clock tree
-export PRE_CTS_TCL = $(FLOW_DIR)/legalize.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-
-# routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
+# routing layers, read from the floorplan on
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -68,4 +62,3 @@ export MAX_ROUTING_LAYER = M7
 # the stage reports take minutes each at this size. The floorplan check and the sign-off
 # runs report what is needed.
 export SKIP_REPORT_METRICS = 1
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
