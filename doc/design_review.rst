@@ -61,7 +61,7 @@ The plan was reviewed against the requirements before design work began, by read
      - Only M6 runs east-west over the macro row, so the wide buses and the straps compete for it.
      - minor
      - M6 is the crossing layer, with sparse M6 straps over the macro row.
-     - The global-route congestion map over the macro row, kept with the first placed run.
+     - The M6 congestion map over the macro row from the first global route (runs, clock tree and routing of the first full placement).
    * - SR-1
      - Pilot values were constant across symbols, but Wi-Fi 6 pilots change sign every data symbol, so the tracker would move the wrong way on real stations.
      - serious
