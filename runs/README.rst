@@ -18,7 +18,7 @@ synthesis, macros aside.
      - overflow
      - DRC count
      - area (um2)
-   * - flow bring-up on a stand-in netlist (:doc:`flow_bring_up`)
+   * - flow bring-up on a stand-in netlist (see *Flow bring-up on a stand-in netlist*)
      - placement
      - not judged
      - not judged
@@ -26,7 +26,7 @@ synthesis, macros aside.
      - not read
      - not routed
      - 3,015
-   * - first placement of the full RTL (:doc:`trial_netlist_place`)
+   * - first placement of the full RTL (see *First placement of the full RTL*)
      - placement
      - -477.0
      - -450.4
@@ -34,7 +34,7 @@ synthesis, macros aside.
      - 0.36
      - not routed
      - 27,244
-   * - lane regions beside the register file (:doc:`trial_netlist_place`)
+   * - lane regions beside the register file (see *First placement of the full RTL*)
      - placement, failed in legalization
      - not read
      - not read
@@ -42,7 +42,7 @@ synthesis, macros aside.
      - not read
      - not routed
      - 27,244
-   * - rerun on the current RTL, ``make place`` (:doc:`trial_netlist_place`)
+   * - rerun on the current RTL, ``make place`` (see *First placement of the full RTL*)
      - placement
      - -270.5
      - -25.4
@@ -50,7 +50,7 @@ synthesis, macros aside.
      - not read
      - not routed
      - 19,370
-   * - clock tree of d2205ad, setup repair on every endpoint (:doc:`clock_tree_and_route`)
+   * - clock tree of d2205ad, setup repair on every endpoint (see *Clock tree and routing of the first full placement*)
      - clock tree, stopped in setup repair
      - -344.5
      - not read
@@ -58,7 +58,7 @@ synthesis, macros aside.
      - not routed
      - not routed
      - 18,017
-   * - clock tree of d2205ad, setup repair on the worst 5% (:doc:`clock_tree_and_route`)
+   * - clock tree of d2205ad, setup repair on the worst 5% (see *Clock tree and routing of the first full placement*)
      - clock tree, stopped in setup repair
      - -344.5
      - not read
@@ -66,7 +66,7 @@ synthesis, macros aside.
      - not routed
      - not routed
      - 18,017
-   * - clock tree of d2205ad, setup and hold repaired in turn (:doc:`clock_tree_and_route`)
+   * - clock tree of d2205ad, setup and hold repaired in turn (see *Clock tree and routing of the first full placement*)
      - clock tree
      - -346.7
      - -30.7
@@ -74,7 +74,7 @@ synthesis, macros aside.
      - not routed
      - not routed
      - 18,017
-   * - global route of d2205ad (:doc:`clock_tree_and_route`)
+   * - global route of d2205ad (see *Clock tree and routing of the first full placement*)
      - global route, stopped in the antenna check
      - not read
      - not read
@@ -82,7 +82,7 @@ synthesis, macros aside.
      - 0
      - not routed
      - 18,017
-   * - global route of d2205ad, scan_en buffered (:doc:`clock_tree_and_route`)
+   * - global route of d2205ad, scan_en buffered (see *Clock tree and routing of the first full placement*)
      - global route, stopped in setup repair
      - -376.6
      - not read
@@ -90,7 +90,7 @@ synthesis, macros aside.
      - 0
      - not routed
      - 18,017
-   * - clock tree of d2205ad, clock gates sized up and leaf wires repaired (:doc:`clock_tree_and_route`)
+   * - clock tree of d2205ad, clock gates sized up and leaf wires repaired (see *Clock tree and routing of the first full placement*)
      - clock tree, stopped in hold repair
      - -452.7
      - not read
@@ -98,11 +98,51 @@ synthesis, macros aside.
      - not routed
      - not routed
      - 18,017
-   * - global route of d2205ad, hold repair only (:doc:`clock_tree_and_route`)
+   * - global route of d2205ad, hold repair only (see *Clock tree and routing of the first full placement*)
      - global route, detailed routing started
      - -376.6
      - not read
-     - +6.9 during repair
+     - +10.0
      - 0
      - not routed
      - 18,017
+   * - placement of d2205ad at LANES = 3, ``make report-place`` (see *Placed timing at three lanes*)
+     - placement
+     - -307.8
+     - -22.7
+     - +11.0
+     - not read
+     - not routed
+     - 18,017
+   * - placement of d55bd21 at LANES = 3, ``make report-place`` (see *Placed timing at three lanes*)
+     - placement
+     - -126.8
+     - -3.45
+     - +11.0
+     - not read
+     - not routed
+     - 17,943
+   * - placement of c64fce5 at LANES = 3, ``make report-place`` (see *Placed timing at three lanes*)
+     - placement
+     - -98.4
+     - -3.07
+     - +11.3
+     - not read
+     - not routed
+     - 18,348
+   * - placement of 8fd4501 at LANES = 3, ``make report-place`` (see *Placed timing at three lanes*)
+     - placement
+     - -71.4
+     - -0.18
+     - +11.1
+     - not read
+     - not routed
+     - 18,321
+   * - placement of c9edc36 at LANES = 3, ``make report-place`` (see *Placed timing at three lanes*)
+     - placement
+     - -16.7
+     - -0.017
+     - +11.3
+     - not read
+     - not routed
+     - 18,330

@@ -28,9 +28,9 @@ let setup finish::
     [INFO RSZ-0032] Inserted 17805 hold buffers.
     Took 492 seconds: repair_timing ... -hold
 
-The full setup pass is kept, because it left 560 of 2,066 endpoints failing. Most of the
-hold buffers serve the scan shift paths, which the flow times with ``scan_en`` free, and the
-SRAM write data, whose worst hold slack was -168 ps before repair. The stage took 19 minutes,
+The full setup pass is kept, because it left 560 of 2,066 endpoints failing. The worst hold
+endpoints before repair were the SRAM write data pins (-168 ps). The flow times the scan shift
+paths with ``scan_en`` free, so their hold is repaired as well. The stage took 19 minutes,
 of which 17 were timing repair.
 
 Clock slew
@@ -168,10 +168,12 @@ this stage. Setup repair there comes back once the RTL is within reach of the cl
 Flow as left
 ------------
 
-The last run was still in the hold repair after global routing when this record was written
-(750 moves, hold slack +7.2 ps against the 10 ps margin), with ``make route`` queued behind
-it. The hooks in the repository differ from those of that run in three places,
-none of which was taken through a whole stage. ``flow/post_cts.tcl`` no longer passes
+In the last run, global routing ended without overflow after 25 minutes, 12 of them in hold
+repair (943 buffers, hold slack +10.0 ps with global-route parasitics), and detailed routing
+(``make route``) had started when this record was written. The hooks in the repository differ from those of that run in three places,
+none of which was taken through a whole stage. A run of ``make cts`` with the hooks as they
+stand passed the SRAM gate sizing and started setup repair with 2,066 failing endpoints, as many as in the third run, and was
+then stopped. ``flow/post_cts.tcl`` no longer passes
 ``-max_iterations 500`` to the setup repair, since that pass made 2,560 moves regardless, and
 ``flow/pre_cts.tcl`` drops a ``set_max_transition`` on the clock paths, which changed nothing.
 ``flow/post_cts.tcl`` also sizes up the clock gate of each SRAM.
@@ -187,9 +189,9 @@ none of which was taken through a whole stage. ``flow/post_cts.tcl`` no longer p
      - setup WNS -346.7 ps at SS (TNS -30.7 ns), hold +8.0 ps at SS and -14.6 ps at FF,
        17,805 hold buffers, standard cells 21,190 um2
    * - global route (``make grt``)
-     - 6 min of pin access, 25 s of routing, then repair
+     - 25 min: 6 of pin access, 26 s of routing, 12 of hold repair
      - no overflow, 12.7% of the derated tracks used, setup WNS -376.6 ps at SS with
-       global-route parasitics, 922 hold endpoints left for repair
+       global-route parasitics, 943 hold buffers for 922 endpoints
 
 Not run or not checked here: detailed routing, fill and the GDS, the router's DRC count, the
 clock slew on the routed layout, timing with extracted parasitics, and the shift mode.
