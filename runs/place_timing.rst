@@ -64,6 +64,9 @@ Commit c9edc36. One endpoint is left, a scan output that carries half a clk peri
     tns max -16.66
       u_lane[*].u_lane -> top                     -16.7 ps      1 endpoints
 
+.. image:: place_layout.png
+   :width: 600
+
 This is within the -45 ps (5% of the period) set for the placed design. All eight chains flush on this database (``make test-scan-placed``). The path is the chain's end, a flop in lane 1 in the middle of the north strip, driven to its pin on the north edge through seven repair buffers::
 
     Startpoint: u_lane[1].u_lane/product_p2[0][28]$_DFF_P_

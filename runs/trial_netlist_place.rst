@@ -7,9 +7,6 @@ synthesis, the speed script of ABC without the adder map, scan flops swapped aft
 and eight chains stitched after global placement. Timing is read on the placed database at SS
 with placement parasitics, ideal clocks, the 5% derates and 27 ps of setup uncertainty.
 
-.. image:: place_layout.png
-   :width: 600
-
 Size
 ----
 
