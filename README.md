@@ -12,7 +12,7 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [desig
 Status
 ------
 
-The design is not signed off. The RTL, the reference model and the testbench are complete and agree bit for bit, and the flow runs through placement with every floorplan and scan check passing. Placed setup timing at the slow corner is within 17 ps of the clock (one scan output), the clock tree and routing are still being brought up, and the design is about three times the plan's cell estimate. No whole `signoff run` has been made yet, so the layout, timing and deck checks are open; signoff/pending lists every open item. The LTF sign table and the default pilot table are stand-ins (the project holds no copy of the IEEE 802.11ax sequences), which the specification states.
+The design is not signed off. The RTL, the reference model and the testbench are complete and agree bit for bit, and the flow runs through placement with every floorplan and scan check passing. Placed setup timing at the slow corner is within 17 ps of the clock (one scan output), the clock tree and global routing have run on an earlier placement (commit d2205ad) with no overflow but with clock-pin slew over the limit, detailed routing has not finished, and the design is about three times the plan's cell estimate. No whole `signoff run` has been made yet, so the layout, timing and deck checks are open; signoff/pending lists every open item. The LTF sign table and the default pilot table are stand-ins (the project holds no copy of the IEEE 802.11ax sequences), which the specification states.
 
 Targets against measured results
 --------------------------------
