@@ -7,7 +7,7 @@ mudet is the uplink MU-MIMO detector of a Wi-Fi 6 access-point baseband. It take
 
 The picture is the placed design of commit c9edc36 (cell outlines, SRAM row on the south edge, register file region over the middle channel).
 
-Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [runs](runs/README.rst).
+Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [runs](runs/README.rst).
 
 Status
 ------
