@@ -5,6 +5,8 @@ mudet is the uplink MU-MIMO detector of the access-point baseband. It receives t
 
 The block is hardened flat as one level, ``mudet``, with the top module of the same name. The ports, the configuration registers and the behaviour seen at them are specified in the interface document (mudet interface, all sections). This document gives the internal organization that the RTL, the reference model and the layout follow.
 
+The RTL is frozen at commit c9edc36, with ``LANES`` = 3, and the outline is fixed from its synthesis (`Floorplan and clocking`_). A later change to ``rtl/`` must name the report, review finding or failing test that calls for it.
+
 .. contents::
    :local:
 

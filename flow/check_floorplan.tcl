@@ -123,9 +123,22 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($synthesized + $macro_area) / $core_area}]
 set placed [expr {100.0 * ($placed_area + $macro_area) / $core_area}]
-verdict utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0}] \
+verdict utilization [expr {abs($utilization - $::env(MUDET_UTILIZATION)) <= 1.0}] \
   [format "%.1f%% synthesized against %s%% planned (%.0f um2 cells, %.0f um2 macros, %.0f um2 core), %.1f%% placed" \
-    $utilization $::env(CORE_UTILIZATION) $synthesized $macro_area $core_area $placed]
+    $utilization $::env(MUDET_UTILIZATION) $synthesized $macro_area $core_area $placed]
+
+# cell flavours
+# the SLVT share is counted over standard cells, taps, fill and decap aside
+set total 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  incr total
+  if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+}
+set share [expr {100.0 * $slvt / $total}]
+verdict slvt [expr {$share <= 35.0}] [format "%d of %d cells SLVT (%.1f%%, at most 35%%)" $slvt $total $share]
 
 # pins
 set sides {}

@@ -38,9 +38,11 @@ export ABC_AREA = 0
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.77
-export CORE_MARGIN = 2.16
+# the outline is fixed at RTL freeze. It gives 52% utilization, counted as synthesized cell
+# area plus macro area over core area, on the synthesis of the frozen RTL (about 1.29:1).
+export DIE_AREA = 0 0 353.5 273.2
+export CORE_AREA = 2.16 2.16 351.34 271.04
+export MUDET_UTILIZATION = 52
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/register_file_region.tcl

@@ -98,36 +98,71 @@ proc drive_port {name net} {
   }
 }
 
+# chain ends
+# each chain starts on the free flop of its domain nearest its scan input pin and ends on
+# the one nearest its scan output pin, so that its port paths stay short. The link from the
+# serpentine to that end flop is a shift path only. A synchronizer's first stage never ends
+# a chain.
+proc pin_location {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc take_nearest {var name {skip_first_stages 0}} {
+  upvar $var insts
+  lassign [pin_location $name] x y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $insts {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {($best < 0 || $distance < $best_distance) && !($skip_first_stages && [first_stage $inst])} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 8 "no flop can end the chain of $name"
+  }
+  set inst [lindex $insts $best]
+  set insts [lreplace $insts $best $best]
+  return $inst
+}
+
+proc chain_ends {var chains} {
+  upvar $var insts
+  set ends {}
+  foreach chain $chains {
+    lappend ends [list [take_nearest insts "scan_in\[$chain\]"] [take_nearest insts "scan_out\[$chain\]" 1]]
+  }
+  return $ends
+}
+
 # chains
 # chains 0 to 6 share the clk flops in serpentine order, chain 7 takes the ring_clk flops.
-set core_flops [serpentine [dict get $flops clk]]
+set core_flops [dict get $flops clk]
+set core_ends [chain_ends core_flops {0 1 2 3 4 5 6}]
+set core_flops [serpentine $core_flops]
+set ring_flops [dict get $flops ring_clk]
+set ring_ends [chain_ends ring_flops 7]
+set ring_flops [serpentine $ring_flops]
+
 set chains {}
 set count [llength $core_flops]
 for {set chain 0} {$chain < 7} {incr chain} {
   set first [expr {$chain * $count / 7}]
   set last [expr {($chain + 1) * $count / 7 - 1}]
-  lappend chains [lrange $core_flops $first $last]
+  lassign [lindex $core_ends $chain] head tail
+  lappend chains [concat [list $head] [lrange $core_flops $first $last] [list $tail]]
 }
-lappend chains [serpentine [dict get $flops ring_clk]]
+lassign [lindex $ring_ends 0] head tail
+lappend chains [concat [list $head] $ring_flops [list $tail]]
 
 set chain 0
 foreach members $chains {
   set length [llength $members]
-  if {$length == 0} {
-    utl::error FLW 7 "scan chain $chain is empty"
-  }
-  set last [expr {$length - 1}]
-  set end $last
-  while {$end >= 0 && [first_stage [lindex $members $end]]} {
-    incr end -1
-  }
-  if {$end < 0} {
-    utl::error FLW 8 "scan chain $chain holds only synchronizer first stages"
-  }
-  set tail [lindex $members $last]
-  lset members $last [lindex $members $end]
-  lset members $end $tail
-
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $members {
     [$inst findITerm SI] connect $previous

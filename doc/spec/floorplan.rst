@@ -4,17 +4,17 @@ Floorplan and clocking
 Outline
 ~~~~~~~
 
-The core is sized from the starting utilization of 52%, counted as (synthesized standard-cell area + macro area) / core area, at an aspect ratio of 0.77 (height over width), so that the block is wide east-west. The synthesis of commit c9edc36 gives 18,330 um2 of standard cells and 30,483 um2 for the nine SRAMs (20.33 x 166.6 um each), so the core is 93,788 um2:
+The outline is fixed at RTL freeze. It was sized from the starting utilization of 52%, counted as (synthesized standard-cell area + macro area) / core area, at an aspect ratio of 0.77 (height over width), so that the block is wide east-west. The synthesis of the frozen RTL gives 18,330 um2 of standard cells and 30,483 um2 for the nine SRAMs (20.33 x 166.6 um each), so the core is 93,800 um2:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - core
-     - 349.1 x 268.7 um
-   * - die, with a 2.16 um margin
-     - 353.5 x 273.2 um (1.29 : 1)
+   * - die
+     - (0, 0) to (353.5, 273.2) um, 96,576 um2 (1.29 : 1)
+   * - core, with a 2.16 um margin
+     - (2.16, 2.16) to (351.34, 271.04) um, 349.2 x 268.9 um before snapping to rows and sites
    * - macro row, 9 x 20.33 um and four channels of 12 um
      - 231.0 x 166.6 um
    * - north strip above the row and its 2 um halo
@@ -24,7 +24,7 @@ The core is sized from the starting utilization of 52%, counted as (synthesized 
    * - east column (detector, east port registers)
      - 70.9 um
 
-The outline follows the synthesis until the RTL is frozen. It is then fixed as die and core coordinates in the floorplan script.
+The die and core coordinates stand in the flow settings (``DIE_AREA`` and ``CORE_AREA``). The floorplan check holds the synthesized utilization within one point of 52%, so an RTL change that moves the cell area by more than about 2% shows there.
 
 Macro row
 ~~~~~~~~~
