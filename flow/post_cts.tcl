@@ -1,30 +1,24 @@
-# SRAM clock pins
-set block [ord::get_db_block]
-foreach pin $::sram_clock_pins {
-  lassign $pin name net_name
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    utl::error FLW 20 "clock net $net_name of $name is gone after the clock tree"
-  }
-  [[$block findInst $name] findITerm clk] connect $net
+join_sram_gates
 
-  # the clock gate wrapper instantiates ICGx1, which drove the 25 fF SRAM clock pin with up
-  # to 177 ps of slew at TT. The gate of each SRAM is sized up here, because the resizer
-  # never sizes ICG cells.
-  foreach iterm [$net getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isOutputSignal] && [regexp {^ICGx1_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> flavour]} {
-      $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
-    }
-  }
-}
+# clock slew
+# the last branches of the tree run up to 90 um from a BUFx12 to a star of cluster
+# buffers, which left 224 clock pins over 60 ps of slew at TT. Clock wires longer than
+# 45 um are buffered once the tree is balanced. In trials on the placed design this left
+# 36 pins over the limit (74 ps at worst) and kept the spread of register latencies at 59
+# ps (5th to 95th percentile, 57 without). Buffering down to 30 um met the limit but
+# widened the spread to 78 ps and tripled the failing setup slack.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 45
 
 # constraints
 # port budgets follow the mean clock arrival, which is known only once the tree is built.
-# Scan enable and scan mode are left free, so that the shift paths get hold repair too.
+# Scan enable is left free, so that the shift paths get hold repair too. Scan mode keeps its
+# functional value: set free, it let rst_n reach every synchronous reset through the
+# bypass muxes, and repair chased those paths at -309 ps.
 set ::clock_tree_built 1
 read_sdc $::env(MUDET_SDC)
-unset_case_analysis [get_ports {scan_en scan_mode}]
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # timing repair
