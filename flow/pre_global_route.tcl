@@ -7,6 +7,20 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 
+# clock rules
+# the tree builder gives the root net of each gated tree double spacing. The roots of the
+# register file's 32 gated clocks start within 2 um of each other, and global routing
+# stopped there on an edge over its maximum usage (GRT-0229 at (116.3, 208.6) um). Clock
+# nets route with the default rule.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+utl::report "clock rules: $ruled nets back on the default rule"
+
 # signals stay on M2 to M7, because M8 and M9 carry the power straps
 set_routing_layers -signal M2-M7 -clock M4-M7
 
