@@ -69,7 +69,7 @@ final-picture: final
 LAYOUT := DESIGN_CONFIG=$(CURDIR)/flow/layout.mk
 
 cts: place
-	$(call run_stage,cts,place,flow/layout.mk flow/pre_cts.tcl flow/post_cts.tcl flow/legalize.tcl,$(LAYOUT) do-cts)
+	$(call run_stage,cts,place,flow/layout.mk flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/legalize.tcl,$(LAYOUT) do-cts)
 
 # detailed routing starts only from a global route without overflow, which global_route
 # itself enforces.
@@ -101,7 +101,7 @@ views: final
 SIGNOFF := signoff run signoff/mudet.toml -j $(NUM_CORES)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci test test-bench test-unit test-lanes test-xreset test-scan-placed test-scan signoff-function signoff-early signoff
+.PHONY: ci test test-bench test-unit test-lanes test-xreset test-scan-placed test-scan check-final report-port-clocks signoff-function signoff-early signoff
 
 test: test-bench test-unit test-lanes test-xreset
 
@@ -127,6 +127,17 @@ test-scan-placed: place
 test-scan: final
 	tests/scan/run.sh $(RESULTS)/6_final.odb
 
+# floorplan, utilization, SLVT share, register file region and chains on the final layout
+check-final: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_ODB=$(RESULTS)/6_final.odb RUN_LOG_NAME_STEM=6_check_final
+
+# clock arrival at the port registers, one corner a session
+report-port-clocks: final
+	for corner in WC TC BC; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_clocks.tcl REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef \
+	    CORNER=$$corner RUN_LOG_NAME_STEM=6_port_clocks_$$corner || exit 1; \
+	done
+
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/function
 
@@ -135,9 +146,11 @@ signoff-early: place
 
 ci: signoff-function test-xreset test-lanes signoff-early test-scan-placed
 
+# the project's own scripts run first, because the command exits with an error while any
+# check fails that is not on the pending list.
 signoff: flow
+	$(MAKE) --no-print-directory test-xreset test-scan check-final report-port-clocks
 	$(SIGNOFF) --out $(SIGNOFF_OUT)/mudet
-	$(MAKE) --no-print-directory test-xreset test-scan
 
 # placed timing at SS, grouped by unit
 report-place: place

@@ -131,3 +131,41 @@ at a scan input) with 17,050 buffers in 526 seconds::
     final |  2 |  290 |  110 |  8 |  39 |  +0.0% |  0.015 |  0.0 |  0.0 |  0 | u_lane\[2\].u_lane/x_q\[2\]\[11\]$_DFF_P_/D
     final |  0 | 17050 |  0 |  +2.5% | -84.732 | -16901.777 | u_qr/g_macro[5].u_mem/read_return$_DFF_P_/SI
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Global route
+------------
+
+The first global route stopped before its first iteration::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (204, 366) usage=3414 limit=3400
+
+The gcell (204, 366) lies at (116.3, 208.6) um, where the root buffers of the register
+file's 32 gated entry clocks stand within 2 um of each other, each root net with the tree's
+double-spacing rule. ``flow/pre_global_route.tcl`` now puts every clock net back on the
+default rule (416 nets). The second run ended without overflow, with 12.2% of the derated
+tracks used and 1,008,478 um of wire::
+
+    Total         10825199       1320203           12.20%             0 /  0 /  0
+
+Setup repair with global-route parasitics started from 425 failing endpoints and ended at
++0.064 ps in 256 seconds. Hold repair then inserted 4,546 buffers and ended at the 10 ps
+margin (``final | ... | 10.004 | 0.000``). The worst hold endpoint of the clock tree stage,
+``u_qr/g_macro[5].u_mem/read_return$_DFF_P_/SI``, stayed at -42.9 ps for about 700
+iterations before it was repaired. The stage took 63 minutes, 5 of them in pin access and
+most of the rest in hold repair, and left 162,555 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time on 8 threads
+     - result
+   * - clock tree (``make cts``)
+     - 15 min, 11 of them in timing repair
+     - setup +0.015 ps at SS, 17,050 hold buffers, hold -84.7 ps left (TNS -16.9 ns)
+   * - global route (``make grt``)
+     - 63 min
+     - no overflow, setup +0.064 ps before hold repair, hold at the 10 ps margin, 162,555 cells
+
+Not checked here: setup after the last hold repair, the clock slew of the built tree (the
+trials were read before timing repair), and the shift mode.

@@ -1,0 +1,56 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(REPORT_ODB)
+read_spef $::env(REPORT_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(MUDET_SDC)
+set_propagated_clock [all_clocks]
+
+# clock arrival at the registers behind each interface
+# the insertion is read at the clock pin of every register that a port reaches or that
+# drives a port, on the rising edge of the clock at the port.
+proc register_clock_pins {direction ports} {
+  if {$direction eq "input"} {
+    set paths [find_timing_paths -from [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  } else {
+    set paths [find_timing_paths -to [get_ports $ports] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  }
+  set pins [dict create]
+  foreach path $paths {
+    set pin [get_property $path [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $clock_pin is_register_clock]} { dict set pins [get_full_name $clock_pin] $clock_pin }
+    }
+  }
+  return [dict values $pins]
+}
+
+puts "corner $::env(CORNER)"
+puts [format "%-10s %-9s %9s %9s %9s %9s %9s" interface clock registers min mean max spread]
+foreach {interface direction ports clock} {
+  tone input {tone_valid tone_tag[*] tone_bin[*] tone_data[*]} clk
+  llr output {llr_valid[*] llr_bin[*] llr_data[*]} clk
+  ring_in input {ring_in_valid ring_in_head ring_in_data[*] ring_id[*]} ring_clk
+  ring_out output {ring_out_valid ring_out_head ring_out_data[*]} ring_clk
+} {
+  set arrivals {}
+  foreach pin [register_clock_pins $direction $ports] {
+    if {[lsearch -exact [get_property $pin clocks] [get_clocks $clock]] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $arrival
+  }
+  if {![llength $arrivals]} {
+    error "no registers behind the $interface ports"
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
+  set minimum [lindex $arrivals 0]
+  set maximum [lindex $arrivals end]
+  puts [format "%-10s %-9s %9d %9.1f %9.1f %9.1f %9.1f" $interface $clock [llength $arrivals] \
+    $minimum [expr {$sum / [llength $arrivals]}] $maximum [expr {$maximum - $minimum}]]
+}
