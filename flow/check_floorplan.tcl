@@ -117,7 +117,7 @@ set synthesized [expr {$property eq "NULL" ? 0 : [$property getValue]}]
 set placed_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![$master isBlock] && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }

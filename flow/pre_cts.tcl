@@ -9,13 +9,14 @@ set_wire_rc -clock -layer M5
 # clock inputs
 # the tree builder puts its root buffer at the centre of the sinks, so the port itself
 # drove 110 um of wire to it, with 119 ps of slew at TT. Each clock port now drives one
-# BUFx12 on the row under its pin.
+# BUFx12 on the row under its pin. The buffer and its output net take different names,
+# because a Verilog module cannot hold a net and an instance of one name.
 set block [ord::get_db_block]
 foreach port {clk ring_clk} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set buffer [odb::dbInst_create $block $master ${port}_input]
+  set buffer [odb::dbInst_create $block $master ${port}_buffer]
   set tree [odb::dbNet_create $block ${port}_input]
   $tree setSigType CLOCK
   foreach iterm [$net getITerms] {

@@ -146,3 +146,51 @@ synthesis, macros aside.
      - not read
      - not routed
      - 18,330
+   * - placement of 8147997 (frozen RTL, fixed outline, chain ends beside their pins), ``make report-place``
+     - placement
+     - -1.3
+     - -0.001
+     - +11.2
+     - not read
+     - not routed
+     - 18,330
+   * - clock tree of 8147997, scan_mode freed for repair (see *Clock tree of the frozen RTL*)
+     - clock tree, stopped in setup repair
+     - -309.5
+     - -11.8
+     - not read
+     - not routed
+     - not routed
+     - 18,330
+   * - clock tree of 8147997, SRAM gates on the request_enable leaf (see *Clock tree of the frozen RTL*)
+     - clock tree, stopped in hold repair
+     - +0.015
+     - 0.0
+     - -142.6
+     - not routed
+     - not routed
+     - 18,330
+   * - clock tree of f2181b7 (see *Clock tree of the frozen RTL*)
+     - clock tree
+     - +0.015
+     - 0.0
+     - -84.7
+     - not routed
+     - not routed
+     - 18,330
+   * - global route of f2181b7, clock roots double-spaced (see *Clock tree of the frozen RTL*)
+     - global route, stopped on GRT-0229
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 18,330
+   * - global route of 359eab3 (see *Clock tree of the frozen RTL*)
+     - global route
+     - +0.064 (before hold repair)
+     - 0.0
+     - +10.0
+     - 0
+     - not routed
+     - 18,330

@@ -15,7 +15,7 @@ for cell, name, pins in instance.findall(netlist):
     pins = {pin: net.strip() for pin, net in connection.findall(pins)}
     if cell.startswith("SDFH"):
         driver[pins["QN"]] = ("flop", name, pins["SI"])
-    elif cell.startswith(("BUF", "HB")):
+    elif cell.startswith(("BUF", "HB")) and "Y" in pins:
         driver[pins["Y"]] = ("buffer", name, pins["A"])
 
 # each scan output traced back to its scan input

@@ -28,10 +28,11 @@ done
 yosys -q -p "$reads write_verilog -noattr $out/cells.v" > $out/cells.log
 python3 tests/sim_models.py $out/models
 
-# Yosys writes no model for the clock gate, whose Liberty function is a state table.
-for flavour in L SL; do
+# Yosys writes no model for the clock gate, whose Liberty function is a state table. Every
+# size that the netlist holds gets one.
+for cell in $(grep -o 'ICGx[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' $out/mudet_stitched.v | sort -u); do
   cat <<GATE
-module ICGx1_ASAP7_75t_$flavour (output GCLK, input ENA, input SE, input CLK);
+module $cell (output GCLK, input ENA, input SE, input CLK);
   reg open;
   always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;
   assign GCLK = CLK & open;
