@@ -12,7 +12,7 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integ
 Status
 ------
 
-The design is not signed off. The RTL, the reference model and the testbench are complete and agree bit for bit, and the flow runs through placement with every floorplan and scan check passing. Placed setup timing at the slow corner is within 17 ps of the clock (one scan output), the clock tree and global routing have run on an earlier placement (commit d2205ad) with no overflow but with clock-pin slew over the limit, detailed routing has not finished, and the design is about three times the plan's cell estimate. No whole `signoff run` has been made yet, so the layout, timing and deck checks are open; signoff/pending lists every open item. The LTF sign table and the default pilot table are stand-ins (the project holds no copy of the IEEE 802.11ax sequences), which the specification states.
+The design is not signed off. The RTL is frozen at commit c9edc36 and the outline is fixed. The flow runs to GDS: the routed database of commit 359eab3 has no routing violation, and the first whole `signoff run` on it (with the two clock input buffers renamed, which the flow of commit 10fced2 does itself) passed lock, size, design, bench, coverage, mutants, goals, equiv, structure, crossings, gatesim, placement, macros, grid, routing, DRC, LVS, power, parasitics, corners, sdc, constrained, exceptions and clocks (clock-pin slew at most 40.9 ps at TT, port skew within 37.7 ps). It missed slack (func setup -5.5 ps, hold on scan inputs, and the shift-mode timing of rst_n), electrical (35 pins over the slew limit), IR drop (4.18% against 3%) and the rtl comparison of the lanes' carry-save registers. signoff/pending lists each miss with its figure; the run records in runs/ give the causes found so far.
 
 Targets against measured results
 --------------------------------
