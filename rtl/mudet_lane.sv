@@ -151,8 +151,9 @@ module mudet_lane
   endfunction
 
   // multipliers, the carry-propagate add is left to the second stage
-  logic [29:0] sum_p1 [4];
-  logic [29:0] carry_p1 [4];
+  // packed, because as arrays they became memories whose flops synthesis renumbered
+  logic [3:0][29:0] sum_p1;
+  logic [3:0][29:0] carry_p1;
   logic [1:0] mode_p1;
   logic [1:0][5:0] out_shift_p1;
   logic [1:0] out_width_p1;

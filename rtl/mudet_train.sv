@@ -113,8 +113,9 @@ module mudet_train
   end
 
   // a negative LTF sign inverts both samples, and the dropped ones cancel in the difference and return as 2 in the sum
-  logic signed [13:0] difference [8];
-  logic signed [13:0] total [8];
+  // packed, because as arrays they became memories whose flops synthesis renumbered
+  logic [7:0][13:0] difference;
+  logic [7:0][13:0] total;
 
   always_ff @(posedge sign_clk) begin
     for (int k = 0; k < 8; k++) begin
