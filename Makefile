@@ -4,6 +4,7 @@ NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := $(FLOW_WORK)/results/asap7/mudet/base
+FINAL := $(FLOW_WORK)/results/asap7/mudet/eco
 STAMPS := $(FLOW_WORK)/stamps
 VIEWS := $(CURDIR)/build/views
 
@@ -28,7 +29,7 @@ else \
 fi
 endef
 
-.PHONY: flow synth floorplan place check-floorplan place-picture congestion-map final-picture cts grt route final views
+.PHONY: flow synth floorplan place check-floorplan place-picture congestion-map final-picture cts grt route eco final views
 
 flow: final views
 
@@ -61,7 +62,7 @@ congestion-map: grt
 
 # routed layout
 final-picture: final
-	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(FLOW_WORK)/final_layout.png \
+	PICTURE_DEF=$(FINAL)/6_final.def PICTURE_PNG=$(FLOW_WORK)/final_layout.png \
 	PICTURE_LEFS="$(PICTURE_LEFS)" python3 flow/picture.py
 
 # the stages from the clock tree on read flow/layout.mk, which adds their settings to
@@ -79,20 +80,26 @@ grt: cts
 route: grt
 	$(call run_stage,route,grt,,$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final: route
-	$(call run_stage,final,route,flow/layer_rc.tcl,$(LAYOUT) do-finish do-gds)
+# timing and slew repair on the extracted routed database, rerouting only what changed.
+# The final stages run on its result, as the flow variant eco.
+eco: route
+	$(call run_stage,eco,route,flow/eco.tcl,$(LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_route.sdc RUN_LOG_NAME_STEM=5_4_eco)
+
+final: eco
+	$(call run_stage,final,eco,flow/layer_rc.tcl,$(LAYOUT) FLOW_VARIANT=eco do-finish do-gds)
 
 # hand-off views
 # each Liberty view is written in a session of its own, because with both corners loaded
 # the fast view takes the slow clock-to-output times.
 views: final
 	@mkdir -p $(VIEWS)
-	$(call run_stage,views_ss,final,,$(LAYOUT) do-generate_abstract CORNERS= CORNER=WC,cp $(RESULTS)/mudet_typ.lib $(VIEWS)/mudet_ss.lib)
-	$(call run_stage,views_ff,views_ss,,$(LAYOUT) do-generate_abstract CORNERS= CORNER=BC,cp $(RESULTS)/mudet_typ.lib $(VIEWS)/mudet_ff.lib)
-	cp $(RESULTS)/mudet.lef $(VIEWS)/mudet.lef
-	cp $(RESULTS)/6_final.gds $(VIEWS)/mudet.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/mudet.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/mudet.spef
+	$(call run_stage,views_ss,final,,$(LAYOUT) FLOW_VARIANT=eco do-generate_abstract CORNERS= CORNER=WC,cp $(FINAL)/mudet_typ.lib $(VIEWS)/mudet_ss.lib)
+	$(call run_stage,views_ff,views_ss,,$(LAYOUT) FLOW_VARIANT=eco do-generate_abstract CORNERS= CORNER=BC,cp $(FINAL)/mudet_typ.lib $(VIEWS)/mudet_ff.lib)
+	cp $(FINAL)/mudet.lef $(VIEWS)/mudet.lef
+	cp $(FINAL)/6_final.gds $(VIEWS)/mudet.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/mudet.v
+	cp $(FINAL)/6_final.spef $(VIEWS)/mudet.spef
 	cp constraints/func.sdc $(VIEWS)/mudet_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/mudet_shift.sdc
 
@@ -125,16 +132,16 @@ test-scan-placed: place
 	tests/scan/run.sh $(RESULTS)/3_place.odb
 
 test-scan: final
-	tests/scan/run.sh $(RESULTS)/6_final.odb
+	tests/scan/run.sh $(FINAL)/6_final.odb
 
 # floorplan, utilization, SLVT share, register file region and chains on the final layout
 check-final: final
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_ODB=$(RESULTS)/6_final.odb RUN_LOG_NAME_STEM=6_check_final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_ODB=$(FINAL)/6_final.odb RUN_LOG_NAME_STEM=6_check_final
 
 # clock arrival at the port registers, one corner a session
 report-port-clocks: final
 	for corner in WC TC BC; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_clocks.tcl REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/port_clocks.tcl REPORT_ODB=$(FINAL)/6_final.odb REPORT_SPEF=$(FINAL)/6_final.spef \
 	    CORNER=$$corner RUN_LOG_NAME_STEM=6_port_clocks_$$corner || exit 1; \
 	done
 

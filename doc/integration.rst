@@ -65,4 +65,4 @@ The west edge carries ``tone_valid``, ``tone_tag``, ``tone_bin`` and ``tone_data
 Power
 -----
 
-The supplies ``VDD`` and ``VSS`` are pins on M9 straps at a 43.2 um pitch. The block's static IR drop is budgeted at 3% per rail with 1.5 mW for each SRAM, and the top's own drop adds to it, so the top must keep its share of the SoC's drop budget below the rest. Signals use M1 to M7 only, so M8 and M9 above the block are free for the top's grid outside the block's straps.
+The supplies ``VDD`` and ``VSS`` are pins on M9 straps at a 21.12 um pitch. The block's static IR drop is budgeted at 3% per rail with 1.5 mW for each SRAM, and the top's own drop adds to it, so the top must keep its share of the SoC's drop budget below the rest. Signals use M1 to M7 only, so M8 and M9 above the block are free for the top's grid outside the block's straps.

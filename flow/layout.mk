@@ -19,5 +19,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
+# slew repair aims 20% under the Liberty limit of 320 ps. Repaired to the limit on
+# global-route parasitics, a flop's single QN output rose to 345 ps once routed.
+export SLEW_MARGIN = 20
+
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl

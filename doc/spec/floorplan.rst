@@ -79,18 +79,18 @@ Power grid
      - kept four times sparser than M5, because M6 carries the buses over the macro row
    * - M7
      - vertical
-     - 0.544 um, 43.2 um
+     - 0.544 um, 21.12 um
      - joins M6 to M8, which both run east-west
    * - M8
      - horizontal
-     - 1.6 um, 43.2 um
+     - 1.6 um, 21.12 um
      - upper grid
    * - M9
      - vertical
-     - 1.6 um, 43.2 um
+     - 1.6 um, 21.12 um
      - upper grid and the block supply pins
 
-M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and M8 to M9 vias 0.114 um, because the default via arrays break the via spacing rules of the PDK. Signals route on M1 to M7. The static IR drop is budgeted at 3% per rail with 1.5 mW for each SRAM.
+M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and M8 to M9 vias 0.114 um, because the default via arrays break the via spacing rules of the PDK. The M7 to M9 pitch puts the last strap 5.9 um inside the east edge of the core. With a pitch of 43.2 um the east 41 um of the core had no M7 strap, and the drop there reached 4.2%, fed sideways through M6. Signals route on M1 to M7. The static IR drop is budgeted at 3% per rail with 1.5 mW for each SRAM.
 
 Clocks
 ~~~~~~
