@@ -137,7 +137,7 @@ Before the short packets and the scan reset check were added, the sign-off mutan
    * - ``u_lane[2].mode_p2[0]`` stuck at 1
      - Lane 2 is never given the accumulate mode, and its ``out_valid`` is not used. The mutant only writes lane 2's accumulator after each rounded operation. The only read of that accumulator is the scaling of chain 0 in cycle 29, which takes the projection written at the end of cycle 28, and no operation ends in that cycle (LANES = 4).
 
-All nine runs together reach 99.7 % of the lines and 99.0 % of the branches (948 of 958). The branches below are not reached.
+All nine runs together reach 99.5 % of the lines and 98.8 % of the branches (961 of 973), in the sign-off coverage check of commit 4a0f401. The branches below are not reached.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +145,8 @@ All nine runs together reach 99.7 % of the lines and 99.0 % of the branches (948
 
    * - branch
      - reason
+   * - ``mudet_det``, both saturation arms of the strong user's derotated sample
+     - Not reached by the present cases. Whether a legal channel and sample can reach them has not been analysed.
    * - ``mudet_lane``, ``out_shift > 32`` clamp
      - Unreachable. The largest output shift is 21, for q2 (e2 + 9, with e2 at most 12 as shown for the stored exponent). The others are s1 + 7 (at most 19) and the 4-bit exponents of the stored reciprocals.
    * - ``mudet_lane``, both saturation arms of the bypass
