@@ -80,11 +80,14 @@ grt: cts
 route: grt
 	$(call run_stage,route,grt,,$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# timing and slew repair on the extracted routed database, rerouting only what changed.
-# The final stages run on its result, as the flow variant eco.
+# timing and slew repair on the extracted routed database, then detailed routing again in
+# a session of its own, which needs the memory of a first route. The final stages run on
+# its result, as the flow variant eco.
+ECO := $(LAYOUT) FLOW_VARIANT=eco run ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_route.sdc
+
 eco: route
-	$(call run_stage,eco,route,flow/eco.tcl,$(LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_route.sdc RUN_LOG_NAME_STEM=5_4_eco)
+	$(call run_stage,eco,route,flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl,$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,\
+	  $(ORFS) $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
 
 final: eco
 	$(call run_stage,final,eco,flow/layer_rc.tcl,$(LAYOUT) FLOW_VARIANT=eco do-finish do-gds)

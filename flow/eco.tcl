@@ -8,28 +8,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-# parasitics of the routed wires
-# each corner reads the extracted file on its own. Read once, the fast corner kept the
-# slow corner's values.
-proc read_routed_parasitics {file} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $file
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $file
-  }
-}
-
-proc report_slack {label} {
-  set figures {}
-  foreach {kind min_max} {setup max hold min} {
-    lappend figures "$kind [format %.1f [expr {[sta::worst_slack_cmd $min_max] * 1e12}]] ps"
-    lappend figures "tns [format %.1f [expr {[sta::total_negative_slack_cmd $min_max] * 1e12}]] ps"
-  }
-  puts "$label: [join $figures {, }]"
-  report_check_types -max_slew -violators
-}
+source [file join [file dirname [info script]] eco_timing.tcl]
 
 read_routed_parasitics $::env(RESULTS_DIR)/eco_before.spef
 report_slack "routed"
@@ -83,35 +62,14 @@ puts "eco: $added_cells cells added, $changed_cells resized or moved"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# detailed routing with the stage's own settings
+# signal wires
 # routed in place, with only the changed nets' wires removed, the first pass met over a
 # million violations, so every signal wire is removed and the design is routed again
-# along its guides.
+# along its guides, in a session of its own.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-read_routed_parasitics $::env(RESULTS_DIR)/eco_after.spef
-report_slack "after eco"
-
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
