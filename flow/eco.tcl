@@ -27,6 +27,10 @@ remove_fillers
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
+
+# hold is repaired to 25 ps, because routing again along the guides took up to 17 ps of
+# hold slack in a trial.
+set ::env(HOLD_SLACK_MARGIN) 25
 repair_timing_helper -hold
 
 # placement of new and resized cells

@@ -194,3 +194,19 @@ synthesis, macros aside.
      - 0
      - not routed
      - 18,330
+   * - detailed route of 359eab3, first whole ``signoff run`` (see *Sign-off of the routed layout*)
+     - GDS, sign-off
+     - -5.5
+     - -0.0075
+     - -46.6 (SS)
+     - 0
+     - 0
+     - 18,330
+   * - ECO on the routed database of 10fced2, changed nets rerouted in place (see *Sign-off of the routed layout*)
+     - ECO detailed route, stopped in its first pass
+     - +2.8 (before routing)
+     - 0.0
+     - +10.0 (before routing)
+     - not read
+     - 1,364,828 at 30% of the first pass
+     - 18,330
