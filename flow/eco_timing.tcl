@@ -17,5 +17,6 @@ proc report_slack {label} {
     lappend figures "tns [format %.1f [expr {[sta::total_negative_slack_cmd $min_max] * 1e12}]] ps"
   }
   puts "$label: [join $figures {, }]"
+  report_checks -path_delay min_max -slack_max 0 -group_path_count 20 -endpoint_path_count 1 -format end
   report_check_types -max_slew -violators
 }
