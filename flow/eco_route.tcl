@@ -28,8 +28,9 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-read_routed_parasitics $::env(RESULTS_DIR)/eco_after.spef
-report_slack "after eco"
-
+# the database is written before extraction, which drops the router's patches
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+read_routed_parasitics $::env(RESULTS_DIR)/eco_after.spef
+report_slack "after eco"
