@@ -56,8 +56,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # asynchronous resets
 # the tester holds rst_n and ring_rst_n still while the chains shift. Through the bypass
-# muxes each also reaches registers of the other clock, where it keeps the budget of the
-# other inputs in place of the crossing bound above. Neither has a hold check.
-set_max_delay 10000 -from [get_ports rst_n] -to [get_clocks ring_clk]
-set_max_delay 10000 -from [get_ports ring_rst_n] -to [get_clocks clk]
+# muxes rst_n also reaches ring_clk registers, so both pins are bounded to one shift period
+# from the pin, input delay included, in place of the crossing bound above. Neither has a
+# hold check.
+set_max_delay 10000 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
