@@ -60,4 +60,4 @@ Use
 | `make flow` | the whole flow to GDS, the ECO included, and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | the flow, the sign-off command and the project's own scripts |
 
-Every result goes under `build/`, which is not committed, and a stage of the flow reruns only when the content of its inputs changes. `make ci` took 34 minutes on 8 threads from a clean clone of commit f72781e, with an empty home folder, and passed.
+Every result goes under `build/`, which is not committed, and a stage of the flow reruns only when the content of its inputs changes. `make ci` took 36 minutes on 4 threads from a clean clone of commit a502fa8, with an empty home folder, and passed.
