@@ -9,6 +9,7 @@ set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_timing.tcl]
+source [file join [file dirname [info script]] legalize.tcl]
 
 read_routed_parasitics $::env(RESULTS_DIR)/eco_before.spef
 report_slack "routed"

@@ -210,3 +210,19 @@ synthesis, macros aside.
      - not read
      - 1,364,828 at 30% of the first pass
      - 18,330
+   * - ECO on the routed database of 10fced2, every signal wire removed and routed again (see *Sign-off of the routed layout*)
+     - ECO, GDS
+     - +3.5
+     - 0.0
+     - -7.2
+     - not read
+     - 0
+     - 18,330
+   * - flow of 9a3ead6 from synthesis with the ECO, second whole ``signoff run`` (see *Sign-off of the routed layout*)
+     - GDS, sign-off
+     - -30.8
+     - -0.078
+     - -0.7 (FF)
+     - 0
+     - 0
+     - 18,264

@@ -112,3 +112,68 @@ The change to shift.sdc was checked with the command's slack check alone on the 
 database of 10fced2: shift setup passes at SS, TT and FF (+749 ps at SS, on the request
 synchronizer), and shift hold misses only on the scan input paths that also miss in func
 mode.
+
+Second run
+----------
+
+The flow was run again from synthesis on the packed arrays, with the denser grid, the slew
+margin and the ECO stage (layout of commit 9a3ead6, 8 threads). Global route had no
+overflow (12.2% of the resources used) and repaired setup to +0.03 ps and hold to +10 ps
+with 5,846 buffers. The ECO then read the routed database::
+
+    routed: setup -3.6 ps, tns -5.5 ps, hold -46.3 ps, tns -1203.4 ps
+
+At a hold margin of 25 ps, 16,327 endpoints were short, and the repair inserted 19,856
+buffers (+2.8% of cell area). One endpoint, the tone input register ``port_bin[3]``, stayed
+at -20.3 ps, because its input path has no setup slack to give. Legalizing the new cells
+lengthened the wires by 5%. The second routing took 80 minutes, against 55 for the first,
+and ended with no violation::
+
+    after eco: setup -30.8 ps, tns -78.4 ps, hold -0.9 ps, tns -1.6 ps
+
+The command's whole run with ``--record`` then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first run (359eab3)
+     - second run (9a3ead6)
+   * - func setup at SS
+     - -5.5 ps, 2 endpoints
+     - -30.8 ps, 3 endpoints (``u_seq/sample_hold``)
+   * - hold
+     - -46.6 ps at SS, -23.0 ps at FF
+     - met at SS and TT, -0.7 ps at FF on one scan input
+   * - shift setup
+     - -5.02 ns from ``rst_n``
+     - met
+   * - slew
+     - 35 pins, worst 345 ps
+     - 45 pins, worst 364 ps, on one net of ``u_seq/u_r11_round``
+   * - port skew at SS
+     - 37.7 ps
+     - 53.7 ps against 44.65, 23 of 257 port registers over
+   * - rtl
+     - 786 registers differ
+     - every register proved; 104 differences in cycle 0 of the random runs
+   * - IR drop
+     - 4.18%
+     - 1.90% on VDD, 1.87% on VSS
+
+The hold buffers of the ECO closed hold but cost the setup and slew that the first run had
+nearly met: the 25 ps margin was too wide for a design in which most scan paths lie within
+25 ps of their hold limit. The port skew grew with the new clock tree: the tone port
+registers spread over 93 ps at SS (``make report-port-clocks``), against 71 ps on the tree
+of 8147997. The random differences of the rtl check all appear in cycle 0, at SRAM write
+data and adder nets of the detector, which points to registers that synthesis removed as
+constant but that start random in the RTL. That has not been shown.
+
+The project's own checks on this layout: the scan flush passes on all eight chains, the
+four-state reset check passes, and the floorplan check passes except for the register file
+region, from which the ECO's legalization left 2 of 6,399 ``u_rf`` cells outside, because it
+did not join new cells to the region's group as the flow's own legalization does.
+
+Not done in this run: a second ECO round with a narrower hold margin and setup repair after
+it, and a clock tree that keeps the port registers within the skew limit. The ECO now
+sources the region hook of the flow (``flow/legalize.tcl``), which has not yet been run.
