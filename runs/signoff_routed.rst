@@ -161,6 +161,12 @@ The command's whole run with ``--record`` then gave:
      - 4.18%
      - 1.90% on VDD, 1.87% on VSS
 
+Routing had no violation, open or short (189,763 signal nets, 808,694 um of wire), DRC and
+LVS passed, and power was 55.7 mW at TT on the workload, an estimate because the SRAMs have
+only a typical model. The run's figures are in ``runs/signoff.csv``. Its verdict was FAIL
+only through rows of the pending list that no longer applied (IR drop and the record) and
+the port skew, which was not yet listed; all three rows are now as the run found them.
+
 The hold buffers of the ECO closed hold but cost the setup and slew that the first run had
 nearly met: the 25 ps margin was too wide for a design in which most scan paths lie within
 25 ps of their hold limit. The port skew grew with the new clock tree: the tone port

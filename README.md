@@ -35,7 +35,7 @@ Targets against measured results
 | reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit c64fce5 |
 | mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 20 of 20 | sign-off function checks, commit 4a0f401 |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off function checks, commit 4a0f401 |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.90% on VDD, 1.87% on VSS, at the workload's power (estimate: SRAM power from its typical model) | `signoff run`, layout of 9a3ead6 |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.90% on VDD, 1.87% on VSS, at 55.7 mW on the workload (estimates: SRAM power from its typical model) | `signoff run`, layout of 9a3ead6 |
 | slew | 320 ps data, 60 ps clock at TT | 45 data pins over, worst 364 ps at SS; clock pins within the limit | `signoff run`, layout of 9a3ead6 |
 | clock skew at port registers | within the port skew limit of sign-off (44.65 ps) | 53.7 ps at SS, 23 of 257 `clk` port registers over; tone port registers spread over 93 ps at SS | `signoff run` and `make report-port-clocks`, layout of 9a3ead6 |
 | DRC and LVS | no class of error beyond a stock block's | no DRC marker outside the classes that stock blocks break; LVS matches | `signoff run`, layout of 9a3ead6 |
