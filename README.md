@@ -32,7 +32,7 @@ Targets against measured results
 | outline | about 1.3:1, wide east-west, macros unrotated | die 353.5 x 273.2 (1.29 : 1) um; SRAMs MY and R0 in one row | floorplan check, commit 4a0f401 |
 | edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | floorplan check, commit 4a0f401 |
 | scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,121 or 2,122 `clk` flops and one of 127 `ring_clk` flops | `make test-scan`, layout of 9a3ead6 |
-| reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit c64fce5 |
+| reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit 9a3ead6 |
 | mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 20 of 20 | sign-off function checks, commit 4a0f401 |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off function checks, commit 4a0f401 |
 | static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.90% on VDD, 1.87% on VSS, at 55.7 mW on the workload (estimates: SRAM power from its typical model) | `signoff run`, layout of 9a3ead6 |
