@@ -4,7 +4,8 @@ NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS := $(FLOW_WORK)/results/asap7/mudet/base
-FINAL := $(FLOW_WORK)/results/asap7/mudet/eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/mudet/eco
+FINAL := $(FLOW_WORK)/results/asap7/mudet/hold
 STAMPS := $(FLOW_WORK)/stamps
 VIEWS := $(CURDIR)/build/views
 
@@ -29,7 +30,7 @@ else \
 fi
 endef
 
-.PHONY: flow synth floorplan place check-floorplan place-picture congestion-map final-picture cts grt route eco final views
+.PHONY: flow synth floorplan place check-floorplan place-picture congestion-map final-picture cts grt route eco hold final views
 
 flow: final views
 
@@ -81,24 +82,31 @@ route: grt
 	$(call run_stage,route,grt,,$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # timing and slew repair on the extracted routed database, then detailed routing again in
-# a session of its own, which needs the memory of a first route. The final stages run on
-# its result, as the flow variant eco.
+# a session of its own, which needs the memory of a first route, as the flow variant eco.
 ECO := $(LAYOUT) FLOW_VARIANT=eco run ECO_ODB=$(RESULTS)/5_route.odb ECO_SDC=$(RESULTS)/5_route.sdc
 
 eco: route
 	$(call run_stage,eco,route,flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/legalize.tcl flow/port_registers.tcl,$(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,\
 	  $(ORFS) $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
 
-final: eco
-	$(call run_stage,final,eco,flow/layer_rc.tcl,$(LAYOUT) FLOW_VARIANT=eco do-finish do-gds)
+# hold buffers in front of the data pins that the extracted ECO database reads short of
+# hold, routed in place. The final stages run on its result, as the flow variant hold.
+HOLD := $(LAYOUT) FLOW_VARIANT=hold run HOLD_ODB=$(ECO_RESULTS)/5_route.odb HOLD_SDC=$(ECO_RESULTS)/5_route.sdc \
+  HOLD_SPEF=$(ECO_RESULTS)/eco_after.spef
+
+hold: eco
+	$(call run_stage,hold,eco,flow/eco_hold.tcl flow/eco_timing.tcl,$(HOLD) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_hold)
+
+final: hold
+	$(call run_stage,final,hold,flow/layer_rc.tcl,$(LAYOUT) FLOW_VARIANT=hold do-finish do-gds)
 
 # hand-off views
 # each Liberty view is written in a session of its own, because with both corners loaded
 # the fast view takes the slow clock-to-output times.
 views: final
 	@mkdir -p $(VIEWS)
-	$(call run_stage,views_ss,final,,$(LAYOUT) FLOW_VARIANT=eco do-generate_abstract CORNERS= CORNER=WC,cp $(FINAL)/mudet_typ.lib $(VIEWS)/mudet_ss.lib)
-	$(call run_stage,views_ff,views_ss,,$(LAYOUT) FLOW_VARIANT=eco do-generate_abstract CORNERS= CORNER=BC,cp $(FINAL)/mudet_typ.lib $(VIEWS)/mudet_ff.lib)
+	$(call run_stage,views_ss,final,,$(LAYOUT) FLOW_VARIANT=hold do-generate_abstract CORNERS= CORNER=WC,cp $(FINAL)/mudet_typ.lib $(VIEWS)/mudet_ss.lib)
+	$(call run_stage,views_ff,views_ss,,$(LAYOUT) FLOW_VARIANT=hold do-generate_abstract CORNERS= CORNER=BC,cp $(FINAL)/mudet_typ.lib $(VIEWS)/mudet_ff.lib)
 	cp $(FINAL)/mudet.lef $(VIEWS)/mudet.lef
 	cp $(FINAL)/6_final.gds $(VIEWS)/mudet.gds
 	cp $(FINAL)/6_final.v $(VIEWS)/mudet.v

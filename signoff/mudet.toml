@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/mudet/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mudet/eco/6_final.odb"
-gds = "build/flow/results/asap7/mudet/eco/6_final.gds"
+odb = "build/flow/results/asap7/mudet/hold/6_final.odb"
+gds = "build/flow/results/asap7/mudet/hold/6_final.gds"
 
 [[mode]]
 name = "func"

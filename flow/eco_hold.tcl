@@ -1,0 +1,104 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(HOLD_ODB)
+read_sdc $::env(HOLD_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_timing.tcl]
+
+# parasitics of the routed ECO database
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(HOLD_SPEF)
+}
+report_slack "routed"
+
+# endpoints short of hold
+# the ECO's repair session reads these endpoints with estimates on its changed nets and
+# misses some of them, mostly behind gated clocks. Here every net is extracted, so a short
+# chain of buffers is put in front of each such data pin and routed in place. A buffer adds
+# at least 12 ps of hold, and up to 20 ps of setup is allowed for it.
+set hold_target 10.0
+set buffer_hold 12.0
+set buffer_setup 20.0
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 2000 -endpoint_path_count 1] {
+  lappend endpoints [get_property $path endpoint] [get_property $path slack]
+}
+utl::report "hold: [expr {[llength $endpoints] / 2}] endpoints under $hold_target ps"
+
+global_route -start_incremental
+set master BUFx2_ASAP7_75t_L
+set count 0
+foreach {pin slack} $endpoints {
+  set name [get_full_name $pin]
+  set setup [get_property $pin slack_max]
+  set stages [expr {max(1, int(ceil(($hold_target - $slack) / $buffer_hold)))}]
+  set stages [expr {min($stages, int(floor(($setup - 10.0) / $buffer_setup)), 4)}]
+  if {$stages < 1} {
+    utl::report "hold: $name left, hold [format %.1f $slack] ps, setup [format %.1f $setup] ps"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr count
+    insert_buffer -buffer_cell $master -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location $location -buffer_name hold_buffer_$count -net_name hold_net_$count
+  }
+  utl::report "hold: $name hold [format %.1f $slack] ps, setup [format %.1f $setup] ps, $stages buffers"
+}
+
+# legalize the buffers alone
+# insertion comes before the fillers are removed, because the estimates of nets changed
+# after that stop timing (EST-0104).
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {![string match hold_buffer_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+# wires of the changed nets
+set destroyed 0
+foreach inst [$block getInsts] {
+  if {![string match hold_buffer_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+}
+utl::report "hold: $count buffers, $destroyed wires removed"
+
+# routing in place
+detailed_route -output_drc $::env(REPORTS_DIR)/5_hold_drc.rpt -verbose 1 -droute_end_iter 64
+if {![design_is_routed]} {
+  error "hold: nets left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# the database is written before extraction, which drops the router's patches
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+read_routed_parasitics $::env(RESULTS_DIR)/hold_after.spef
+report_slack "after hold buffers"
