@@ -198,7 +198,7 @@ module mudet
   logic signed [15:0] lane_out [LANES][4];
 
   for (genvar l = 0; l < LANES; l++) begin : u_lane
-    mudet_lane u_lane (
+    mudet_lane #(.ACCUMULATE(l < 2)) u_lane (
       .clk(clk),
       .rst(rst),
       .load(lane_load[l]),

@@ -100,8 +100,10 @@ module mudet_det (
     .gated_clk(constant_clk)
   );
 
+  // bit 8 is clear in every gain of the scale table. Synthesis keeps u_scale as a module of
+  // its own, so without the mask that flip-flop stays in the netlist at a constant.
   always_ff @(posedge constant_clk) begin
-    gain_held <= gain;
+    gain_held <= gain & {2{14'h3eff}};
     ratio_held <= ratio;
   end
 
@@ -239,10 +241,12 @@ module mudet_det (
 
     assign phase_row = {track.phase[u], 8'd0} + 24'd8192;
 
+    // the carries below bit 6 are zero, since phase_row[7:0] is zero and so are the low
+    // carries of u_first
     always_ff @(posedge base_clk) begin
       base_sum <= phase_row ^ product_sum ^ product_carry;
-      base_carry <= {((phase_row[22:0] & product_sum[22:0]) | (phase_row[22:0] & product_carry[22:0])
-                      | (product_sum[22:0] & product_carry[22:0])), 1'b0};
+      base_carry <= {((phase_row[22:6] & product_sum[22:6]) | (phase_row[22:6] & product_carry[22:6])
+                      | (product_sum[22:6] & product_carry[22:6])), 7'd0};
     end
 
     always_ff @(posedge theta_clk) begin

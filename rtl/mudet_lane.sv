@@ -1,6 +1,8 @@
 module mudet_lane
   import mudet_pkg::*;
-(
+#(
+  parameter bit ACCUMULATE = 1'b1
+) (
   input  logic clk,
   input  logic rst,
   input  logic load,
@@ -68,7 +70,7 @@ module mudet_lane
     negate_q <= negate;
     init_q <= init;
     init_shift_q <= init_shift;
-    mode_q <= mode;
+    mode_q <= ACCUMULATE ? mode : {1'b0, mode[0]};
     for (int k = 0; k < 2; k++) begin
       automatic logic [5:0] shift = (out_shift[k] > 6'd32) ? 6'd32 : out_shift[k];
       out_shift_q[k] <= shift;

@@ -1,13 +1,14 @@
 module mudet_multiply #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 13,
+  parameter int ADDEND_WIDTH = A_WIDTH + B_WIDTH,
   localparam int PRODUCT_WIDTH = A_WIDTH + B_WIDTH
 ) (
   input  logic clk,
   input  logic enable,
   input  logic signed [A_WIDTH-1:0] a,
   input  logic signed [B_WIDTH-1:0] b,
-  input  logic [PRODUCT_WIDTH-1:0] addend,
+  input  logic [ADDEND_WIDTH-1:0] addend,
   output logic signed [A_WIDTH+B_WIDTH-1:0] product
 );
 
@@ -17,7 +18,7 @@ module mudet_multiply #(
 
   logic signed [SLICES*SLICE_WIDTH-1:0] b_wide;
   logic [2*PRODUCT_WIDTH-1:0] partial [SLICES];
-  logic [PRODUCT_WIDTH-1:0] addend_q;
+  logic [ADDEND_WIDTH-1:0] addend_q;
   logic enable_q;
 
   assign b_wide = (SLICES * SLICE_WIDTH)'(b);
@@ -96,7 +97,7 @@ module mudet_multiply #(
 
   always_ff @(posedge clk) begin
     if (enable_q) begin
-      product <= sum_partials(partial, addend_q);
+      product <= sum_partials(partial, PRODUCT_WIDTH'(addend_q));
     end
   end
 

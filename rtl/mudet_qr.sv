@@ -9,7 +9,7 @@ module mudet_qr (
 );
 
   for (genvar m = 0; m < 6; m++) begin : g_macro
-    mem_2048x39 u_mem (
+    mem_2048x39 #(.ZERO_BITS((m == 5) ? 39'h40_0000_0000 : 39'd0)) u_mem (
       .clk(clk),
       .test_enable(test_enable),
       .enable(read || write),

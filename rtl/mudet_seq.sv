@@ -566,12 +566,15 @@ module mudet_seq
   end
 
   for (genvar m = 0; m < 3; m++) begin : g_multiply
-    mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13)) u_multiply (
+    // addends reach 4096 on unit 1 and 2048 on the others
+    localparam int ADDEND_WIDTH = (m == 1) ? 13 : 12;
+
+    mudet_multiply #(.A_WIDTH(16), .B_WIDTH(13), .ADDEND_WIDTH(ADDEND_WIDTH)) u_multiply (
       .clk(clk),
       .enable(multiply_enable[m]),
       .a(multiply_a[m]),
       .b(multiply_b[m]),
-      .addend(multiply_addend[m]),
+      .addend(multiply_addend[m][ADDEND_WIDTH-1:0]),
       .product(multiply_product[m])
     );
   end

@@ -41,7 +41,7 @@ module mudet_tbuf
   end
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
-    mem_2048x39 u_mem (
+    mem_2048x39 #(.ZERO_BITS((m == 2) ? 39'h60_0000_0000 : 39'd0)) u_mem (
       .clk(clk),
       .test_enable(test_enable),
       .enable(enable),
