@@ -4,10 +4,21 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
+# east lanes
+# lanes east of the register file
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] && $lane ni $lanes} {
+    lappend lanes $lane
+  }
+}
+set lanes [lsort -integer $lanes]
+set east_lanes [lrange $lanes [expr {[llength $lanes] - [llength $lanes] / 2}] end]
+
 # members
 # each region takes the cells whose names match its pattern. The pattern stays on the group,
 # so that later legalization can add the cells that repair creates.
-set patterns [dict create rf {^u_rf/}]
+set patterns [dict create rf {^u_rf/} lanes "^u_lane\\\\?\\\[([join $east_lanes |])\\\\?\\\]"]
 set members [dict create]
 set areas [dict create]
 foreach inst [$block getInsts] {
@@ -56,9 +67,8 @@ proc make_region {unit x1 x2 pattern insts} {
 }
 
 # register file over channel 2
-# the register file is centred on channel 2, between QR2 and QR3, where two lanes can sit on
-# each side of it. The lanes get no region of their own, because a row of regions across the
-# strip walls in the sequencer cells that the placer puts among them.
+# the register file is centred on channel 2, between QR2 and QR3, where lanes can sit on each
+# side of it.
 set left [[[$block findInst [lindex $qr 2]] getBBox] xMax]
 set right [[[$block findInst [lindex $qr 3]] getBBox] xMin]
 set centre [expr {($left + $right) / 2}]
@@ -66,3 +76,11 @@ set width [region_width [dict get $areas rf]]
 set x1 [expr {[$core xMin] + (($centre - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
 set x2 [expr {$x1 + $width}]
 make_region rf $x1 $x2 [dict get $patterns rf] [dict get $members rf]
+
+# east lanes
+# left free, every lane was placed west of the register file, and only the lane next to it
+# abutted the region. The east lanes get a region against the east edge of the register file
+# and the others stay free. A region for every lane walled in the sequencer cells that the
+# global placer put among them, out of the detailed placer's reach.
+set width [region_width [dict get $areas lanes]]
+make_region lanes $x2 [expr {$x2 + $width}] [dict get $patterns lanes] [dict get $members lanes]
