@@ -122,6 +122,8 @@ Mutants and branches that no legal input reaches
 
 Before the short packets and the scan reset check were added, the sign-off mutant draw left nine survivors. Five are caught now: the low bit of the Gram determinant in ``u_seq`` and the leading base-4 digit 6 of ``u_rsqrt`` by the exact channels of ``modulations``, the first bin of a unit that starts on range 2 by its range 2 packet, and the ``scan_mode`` selection of ``rst`` and the invalidation of the holding register by the ``ring`` run. Each was checked by building the mutated design and making the run fail, with every run passing without a mutant. The other four cannot be shown by any input that the interface document allows.
 
+The draws at commits 6cb3452 and 77c5ad4 leave two survivors, the first two rows of the table below. The sign-off names a mutant by the Yosys cell that it changes, and for these two the name can mislead. The ``in_unit`` survivor is printed as ``ranges[r]`` but is the copy for r = 0. The same change built for r = 1, 2 or 3 makes ``workload``, ``modulations`` and ``core_reset`` fail. The gain survivor is printed as bit 9 of the constant ``14'd13371`` at line 15 of ``mudet_scale.sv``, which is only the source line of the first case of its ``$pmux``. The change is on pin A, the default arm. Yosys drops gain bit 8, which is zero for every code, and ties bits 10 and 13 to bits 1 and 3, so bit 9 of the 11-bit pin is gain bit 11 and the mutant gives user 0 a gain of 2048 for codes 0 and 7. Built as a source change, that mutant passes all nine runs. A flip of bit 9 of 13371 itself (13883) makes ``workload``, ``modulations``, ``tone_errors`` and ``core_reset`` fail.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -130,8 +132,8 @@ Before the short packets and the scan reset check were added, the sign-off mutan
      - reason
    * - ``u_det.in_unit``, ``read_bin >= ranges[0].first`` stuck at 1
      - The read sequence starts at the first bin of the lowest enabled range and only counts up to b_last. The enabled ranges must be in ascending order, so an enabled range 0 is the lowest, and every bin read is at or above its first bin. A range 0 enabled above another enabled range is forbidden.
-   * - ``u_det.u_scale.gain``, the default arm set to a non-zero gain
-     - The default arm is taken for modulation 0 (off) and 7 (reserved, must not be written). An off user slices to 0 because its limit is 0, its cancel ratio is 0, and its LLRs are forced to zero with its valid low, so its gain reaches no output.
+   * - ``u_det.u_scale.gain``, the default arm of user 0 set to 2048 (printed as bit 9 of ``14'd13371``)
+     - The default arm is taken for modulation 0 (off) and 7 (reserved, must not be written). Both codes give the slicer a width of 0, so its limit is 0 and the point of a stronger user is 0 for every sample. The LLR field of such a user is left at zero, and for code 0 its valid is low as well. Its gain therefore reaches no output. The gain is held with the modulation of the symbol, and a new modulation takes effect only at a packet start, two symbols before the next detection.
    * - ``u_lane[0].low_p1``, carry into bit 29 at level 1 of the low sum of product 2
      - Lane 0 carries an addend in product 2 only for the projection of chain 2 (h2 in Q, shifted by s1 + 1). A model of the low sum shows that the carry differs only for a shift of 13 or more with h2 above about 1,100, that is s1 = 12 and n1 of at least 2^24. One despread component pair holds at most 2048^2 + 1 in a^2 + b^2, and at most 4,190,213 when one part is above 1,000, so n1 + n2 stays below 2^25 and n1 of 2^24 with n2 >= n1 and such an h2 cannot occur.
    * - ``u_lane[2].mode_p2[0]`` stuck at 1
