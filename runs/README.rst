@@ -258,3 +258,11 @@ synthesis, macros aside.
      - not read
      - 0
      - 18,264
+   * - hold stage of 6cb3452 on the ECO database of 96a99ba, fourth whole ``signoff run`` (see *Hold stage after the ECO*)
+     - GDS, sign-off
+     - +10.2
+     - 0.0
+     - +9.1 (FF)
+     - not read
+     - 0
+     - 18,264

@@ -34,7 +34,7 @@ The six QR macros and then the three tone buffer macros stand in one row flush w
 North strip
 ~~~~~~~~~~~
 
-The register file is an inclusive placement region centred over channel 2 (between QR2 and QR3), sized for 40% cell density over the height of the north strip, so that two lanes can sit on each side of it. The lanes, the sequencer, the reciprocal square root unit and the tracker are placed freely in the strip. The 232-bit QR word climbs the channels to the lanes, and the wide buses between the west and east columns cross the macro row on M6, which is the only east-west signal layer over the macros (M1 to M4 are blocked by them).
+The register file is an inclusive placement region centred over channel 2 (between QR2 and QR3), sized for 40% cell density over the height of the north strip, so that two lanes can sit on each side of it. The upper half of the lanes (lane 2 at ``LANES`` = 3) has an inclusive region of its own against the east edge of the register file region, sized the same way, because the placer left to itself put every lane west of the register file. The other lanes, the sequencer, the reciprocal square root unit and the tracker are placed freely in the strip. A region for every lane was tried and failed, because the global placer put sequencer cells among the lanes, beyond the reach of legalization. The 232-bit QR word climbs the channels to the lanes, and the wide buses between the west and east columns cross the macro row on M6, which is the only east-west signal layer over the macros (M1 to M4 are blocked by them).
 
 Pins
 ~~~~

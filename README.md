@@ -5,16 +5,16 @@ mudet is the uplink MU-MIMO detector of a Wi-Fi 6 access-point baseband. It take
 
 ![routed layout](runs/final_layout.png)
 
-The picture is the routed layout of commit 96a99ba (SRAM row on the south edge, register file region over the middle channel).
+The picture is the routed layout of commit 6cb3452 (SRAM row on the south edge, register file region over the middle channel).
 
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [runs](runs/README.rst).
 
 Status
 ------
 
-The design is not signed off. The RTL was frozen at commit c9edc36 and changed once since, at commit 4a0f401, where four arrays became packed so that synthesis keeps their flip-flop names (the rtl comparison had failed on them). The outline is fixed. The flow runs to GDS, and its last stage is an ECO on the routed database (`make eco`), which repairs slew, setup and hold on extracted parasitics, speeds up the clock branch of late port registers and routes again.
+The design is not signed off. The RTL was frozen at commit c9edc36 and changed twice since: at commit 4a0f401, where four arrays became packed so that synthesis keeps their flip-flop names, and at commit 77c5ad4, where registered bits that are constant through a port of another module are masked or narrowed, because hierarchical synthesis kept them as flip-flops without reset and the random runs of the rtl comparison found 104 differences from them. Commit 4a77df7 gives the east lanes a placement region beside the register file, since the free placer put every lane of the new netlist west of it. The outline is fixed. The flow runs to GDS. After detailed routing an ECO on the routed database (`make eco`) repairs slew, setup and hold on extracted parasitics, speeds up the clock branch of late port registers and routes again, and a hold stage (`make hold`) puts buffers in front of the data pins that the extracted ECO database reads short of hold and routes them in place.
 
-The last whole `signoff run`, from `make signoff` on the layout of commit 96a99ba (the routed database of 9a3ead6 after the ECO of 96a99ba), passed lock, size, design, structure, bench, equiv, coverage, mutants, gatesim, DRC, LVS, parasitics, corners, crossings, constrained, exceptions, sdc, grid, macros, power, IR drop (1.90% on VDD, 1.88% on VSS), placement, routing, electrical (no pin over the slew limit) and clocks (port skew 40.3 ps against 44.65 ps at SS). Setup is met in both modes at every corner (+10.2 ps at SS). It missed hold on 7 endpoints (-33.1 ps at SS, -15.5 ps at FF, on `u_train/first_data_q`), which the ECO's repair had seen as met (a trial outside the flow, with 24 buffers routed in place, read +2.2 ps), and the random runs of the rtl comparison. The differences that the report names trace to 57 flip-flops without reset that take a constant from another module: hierarchical synthesis keeps them, so they start random in the netlist, while the check's flat read of the RTL makes them constant. The project's own scripts passed on the same layout. runs/eco_extracted.rst gives the run, the causes and what is left, and signoff/pending lists each miss with its figure. `make signoff` has not yet been run from a clean checkout as one command: the stages up to detailed routing came from the build of commit 9a3ead6, whose stage keys match the checkout.
+The last whole `signoff run` was made on the layout of commit 6cb3452, the hold stage on the ECO database of 96a99ba, so its RTL is the one before 77c5ad4. It passed lock, size, design, structure, bench, equiv, coverage, mutants, gatesim, DRC, LVS, parasitics, corners, crossings, constrained, exceptions, sdc, grid, macros, power, IR drop (1.90%), placement, routing, electrical and clocks (port skew 40.4 ps against 44.65 ps at SS). Setup and hold are met in both modes at every corner (setup +10.2 ps at SS, hold +12.0 ps at SS, +11.0 ps at TT and +9.1 ps at FF). The slack check failed only because its pending row no longer had a miss under it, and the row is removed. The rtl comparison stays open with its 104 differences, which the RTL of 77c5ad4 removes, and the layout of that RTL has not yet been finished. runs/hold_stage.rst gives the run, and signoff/pending lists each miss with its figure. `make signoff` has not yet been run to its end from a clean checkout as one command.
 
 Targets against measured results
 --------------------------------
@@ -24,22 +24,22 @@ Targets against measured results
 | throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_tone_cycles`) | sign-off function checks, commit 4a0f401 |
 | latency | first LLR of a symbol at most 48 cycles after its last tone | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) | sign-off function checks, commit 4a0f401 |
 | results | bit-exact against the model | every LLR word of the nine runs matches | sign-off bench, commit 4a0f401 |
-| main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +10.2 ps in both modes (routed, extracted) | `signoff run`, layout of 96a99ba |
-| hold | met at SS and FF | -33.1 ps at SS and -15.5 ps at FF, 7 endpoints each | `signoff run`, layout of 96a99ba |
-| size | about 50,000 placed cells | 142,089 placed cells (148,944 after synthesis) at LANES = 3, about three times the estimate; 176,306 in the final layout, with the clock tree and repair buffers | `make place`, commit 4a0f401; `make check-final`, layout of 96a99ba |
-| SLVT share | at most 35% of cells | 19.9% placed, 16.6% in the final layout | `make place` floorplan check, commit 4a0f401; `make check-final`, layout of 96a99ba |
-| starting utilization | 52% | 52.0% synthesized, 53.1% placed, 56.3% in the final layout | floorplan checks, commit 4a0f401 and layout of 96a99ba |
+| main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +10.2 ps in both modes (routed, extracted) | `signoff run`, layout of 6cb3452 |
+| hold | met at SS and FF | +12.0 ps at SS, +11.0 ps at TT, +9.1 ps at FF, in both modes | `signoff run`, layout of 6cb3452 |
+| size | about 50,000 placed cells | 142,089 placed cells (148,944 after synthesis) at LANES = 3, about three times the estimate; 176,378 in the final layout, with the clock tree and repair buffers | `make place`, commit 4a0f401; `make check-final`, layout of 6cb3452 |
+| SLVT share | at most 35% of cells | 19.9% placed, 16.6% in the final layout | `make place` floorplan check, commit 4a0f401; `make check-final`, layout of 6cb3452 |
+| starting utilization | 52% | 52.0% synthesized, 53.1% placed, 56.3% in the final layout | floorplan checks, commit 4a0f401 and layout of 6cb3452 |
 | outline | about 1.3:1, wide east-west, macros unrotated | die 353.5 x 273.2 (1.29 : 1) um; SRAMs MY and R0 in one row | floorplan check, commit 4a0f401 |
 | edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | floorplan check, commit 4a0f401 |
-| scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,121 or 2,122 `clk` flops and one of 127 `ring_clk` flops | `make test-scan`, layout of 96a99ba |
-| reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit 96a99ba |
+| scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,121 or 2,122 `clk` flops and one of 127 `ring_clk` flops | `make test-scan`, layout of 6cb3452 |
+| reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit 6cb3452 |
 | mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 20 of 20 | sign-off function checks, commit 4a0f401 |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off function checks, commit 4a0f401 |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.90% on VDD, 1.88% on VSS, at 55.2 mW on the workload (estimates: SRAM power from its typical model) | `signoff run`, layout of 96a99ba |
-| slew | 320 ps data, 60 ps clock at TT | no data pin over, worst 301 ps at SS; clock pins at most 51.4 ps at TT | `signoff run`, layout of 96a99ba |
-| clock skew at port registers | within the port skew limit of sign-off (44.65 ps) | 40.3 ps at SS, 31.3 ps at TT, 30.7 ps at FF; tone port registers spread over 65.7 ps at SS | `signoff run` and `make report-port-clocks`, layout of 96a99ba |
-| DRC and LVS | no class of error beyond a stock block's | no DRC marker outside the classes that stock blocks break; LVS matches | `signoff run`, layout of 96a99ba |
-| register file | one placement region abutting the lanes; single-cycle read paths without exceptions | one inclusive region, two lanes on each side, no exception in the SDC; all 6,399 cells inside the region after the ECO | floorplan check, commit 4a0f401; `make check-final`, layout of 96a99ba |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.90% on VDD, 1.88% on VSS, at 55.2 mW on the workload (estimates: SRAM power from its typical model) | `signoff run`, layout of 6cb3452 |
+| slew | 320 ps data, 60 ps clock at TT | no data pin over, worst 301 ps at SS; clock pins at most 51.4 ps at TT | `signoff run`, layout of 6cb3452 |
+| clock skew at port registers | within the port skew limit of sign-off (44.65 ps) | 40.4 ps at SS, 31.3 ps at TT, 30.7 ps at FF; tone port registers spread over 65.7 ps at SS | `signoff run` and `make report-port-clocks`, layout of 6cb3452 |
+| DRC and LVS | no class of error beyond a stock block's | no DRC marker outside the classes that stock blocks break; LVS matches | `signoff run`, layout of 6cb3452 |
+| register file | one placement region abutting the lanes; single-cycle read paths without exceptions | one inclusive region with lane cells within 5 um of both its edges (lane 2 on both sides), no exception in the SDC; all 6,399 cells inside the region in the final layout | floorplan check, commit 4a0f401; `make check-final`, layout of 6cb3452 |
 
 Figures that rest on the SRAM's timing or power come from its typical-only model and are estimates.
 
@@ -58,7 +58,8 @@ Use
 | `make test-unit` | unit tests of the front end, the reciprocal square root, the wrappers, the ring and the back end |
 | `make place`, `make report-place` | synthesis, floorplan and placement; the placed timing by unit |
 | `make eco` | the ECO on the routed database: extraction, slew, setup and hold repair, faster clock buffers for late port registers, and routing again |
-| `make flow` | the whole flow to GDS, the ECO included, and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views/` |
+| `make hold` | buffers in front of the data pins that the extracted ECO database reads short of hold, routed in place |
+| `make flow` | the whole flow to GDS, the ECO and hold stages included, and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | the flow, the project's own scripts and the sign-off command, which writes its figures to runs/signoff.csv (`SIGNOFF_CORES` sets its cores) |
 
 Every result goes under `build/`, which is not committed, and a stage of the flow reruns only when the content of its inputs changes. `make ci` took 30 minutes on 4 threads from a clean clone of commit 71cdccc, with an empty home folder, and passed.
