@@ -139,7 +139,7 @@ The draws at commits 6cb3452 and 77c5ad4 leave two survivors, the first two rows
    * - ``u_lane[2].mode_p2[0]`` stuck at 1
      - Lane 2 is never given the accumulate mode, and its ``out_valid`` is not used. The mutant only writes lane 2's accumulator after each rounded operation. The only read of that accumulator is the scaling of chain 0 in cycle 29, which takes the projection written at the end of cycle 28, and no operation ends in that cycle (LANES = 4).
 
-All nine runs together reach 99.5 % of the lines and 98.8 % of the branches (961 of 973), in the sign-off coverage check of commit 4a0f401. The branches below are not reached.
+All nine runs together reach 99.5 % of the lines and 98.8 % of the branches (963 of 975), in the sign-off coverage check of commit 77c5ad4. The branches below are not reached.
 
 .. list-table::
    :header-rows: 1

@@ -266,3 +266,27 @@ synthesis, macros aside.
      - not read
      - 0
      - 18,264
+   * - placement of 77c5ad4 (constant flip-flops masked), ``make signoff`` from a clean clone (see *Constant flip-flops and the east lane region*)
+     - placement, failed in the floorplan check (rf-lanes)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 18,099
+   * - placement of the east lane region, before the legalization fix (see *Constant flip-flops and the east lane region*)
+     - placement, failed in legalization
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 18,099
+   * - placement of 4a77df7 (see *Constant flip-flops and the east lane region*)
+     - placement
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 18,099

@@ -21,25 +21,25 @@ Targets against measured results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_tone_cycles`) | sign-off function checks, commit 4a0f401 |
-| latency | first LLR of a symbol at most 48 cycles after its last tone | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) | sign-off function checks, commit 4a0f401 |
-| results | bit-exact against the model | every LLR word of the nine runs matches | sign-off bench, commit 4a0f401 |
+| throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_tone_cycles`) | sign-off function checks, commit 77c5ad4 |
+| latency | first LLR of a symbol at most 48 cycles after its last tone | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) | sign-off function checks, commit 77c5ad4 |
+| results | bit-exact against the model | every LLR word of the nine runs matches | sign-off bench, commit 77c5ad4 |
 | main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +10.2 ps in both modes (routed, extracted) | `signoff run`, layout of 6cb3452 |
 | hold | met at SS and FF | +12.0 ps at SS, +11.0 ps at TT, +9.1 ps at FF, in both modes | `signoff run`, layout of 6cb3452 |
-| size | about 50,000 placed cells | 142,089 placed cells (148,944 after synthesis) at LANES = 3, about three times the estimate; 176,378 in the final layout, with the clock tree and repair buffers | `make place`, commit 4a0f401; `make check-final`, layout of 6cb3452 |
-| SLVT share | at most 35% of cells | 19.9% placed, 16.6% in the final layout | `make place` floorplan check, commit 4a0f401; `make check-final`, layout of 6cb3452 |
-| starting utilization | 52% | 52.0% synthesized, 53.1% placed, 56.3% in the final layout | floorplan checks, commit 4a0f401 and layout of 6cb3452 |
-| outline | about 1.3:1, wide east-west, macros unrotated | die 353.5 x 273.2 (1.29 : 1) um; SRAMs MY and R0 in one row | floorplan check, commit 4a0f401 |
-| edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | floorplan check, commit 4a0f401 |
+| size | about 50,000 placed cells | 140,492 placed cells (147,542 after synthesis) at LANES = 3, about three times the estimate; 176,378 in the final layout of the RTL before 77c5ad4, with the clock tree and repair buffers | `make place`, commit 4a77df7; `make check-final`, layout of 6cb3452 |
+| SLVT share | at most 35% of cells | 20.2% placed, 16.6% in the final layout | `make place` floorplan check, commit 4a77df7; `make check-final`, layout of 6cb3452 |
+| starting utilization | 52% | 51.8% synthesized, 53.0% placed, 56.3% in the final layout | floorplan checks, commit 4a77df7 and layout of 6cb3452 |
+| outline | about 1.3:1, wide east-west, macros unrotated | die 353.5 x 273.2 (1.29 : 1) um; SRAMs MY and R0 in one row | floorplan check, commit 4a77df7 |
+| edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | floorplan check, commit 4a77df7 |
 | scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,121 or 2,122 `clk` flops and one of 127 `ring_clk` flops | `make test-scan`, layout of 6cb3452 |
 | reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit 6cb3452 |
-| mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 20 of 20 | sign-off function checks, commit 4a0f401 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off function checks, commit 4a0f401 |
+| mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 20 of 20 | sign-off function checks, commit 77c5ad4 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off function checks, commit 77c5ad4 |
 | static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.90% on VDD, 1.88% on VSS, at 55.2 mW on the workload (estimates: SRAM power from its typical model) | `signoff run`, layout of 6cb3452 |
 | slew | 320 ps data, 60 ps clock at TT | no data pin over, worst 301 ps at SS; clock pins at most 51.4 ps at TT | `signoff run`, layout of 6cb3452 |
 | clock skew at port registers | within the port skew limit of sign-off (44.65 ps) | 40.4 ps at SS, 31.3 ps at TT, 30.7 ps at FF; tone port registers spread over 65.7 ps at SS | `signoff run` and `make report-port-clocks`, layout of 6cb3452 |
 | DRC and LVS | no class of error beyond a stock block's | no DRC marker outside the classes that stock blocks break; LVS matches | `signoff run`, layout of 6cb3452 |
-| register file | one placement region abutting the lanes; single-cycle read paths without exceptions | one inclusive region with lane cells within 5 um of both its edges (lane 2 on both sides), no exception in the SDC; all 6,399 cells inside the region in the final layout | floorplan check, commit 4a0f401; `make check-final`, layout of 6cb3452 |
+| register file | one placement region abutting the lanes; single-cycle read paths without exceptions | one inclusive region, with lane 0 within 5 um of its west edge and lane 2 in a region against its east edge, no exception in the SDC; all 6,399 cells inside the region in the final layout of 6cb3452, built before the lane region | floorplan check, commit 4a77df7; `make check-final`, layout of 6cb3452 |
 
 Figures that rest on the SRAM's timing or power come from its typical-only model and are estimates.
 
@@ -62,4 +62,4 @@ Use
 | `make flow` | the whole flow to GDS, the ECO and hold stages included, and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | the flow, the project's own scripts and the sign-off command, which writes its figures to runs/signoff.csv (`SIGNOFF_CORES` sets its cores) |
 
-Every result goes under `build/`, which is not committed, and a stage of the flow reruns only when the content of its inputs changes. `make ci` took 30 minutes on 4 threads from a clean clone of commit 71cdccc, with an empty home folder, and passed.
+Every result goes under `build/`, which is not committed, and a stage of the flow reruns only when the content of its inputs changes. `make ci` took 30 minutes on 4 threads from a clean clone of commit 4a77df7, with an empty home folder, and passed.
