@@ -26,7 +26,7 @@ Hand-off views
    * - ``mudet_func.sdc``, ``mudet_shift.sdc``
      - the block's constraints by mode
 
-The views of the last build come from the routed layout after the ECO stage. The block is not signed off (see the README's status), so they serve trial integration only. The Liberty views rest on the SRAM's typical-only model, so their SRAM arcs are estimates.
+The views of the last build come from the routed layout after the ECO and hold stages. The block is not signed off (see the README's status), so they serve trial integration only. The Liberty views rest on the SRAM's typical-only model, so their SRAM arcs are estimates.
 
 Clocks and resets
 -----------------

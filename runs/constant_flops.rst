@@ -40,8 +40,8 @@ passed every item of the floorplan check, among them::
     utilization    pass  51.8% synthesized against 52% planned (18099 um2 cells, 30483 um2 macros, 93803 um2 core), 53.0% placed
     rf-lanes       pass  lanes within 5 um of the region: west 0, east 2
 
-The wire length after detailed placement was 577,280 um, against 585,678 um for the
-placement of 4a0f401. ``make ci`` then passed from a clean clone of 4a77df7 in 30 minutes
+The half-perimeter wire length after detailed placement was 577,280 um, against 585,678
+um for the placement of 4a0f401. ``make ci`` then passed from a clean clone of 4a77df7 in 30 minutes
 on 4 threads.
 
 Clock tree
