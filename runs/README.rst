@@ -290,3 +290,19 @@ synthesis, macros aside.
      - not read
      - not routed
      - 18,099
+   * - global route of 4a77df7, ``make signoff`` from a clean clone (see *Clock tree latency of the placement of 4a77df7*)
+     - global route
+     - -90.2 (before hold repair)
+     - -1.46
+     - +10.0
+     - 0
+     - not routed
+     - 18,099
+   * - clock tree trials on the placement of 4a77df7, outside the flow (see *Clock tree latency of the placement of 4a77df7*)
+     - clock tree, before timing repair
+     - -157.2 to -182.7
+     - -16.1 to -21.3
+     - -161.1 to -279.4
+     - not routed
+     - not routed
+     - 18,099

@@ -56,9 +56,13 @@ against 613.6 ps). Its gated branch passes 10 delay buffers and 8 wire repeaters
 clock gate, while the launch branch passes 11 delay buffers, so the tree's balancing of gated against free branches, and not the data path,
 sets this hold miss.
 
+The global route ended with no overflow, its hold repair at +10.0 ps with 7,040 buffers
+(5,846 before) in 76 minutes, and its setup repair at -90.2 ps on 43 endpoints (*Clock tree
+latency of the placement of 4a77df7*).
+
 Not done
 --------
 
-The run from 4a77df7 had not passed global route when this record was written. The rtl
+The run from 4a77df7 was in detailed routing when this record was written. The rtl
 comparison, the sign-off and the project's own scripts have not been run on a layout of
 this RTL.

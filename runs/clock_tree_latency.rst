@@ -1,0 +1,59 @@
+Clock tree latency of the placement of 4a77df7
+==============================================
+
+The global route of 4a77df7 started its hold repair at -180.3 ps and ended its setup repair
+at -90.2 ps (43 endpoints), against -130.0 ps and +0.03 ps for the layout before. The worst
+setup path, into ``u_det/rotate_re[16]``, has 788 ps of launch clock latency at SS, and
+the launch branch passes 11 delay buffers (``delaybuf_143_clk`` to ``delaybuf_153_clk``)
+in front of the register tree. The capture branch, behind a clock gate of ``u_det``,
+passes 8 more. With 5% OCV on that much clock path, the latency itself costs setup and
+hold.
+
+Trials
+------
+
+Three trials outside the flow built the tree on the placed database of 4a77df7, in scratch
+copies, and read the register clock latencies, slack and clock pin slew with placement
+parasitics before any timing repair, both corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - latency p5 / p50 / p95 / max (ps)
+     - u_rf p50 (ps)
+     - hold WNS / TNS
+     - setup WNS
+     - clock pins over 60 ps at SS
+   * - the flow's (repeaters over 45 um added after the tree)
+     - 691 / 731 / 854 / 1026
+     - 857
+     - -256.8 ps / -328 ns
+     - -157.2 ps
+     - 0
+   * - CTS_BUF_DISTANCE = 45, no repeaters after the tree
+     - 631 / 669 / 708 / 809
+     - 726
+     - -161.1 ps / -134 ns
+     - -182.7 ps
+     - 525 (164 ps at worst)
+   * - CTS_BUF_DISTANCE = 45, repeaters after the tree
+     - 692 / 739 / 806 / 1003
+     - not read
+     - -279.4 ps / -264 ns
+     - -180.2 ps
+     - 0
+
+The repeaters that ``repair_clock_nets`` adds after the tree is balanced make most of the
+spread, and the register file entries, each behind its own clock gate, are the latest
+sinks in every trial. Without the repeaters the leaf nets of several gated trees (for
+example ``u_det/record_clk``, ``u_train/first_clk`` and the ``u_rf`` entries) reach 140 to
+164 ps of slew at SS. A smaller sink cluster (CTS_CLUSTER_DIAMETER 25 or 35 um) left those
+slews as they were.
+
+Not done
+--------
+
+No trial is part of the flow, and the run from 4a77df7 goes on with the flow's tree. The
+next step is a tree whose builder buffers the long leaf nets of the gated trees itself, so
+that they are balanced, with the register file entries no later than the other sinks.
