@@ -12,7 +12,7 @@ hold.
 Trials
 ------
 
-Three trials outside the flow built the tree on the placed database of 4a77df7, in scratch
+Trials outside the flow built the tree on the placed database of 4a77df7, in scratch
 copies, and read the register clock latencies, slack and clock pin slew with placement
 parasitics before any timing repair, both corners loaded:
 
@@ -43,6 +43,13 @@ parasitics before any timing repair, both corners loaded:
      - -279.4 ps / -264 ns
      - -180.2 ps
      - 0
+
+Two more trials of the flow's tree with ``-balance_levels`` or with
+``-delay_buffer_derate 0.5`` added to the tree builder's arguments gave the same tree to the
+picosecond. A branch to a register file entry shows where its latency comes from (the trial without
+repeaters after the tree, FF): 13 delay buffers in front of the entry's clock gate, 235 ps
+of them. At SS the median latency of the register file is 726 ps there, and that of every
+other unit 640 to 702 ps.
 
 The repeaters that ``repair_clock_nets`` adds after the tree is balanced make most of the
 spread, and the register file entries, each behind its own clock gate, are the latest
