@@ -51,6 +51,13 @@ repeaters after the tree, FF): 13 delay buffers in front of the entry's clock ga
 of them. At SS the median latency of the register file is 726 ps there, and that of every
 other unit 640 to 702 ps.
 
+The tree builder splits the root net into a tree for the clock gates, which it counts as
+macro sinks, and one for the registers, and balances the two with chains of delay
+buffers::
+
+    [INFO CTS-0011]  Clock net "clk_input" for macros has 174 sinks.
+    [INFO CTS-0011]  Clock net "clk_input_regs" for registers has 6806 sinks.
+
 The repeaters that ``repair_clock_nets`` adds after the tree is balanced make most of the
 spread, and the register file entries, each behind its own clock gate, are the latest
 sinks in every trial. Without the repeaters the leaf nets of several gated trees (for
