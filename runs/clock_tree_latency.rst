@@ -43,6 +43,12 @@ parasitics before any timing repair, both corners loaded:
      - -279.4 ps / -264 ns
      - -180.2 ps
      - 0
+   * - the flow's, with ``-no_insertion_delay``
+     - 424 / 529 / 676 / 824
+     - not read
+     - -353.8 ps / -428 ns
+     - -246.2 ps
+     - 0
 
 Two more trials of the flow's tree with ``-balance_levels`` or with
 ``-delay_buffer_derate 0.5`` added to the tree builder's arguments gave the same tree to the
