@@ -306,3 +306,11 @@ synthesis, macros aside.
      - not routed
      - not routed
      - 18,099
+   * - detailed route of 4a77df7, ``make signoff`` from a clean clone, read by the ECO on extracted parasitics (see *Constant flip-flops and the east lane region*)
+     - detailed route
+     - -71.2
+     - -3.24
+     - -32.8
+     - 0
+     - 0
+     - 18,099

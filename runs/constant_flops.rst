@@ -60,9 +60,19 @@ The global route ended with no overflow, its hold repair at +10.0 ps with 7,040 
 (5,846 before) in 76 minutes, and its setup repair at -90.2 ps on 43 endpoints (*Clock tree
 latency of the placement of 4a77df7*).
 
+Detailed routing took 60 minutes on 8 threads (38.6 GB) and ended with no violation and
+819,068 um of wire (771,185 um before). The ECO read the routed database on its extracted
+parasitics as::
+
+    routed: setup -71.2 ps, tns -3244.4 ps, hold -32.8 ps, tns -1670.8 ps
+
+against -30.8 ps of setup on the routed database before. Its port clock fix then made 14
+tree buffers SLVT, among them buffers of levels 2 to 4 of the register tree, because the
+late port registers now share those branches with registers that are not port registers.
+
 Not done
 --------
 
-The run from 4a77df7 was in detailed routing when this record was written. The rtl
+The run from 4a77df7 was in the ECO when this record was written. The rtl
 comparison, the sign-off and the project's own scripts have not been run on a layout of
 this RTL.
