@@ -314,3 +314,11 @@ synthesis, macros aside.
      - 0
      - 0
      - 18,099
+   * - ECO of 4a77df7 on that routed database (see *Constant flip-flops and the east lane region*)
+     - ECO repair, failed on GRT-0703
+     - -29.3 (in setup repair)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 18,099

@@ -70,9 +70,21 @@ against -30.8 ps of setup on the routed database before. Its port clock fix then
 tree buffers SLVT, among them buffers of levels 2 to 4 of the register tree, because the
 late port registers now share those branches with registers that are not port registers.
 
+The ECO then stopped in its first setup repair, at iteration 660 with -29.3 ps left, and
+``make signoff`` with it::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 85 GRT-0703
+
+The message names no net. The ECO on the layout before made the same kind of swaps, three
+repeaters to BUFx12f among them, and passed. Whether one of the five repeaters swapped here,
+or a move of the repair itself, left a pin off its global route was not found.
+
 Not done
 --------
 
-The run from 4a77df7 was in the ECO when this record was written. The rtl
+The ECO, the hold stage, the final stages, the sign-off and the project's own scripts have
+not been run on a layout of this RTL. ``make signoff`` from a clean checkout has not yet
+reached its end. The rtl
 comparison, the sign-off and the project's own scripts have not been run on a layout of
 this RTL.
