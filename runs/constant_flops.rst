@@ -76,9 +76,15 @@ The ECO then stopped in its first setup repair, at iteration 660 with -29.3 ps l
     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
     Error: eco.tcl, 85 GRT-0703
 
-The message names no net. The ECO on the layout before made the same kind of swaps, three
-repeaters to BUFx12f among them, and passed. Whether one of the five repeaters swapped here,
-or a move of the repair itself, left a pin off its global route was not found.
+The message names no net. A rerun of the ECO's repair in a scratch variant, without the
+port clock swaps, stopped the same way in its first setup repair::
+
+    routed: setup -71.2 ps, tns -3244.4 ps, hold -32.8 ps, tns -1670.8 ps
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+    Error: eco.tcl, 47 GRT-0703
+
+So a move of the repair itself, not the swaps, leaves a pin off its global route. Which
+net it is was not found.
 
 Not done
 --------
