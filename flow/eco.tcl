@@ -81,6 +81,11 @@ foreach corner $::env(CORNERS) {
 # 15 ps in hand for the second detailed route.
 set ::env(SETUP_SLACK_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 15
+
+# the repair removes no buffers. In the incremental global route a removed buffer left a
+# pin off its route and stopped the repair (GRT-0703).
+set ::env(SKIP_BUFFER_REMOVAL) 1
+
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

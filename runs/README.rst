@@ -322,3 +322,11 @@ synthesis, macros aside.
      - not read
      - not routed
      - 18,099
+   * - ECO repair on that routed database with buffer removal skipped, scratch variant (see *Constant flip-flops and the east lane region*)
+     - ECO repair
+     - -27.6 (before routing)
+     - -0.065
+     - +7.0 (before routing)
+     - not read
+     - not routed
+     - 18,099

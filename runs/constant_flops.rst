@@ -83,8 +83,18 @@ port clock swaps, stopped the same way in its first setup repair::
     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
     Error: eco.tcl, 47 GRT-0703
 
-So a move of the repair itself, not the swaps, leaves a pin off its global route. Which
-net it is was not found.
+So a move of the repair itself, not the swaps, leaves a pin off its global route. The
+only buffer that the setup repair had removed (the Removed column read 1 from iteration 90
+on) was the suspect, and a second scratch rerun, with the swaps and with buffer removal
+skipped, passed the whole repair::
+
+    routed: setup -71.2 ps, tns -3244.4 ps, hold -32.8 ps, tns -1670.8 ps
+    repaired: setup -27.6 ps, tns -64.8 ps, hold 7.0 ps, tns 0.0 ps
+
+The ECO now skips buffer removal. Its detailed route, the hold stage and everything after
+them were not run with it. The setup left after the repair (-27.6 ps, against +13.5 ps on
+the layout before) comes with the clock tree described in *Clock tree latency of the
+placement of 4a77df7*.
 
 Not done
 --------

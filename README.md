@@ -14,7 +14,7 @@ Status
 
 The design is not signed off. The RTL was frozen at commit c9edc36 and changed twice since: at commit 4a0f401, where four arrays became packed so that synthesis keeps their flip-flop names, and at commit 77c5ad4, where registered bits that are constant through a port of another module are masked or narrowed, because hierarchical synthesis kept them as flip-flops without reset and the random runs of the rtl comparison found 104 differences from them. Commit 4a77df7 gives the east lanes a placement region beside the register file, since the free placer put every lane of the new netlist west of it. The outline is fixed. The flow runs to GDS. After detailed routing an ECO on the routed database (`make eco`) repairs slew, setup and hold on extracted parasitics, speeds up the clock branch of late port registers and routes again, and a hold stage (`make hold`) puts buffers in front of the data pins that the extracted ECO database reads short of hold and routes them in place.
 
-The last whole `signoff run` was made on the layout of commit 6cb3452, the hold stage on the ECO database of 96a99ba, so its RTL is the one before 77c5ad4. It passed lock, size, design, structure, bench, equiv, coverage, mutants, gatesim, DRC, LVS, parasitics, corners, crossings, constrained, exceptions, sdc, grid, macros, power, IR drop (1.90%), placement, routing, electrical and clocks (port skew 40.4 ps against 44.65 ps at SS). Setup and hold are met in both modes at every corner (setup +10.2 ps at SS, hold +12.0 ps at SS, +11.0 ps at TT and +9.1 ps at FF). The slack check failed only because its pending row no longer had a miss under it, and the row is removed. The rtl comparison stays open with its 104 differences, which the RTL of 77c5ad4 removes. The layout of that RTL was routed without violations (setup -71.2 ps and hold -32.8 ps on extracted parasitics), and its ECO stopped in setup repair on a global-route error (GRT-0703), so it has no sign-off yet (runs/constant_flops.rst). Its clock tree pads the clock gates and the register tree with chains of delay buffers, which runs/clock_tree_latency.rst describes. runs/hold_stage.rst gives the run, and signoff/pending lists each miss with its figure. `make signoff` from a clean checkout of 4a77df7 ran through synthesis, placement, the clock tree and both routes and then stopped in the ECO on that error, so it does not yet reach its end.
+The last whole `signoff run` was made on the layout of commit 6cb3452, the hold stage on the ECO database of 96a99ba, so its RTL is the one before 77c5ad4. It passed lock, size, design, structure, bench, equiv, coverage, mutants, gatesim, DRC, LVS, parasitics, corners, crossings, constrained, exceptions, sdc, grid, macros, power, IR drop (1.90%), placement, routing, electrical and clocks (port skew 40.4 ps against 44.65 ps at SS). Setup and hold are met in both modes at every corner (setup +10.2 ps at SS, hold +12.0 ps at SS, +11.0 ps at TT and +9.1 ps at FF). The slack check failed only because its pending row no longer had a miss under it, and the row is removed. The rtl comparison stays open with its 104 differences, which the RTL of 77c5ad4 removes. The layout of that RTL was routed without violations (setup -71.2 ps and hold -32.8 ps on extracted parasitics), and its ECO stopped in setup repair on a global-route error (GRT-0703) after the repair had removed a buffer. With buffer removal skipped, which the ECO now does, a rerun of the repair passed (setup -27.6 ps, hold +7.0 ps before routing), and the layout of this RTL has no sign-off yet (runs/constant_flops.rst). Its clock tree pads the clock gates and the register tree with chains of delay buffers, which runs/clock_tree_latency.rst describes. runs/hold_stage.rst gives the run, and signoff/pending lists each miss with its figure. `make signoff` from a clean checkout of 4a77df7 ran through synthesis, placement, the clock tree and both routes and then stopped in the ECO on that error, so it does not yet reach its end.
 
 Targets against measured results
 --------------------------------
