@@ -37,6 +37,38 @@ proc ::join_regions {} {
     }
   }
 
+  # clock buffers whose loads all belong to one group join it, so that a gated branch inside
+  # a region is not driven from beyond its edge. Upper levels join once their loads have.
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      set groups {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
+        set group [[$iterm getInst] getGroup]
+        if {$group eq "NULL"} {
+          set groups {}
+          break
+        }
+        if {$group ni $groups} { lappend groups $group }
+      }
+      if {[llength $groups] != 1} continue
+      set group [lindex $groups 0]
+      $group addInst $inst
+      set box [lindex [[$group getRegion] getBoundaries] 0]
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}] \
+        [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+      incr joined
+      set changed 1
+    }
+  }
+
   # cells of no group leave the regions sideways, toward the nearer edge of the run of
   # abutting regions that holds them
   set boxes {}
