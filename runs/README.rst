@@ -330,3 +330,27 @@ synthesis, macros aside.
      - not read
      - not routed
      - 18,099
+   * - ECO of 8131aaf on the detailed route of 4a77df7, ``make signoff`` from a clean clone (see *make signoff from a clean checkout of 8131aaf*)
+     - ECO, detailed route
+     - -92.2
+     - -4.16
+     - -2.3
+     - not read
+     - 0
+     - 18,099
+   * - hold stage of 8131aaf, fifth whole ``signoff run`` (see *make signoff from a clean checkout of 8131aaf*)
+     - GDS, sign-off
+     - -92.3
+     - -4.05
+     - +6.0 (FF)
+     - not read
+     - 0
+     - 18,099
+   * - clock tree trials of 78ed66a on the placement of 4a77df7, outside the flow (see *make signoff from a clean checkout of 8131aaf*)
+     - clock tree, before timing repair
+     - -157.2
+     - -15.6 to -16.4
+     - -195.4 to -224.1
+     - not routed
+     - not routed
+     - 18,099

@@ -77,3 +77,7 @@ Not done
 No trial is part of the flow, and the run from 4a77df7 goes on with the flow's tree. The
 next step is a tree whose builder buffers the long leaf nets of the gated trees itself, so
 that they are balanced, with the register file entries no later than the other sinks.
+
+The clean checkout run of 8131aaf traced part of the register file's lateness to its leaf
+buffers, which legalization put outside the region, and commit 78ed66a keeps them inside
+(*make signoff from a clean checkout of 8131aaf*).
