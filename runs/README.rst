@@ -354,3 +354,11 @@ synthesis, macros aside.
      - not routed
      - not routed
      - 18,099
+   * - clock tree stage of 78ed66a, ``make route`` (see *make signoff from a clean checkout of 8131aaf*)
+     - clock tree
+     - -65.8
+     - not read
+     - -140.4
+     - not routed
+     - not routed
+     - 18,099

@@ -201,7 +201,29 @@ now, and the sign-off was not run again.
 Not done
 --------
 
-No layout of 78ed66a was built, so its effect after the clock tree stage's repair, after
-routing and at sign-off was not seen. The lock check was not applicable in the clone,
+``make route`` at 78ed66a reproduced the placement of 4a77df7 and ran the clock tree stage,
+whose repair compares with that of 4a77df7 as follows (placement parasitics, both corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock tree stage
+     - 4a77df7
+     - 78ed66a
+   * - setup after its repair
+     - -65.8 ps (543 endpoints before)
+     - -65.8 ps (538 endpoints before)
+   * - endpoints short of hold before its repair
+     - 9,062
+     - 8,914
+   * - hold buffers
+     - 23,567
+     - 25,194
+   * - hold after its repair
+     - -194.6 ps, TNS -39.0 ns
+     - -140.4 ps, TNS -30.8 ns
+
+Its global route had not ended when this record was written, so the change was not seen
+after routing or at sign-off. The lock check was not applicable in the clone,
 which has no copy of the locked limits beside it. The clock of the register file entries,
 the slew of ``u_seq/u_r11_round`` and the loss of setup in the ECO's full reroute stay open.
