@@ -195,8 +195,13 @@ check, the scan flush through all eight chains, the final floorplan check (184,7
 The port skew was not traced on this layout. In the project's own report the tone and LLR
 port registers spread over 57.7 and 54.7 ps at SS, and the earliest port register in the
 sign-off, ``u_track/slope_sum[1][19]``, lies on a scan port path in function mode. The
-clocks check had no pending row, so the verdict is ``SIGNOFF FAIL``. The row is added
-now, and the sign-off was not run again.
+clocks check had no pending row, so the verdict is ``SIGNOFF FAIL``. The row was then
+added, and ``signoff run --only clocks`` on the same layout read the same five misses and
+gave the check as open::
+
+    OPEN  clocks       11 of 16 items passed, 2222 s
+
+The whole sign-off was not run again.
 
 Not done
 --------
