@@ -90,12 +90,14 @@ eco: route
 	  $(ORFS) $(ECO) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)
 
 # hold buffers in front of the data pins that the extracted ECO database reads short of
-# hold, routed in place. The final stages run on its result, as the flow variant hold.
+# hold, routed in place, then SLVT swaps on the extracted result in a session of its own.
+# The final stages run on its result, as the flow variant hold.
 HOLD := $(LAYOUT) FLOW_VARIANT=hold run HOLD_ODB=$(ECO_RESULTS)/5_route.odb HOLD_SDC=$(ECO_RESULTS)/5_route.sdc \
   HOLD_SPEF=$(ECO_RESULTS)/eco_after.spef
 
 hold: eco
-	$(call run_stage,hold,eco,flow/eco_hold.tcl flow/eco_timing.tcl,$(HOLD) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_hold)
+	$(call run_stage,hold,eco,flow/eco_hold.tcl flow/eco_swap.tcl flow/eco_timing.tcl flow/hold_timing.tcl flow/port_registers.tcl,$(HOLD) RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_hold,\
+	  $(ORFS) $(HOLD) RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_7_swap)
 
 final: hold
 	$(call run_stage,final,hold,flow/layer_rc.tcl,$(LAYOUT) FLOW_VARIANT=hold do-finish do-gds)

@@ -10,6 +10,9 @@ set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_timing.tcl]
+source [file join [file dirname [info script]] hold_timing.tcl]
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # parasitics of the routed ECO database
 estimate_parasitics -placement
@@ -34,12 +37,31 @@ if {[swap_setup_paths 5.0]} {
   }
 }
 
+set hold_target 10.0
+global_route -start_incremental
+
+# capture clocks
+# on the ECO database of c6ab4da the last endpoints short of setup after the swaps were
+# registers of u_det/rotate_re, clocked about 65 ps before the registers that launch into
+# them. The changed clock nets keep the resizer's estimates until the routing in place.
+set port_clock_pins [dict create]
+foreach {direction names} $port_register_ports {
+  foreach pin [register_clock_pins $direction $names] {
+    dict set port_clock_pins [get_full_name $pin] 1
+  }
+}
+delay_capture_clocks 5.0 15.0 $hold_target 4 $port_clock_pins
+
+# port registers still early
+# on the final layout of c6ab4da five registers of u_track/slope_sum[1] on the path to
+# scan_out[4] sat 59.5 ps before the mean clock arrival at SS, against the 44.65 ps allowed.
+delay_early_port_registers clk slow $port_register_ports 30.0 $hold_target
+
 # endpoints short of hold
 # the ECO's repair session reads these endpoints with estimates on its changed nets and
 # misses some of them, mostly behind gated clocks. Here every net is extracted, so a short
 # chain of buffers is put in front of each such data pin and routed in place. A buffer adds
 # at least 12 ps of hold, and up to 20 ps of setup is allowed for it.
-set hold_target 10.0
 set buffer_hold 12.0
 set buffer_setup 20.0
 set endpoints {}
@@ -48,7 +70,6 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_p
 }
 utl::report "hold: [expr {[llength $endpoints] / 2}] endpoints under $hold_target ps"
 
-global_route -start_incremental
 buffer_far_loads hold_slew_buffer
 set master BUFx2_ASAP7_75t_L
 set count 0
