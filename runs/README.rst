@@ -426,3 +426,11 @@ synthesis, macros aside.
      - not read
      - 0
      - 18,099
+   * - hold stage of 667f5f2 on the ECO database of c6ab4da, ``make signoff`` at 1b22ead, sixth whole ``signoff run`` (see *Sign-off of the layout of 1b22ead, capture clocks and early port registers*)
+     - GDS, sign-off
+     - -22.6
+     - -0.064
+     - +7.2
+     - not read
+     - 0
+     - 18,099
