@@ -95,7 +95,7 @@ M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and M8 to M9 vias 0.114 um, beca
 Clocks
 ~~~~~~
 
-``clk`` enters at the centre of the north edge and is built as one tree for the registers, clock gates and the nine SRAM clock gates. The SRAM clock pins are joined to the register tree after the tree is built, so that the macros are not balanced on a separate tree. The tree builder puts chains of delay buffers in front of the clock gates to balance them, and the wire repeaters that hold the clock slew are added after that, so some gated branches end up late. Once the tree is built, a delay buffer is removed wherever every register under it is later than the median register by more than the buffer's delay and 10 ps. Every SRAM clock is gated by its access enable inside ``mem_2048x39``, because a free-running macro clock draws about 3 mW by its Liberty model. ``ring_clk`` has its own tree in the north strip for the ring node and the ring side of the handshake. Clock-pin slew is held to 60 ps at the typical corner. The port budgets count from the mean clock arrival of all registers, so the ECO after routing puts BUFx12 steps in front of port registers that are early against that mean and moves late ones to a net near it.
+``clk`` enters at the centre of the north edge and is built as one tree for the registers, clock gates and the nine SRAM clock gates. The SRAM clock pins are joined to the register tree after the tree is built, so that the macros are not balanced on a separate tree. The tree builder puts chains of delay buffers in front of the clock gates to balance them, and the wire repeaters that hold the clock slew are added after that, so some gated branches end up late. Once the tree is built, a delay buffer is removed wherever every register under it is later than the median register by more than the buffer's delay and 10 ps. Every SRAM clock is gated by its access enable inside ``mem_2048x39``, because a free-running macro clock draws about 3 mW by its Liberty model. ``ring_clk`` has its own tree in the north strip for the ring node and the ring side of the handshake. Clock-pin slew is held to 60 ps at the typical corner. The port budgets count from the mean clock arrival of all registers, so the ECO after routing puts BUFx12 steps in front of port registers that are early against that mean and moves late ones to a net near it. On the extracted wires of the ECO's route, the hold stage gives a port register still more than 30 ps early BUFx2 steps of its own. It also delays the clock of a register that captures a path short of setup by one or more BUFx2, where the paths that the register launches have the slack to spare.
 
 Scan
 ~~~~
