@@ -26,7 +26,7 @@ Hand-off views
    * - ``mudet_func.sdc``, ``mudet_shift.sdc``
      - the block's constraints by mode
 
-The views of the last build come from the routed layout after the ECO and hold stages. The block is not signed off (see the README's status), so they serve trial integration only. The Liberty views rest on the SRAM's typical-only model, so their SRAM arcs are estimates.
+The views come from the routed layout after the ECO and hold stages. The layout of commit c5c4f05 passed sign-off with thin margins (6.2 ps of setup and 7.3 ps of hold at SS), so views built from any other layout must pass sign-off again before they are used. The Liberty views rest on the SRAM's typical-only model, so their SRAM arcs are estimates.
 
 Clocks and resets
 -----------------

@@ -434,3 +434,11 @@ synthesis, macros aside.
      - not read
      - 0
      - 18,099
+   * - hold stage of c5c4f05 on the ECO database of c6ab4da, ``make signoff``, seventh whole ``signoff run``, ``SIGNOFF PASS`` (see *Sign-off of the layout of c5c4f05*)
+     - GDS, sign-off
+     - +6.2
+     - 0.0
+     - +7.3
+     - not read
+     - 0
+     - 18,099

@@ -5,43 +5,41 @@ mudet is the uplink MU-MIMO detector of a Wi-Fi 6 access-point baseband. It take
 
 ![routed layout](runs/final_layout.png)
 
-The picture is the routed layout of commit 1b22ead (SRAM row on the south edge, register file region over the middle channel).
+The picture is the routed layout of commit c5c4f05 (SRAM row on the south edge, register file region over the middle channel).
 
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [runs](runs/README.rst).
 
 Status
 ------
 
-The design is not signed off. The RTL was frozen at commit c9edc36 and changed twice since: at commit 4a0f401, where four arrays became packed so that synthesis keeps their flip-flop names, and at commit 77c5ad4, where registered bits that are constant through a port of another module are masked or narrowed, because hierarchical synthesis kept them as flip-flops without reset and the random runs of the rtl comparison found 104 differences from them. Commit 4a77df7 gives the east lanes a placement region beside the register file, since the free placer put every lane of the new netlist west of it. The outline is fixed. The flow runs to GDS. Once the clock tree is built, the delay buffers over branches whose registers are all late are removed (commit c6ab4da). After detailed routing an ECO on the routed database (`make eco`) aligns the port registers' clocks to the mean clock arrival, repairs slew, setup and hold on extracted parasitics and routes again, and a hold stage (`make hold`) swaps the cells of paths short of setup to their SLVT twins, which keeps every wire, and puts buffers in front of far loads over the slew limit and of data pins short of hold, routed in place (commit 667f5f2).
+The layout of commit c5c4f05 is signed off: `make signoff` gave `SIGNOFF PASS mudet: 28 passed` with the sign-off configuration of commit 3199b26, and the project's own scripts passed (runs/capture_clocks_and_port_registers.rst). That run reran the hold stage, the final stages, the views and the checks, and took the earlier stages from the build cache, whose keys hash the content of their inputs. It was not a rebuild from a clean checkout, which last ran to its end at commit 8131aaf (runs/clean_checkout_8131aaf.rst). The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending keeps one row, `planned_cells`, because the locked planned size of 100,000 cells is twice the requirements' estimate of about 50,000 placed cells, and the design has about three times that estimate.
 
-The last whole sign-off ran on the layout of commit 1b22ead: synthesis and placement at 78ed66a, the clock tree and both routes at c6ab4da, and the ECO and hold stage of 667f5f2 (runs/capture_clocks_and_port_registers.rst). Its verdict was `SIGNOFF FAIL` with 25 checks passed. Electrical failed only because its pending row had nothing left under it, and the row is now removed. Slack and clocks stay open in signoff/pending. Setup at SS in function mode misses by 22.6 ps on 4 endpoints. The worst is a lane operand path whose hold buffer was placed 26 um from its data pin, and the other three are detector registers (`u_det/rotate_re`) clocked about 65 ps before their launch registers on a path that is already all SLVT. The port skew is 59.4 ps at SS and 45.8 ps at TT against 44.65 ps, from five `u_track/slope_sum[1]` registers that drive scan outputs in function mode. Hold, slew and clock-pin slew pass at every corner in both modes, and so do IR drop, DRC and LVS. An earlier whole sign-off ran from a clean clone at commit 8131aaf (runs/clean_checkout_8131aaf.rst).
-
-Commit c5c4f05 adds three steps to the hold stage on the extracted wires: one or more BUFx2 in front of the clock pin of a register that captures a path short of setup while its own outputs have slack, BUFx2 steps for port registers still more than 30 ps early, and SLVT swaps in a session of its own after the routing in place. Its build and sign-off had not finished when this status was written, so the table below gives the layout of 1b22ead.
+The RTL was frozen at commit c9edc36 and changed twice since: at commit 4a0f401, where four arrays became packed so that synthesis keeps their flip-flop names, and at commit 77c5ad4, where registered bits that are constant through a port of another module are masked or narrowed, because hierarchical synthesis kept them as flip-flops without reset and the random runs of the rtl comparison found 104 differences from them. Commit 4a77df7 gives the east lanes a placement region beside the register file. The outline is fixed. Once the clock tree is built, the delay buffers over branches whose registers are all late are removed (commit c6ab4da). After detailed routing an ECO on the routed database (`make eco`) aligns the port registers' clocks to the mean clock arrival, repairs slew, setup and hold on extracted parasitics and routes again. A hold stage (`make hold`) then works on the extracted wires: it swaps the cells of paths short of setup to their SLVT twins, which keeps every wire, delays the clocks of registers that capture paths still short and of port registers still early with BUFx2 steps, puts buffers in front of far loads over the slew limit and of data pins short of hold, routes them in place, and swaps once more on the extracted result (commits 667f5f2 and c5c4f05).
 
 Targets against measured results
 --------------------------------
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_tone_cycles`) | sign-off function checks, commit 77c5ad4 |
-| latency | first LLR of a symbol at most 48 cycles after its last tone | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) | sign-off function checks, commit 77c5ad4 |
-| results | bit-exact against the model | every LLR word of the nine runs matches | sign-off bench, commit 77c5ad4 |
-| main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS -22.6 ps at SS in function mode, 4 endpoints missing by 63.9 ps in all (routed, extracted); +742.2 ps in shift mode | `signoff run`, layout of 1b22ead |
-| hold | met at SS and FF | +7.2 ps at SS, +9.5 ps at TT, +9.5 ps at FF, in both modes | `signoff run`, layout of 1b22ead |
-| size | about 50,000 placed cells | 140,492 placed cells (147,542 after synthesis) at LANES = 3, about three times the estimate; 180,673 in the final layout, with the clock tree and repair buffers | `make place`, commit 4a77df7; `make check-final`, layout of 1b22ead |
-| SLVT share | at most 35% of cells | 20.2% placed, 16.7% in the final layout | `make place` floorplan check, commit 4a77df7; `make check-final`, layout of 1b22ead |
-| starting utilization | 52% | 51.8% synthesized, 53.0% placed, 56.5% in the final layout | floorplan checks, commit 4a77df7 and layout of 1b22ead |
+| throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_tone_cycles`) | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
+| latency | first LLR of a symbol at most 48 cycles after its last tone | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
+| results | bit-exact against the model | every LLR word of the nine runs matches | `signoff run` bench, commit c5c4f05 (RTL of 77c5ad4) |
+| main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +6.2 ps at SS in function mode (routed, extracted); +742.2 ps in shift mode | `signoff run`, layout of c5c4f05 |
+| hold | met at SS and FF | +7.3 ps at SS, +9.5 ps at TT, +9.5 ps at FF, in both modes | `signoff run`, layout of c5c4f05 |
+| size | about 50,000 placed cells | 140,492 placed cells (147,542 after synthesis) at LANES = 3, about three times the estimate; 180,705 in the final layout, with the clock tree and repair buffers | `make place`, commit 4a77df7; `make check-final`, layout of c5c4f05 |
+| SLVT share | at most 35% of cells | 20.2% placed, 16.7% in the final layout | `make place` floorplan check, commit 4a77df7; `make check-final`, layout of c5c4f05 |
+| starting utilization | 52% | 51.8% synthesized, 53.0% placed, 56.5% in the final layout | floorplan checks, commit 4a77df7 and layout of c5c4f05 |
 | outline | about 1.3:1, wide east-west, macros unrotated | die 353.5 x 273.2 (1.29 : 1) um; SRAMs MY and R0 in one row | floorplan check, commit 4a77df7 |
 | edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | floorplan check, commit 4a77df7 |
-| scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,111 or 2,112 `clk` flops and one of 127 `ring_clk` flops | `make test-scan`, layout of 1b22ead |
-| reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit 1b22ead |
-| mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 20 of 20 | sign-off function checks, commit 77c5ad4 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off function checks, commit 77c5ad4 |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.64% on VDD, 1.59% on VSS, at 55.7 mW on the workload (estimates: SRAM power from its typical model) | `signoff run`, layout of 1b22ead |
-| slew | 320 ps data, 60 ps clock at TT | data 319.4 ps at worst (SS, `u_seq/u_r11_round`), none over; clock pins 50.6 ps at worst at TT, none of 14,908 over | `signoff run`, layout of 1b22ead |
-| clock skew at port registers | within the port skew limit of sign-off (44.65 ps) | 59.4 ps at SS, 45.8 ps at TT, 38.9 ps at FF, 5 of 257 registers over at SS and TT; tone and LLR port registers spread over 47.2 and 36.4 ps at SS | `signoff run` and `make report-port-clocks`, layout of 1b22ead |
-| DRC and LVS | no class of error beyond a stock block's | no DRC marker outside the classes that stock blocks break; LVS matches, no shorts or opens | `signoff run`, layout of 1b22ead |
-| register file | one placement region abutting the lanes; single-cycle read paths without exceptions | one inclusive region, with lane 0 within 5 um of its west edge and lane 2 in a region against its east edge, no exception in the SDC; all 6,398 cells inside the region in the final layout | floorplan check, commit 4a77df7; `make check-final`, layout of 1b22ead |
+| scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,111 or 2,112 `clk` flops and one of 127 `ring_clk` flops | `make test-scan`, layout of c5c4f05 |
+| reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit c5c4f05 |
+| mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 20 of 20 | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.64% on VDD, 1.59% on VSS, at 55.8 mW on the workload (estimates: SRAM power from its typical model) | `signoff run`, layout of c5c4f05 |
+| slew | 320 ps data, 60 ps clock at TT | data 319.4 ps at worst (SS, `u_seq/u_r11_round`), none over; clock pins 50.6 ps at worst at TT, none of 14,908 over | `signoff run`, layout of c5c4f05 |
+| clock skew at port registers | within the port skew limit of sign-off (44.65 ps) | 38.0 ps at SS, 24.1 ps at TT, 18.9 ps at FF, none of 257 registers over; tone and LLR port registers spread over 41.3 and 36.3 ps at SS | `signoff run` and `make report-port-clocks`, layout of c5c4f05 |
+| DRC and LVS | no class of error beyond a stock block's | no DRC marker outside the classes that stock blocks break; LVS matches, no shorts or opens | `signoff run`, layout of c5c4f05 |
+| register file | one placement region abutting the lanes; single-cycle read paths without exceptions | one inclusive region, with lane 0 within 5 um of its west edge and lane 2 in a region against its east edge, no exception in the SDC; all 6,398 cells inside the region in the final layout | floorplan check, commit 4a77df7; `make check-final`, layout of c5c4f05 |
 
 Figures that rest on the SRAM's timing or power come from its typical-only model and are estimates.
 
@@ -64,4 +62,4 @@ Use
 | `make flow` | the whole flow to GDS, the ECO and hold stages included, and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | the flow, the project's own scripts and the sign-off command, which writes its figures to runs/signoff.csv (`SIGNOFF_CORES` sets its cores) |
 
-Every result goes under `build/`, which is not committed, and a stage of the flow reruns only when the content of its inputs changes. `make ci` took 35 minutes on 4 threads from a clean clone of commit 78ed66a's tree, with an empty home folder and a sign-off run on the other cores, and passed.
+Every result goes under `build/`, which is not committed, and a stage of the flow reruns only when the content of its inputs changes. `make ci` (through `.ci/run`) took 32 minutes on 4 threads from a clean clone of commit 3199b26, with an empty home folder and a sign-off run on the other cores, and passed.
