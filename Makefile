@@ -50,10 +50,10 @@ check-floorplan:
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef)
 
-# placed layout, cell outlines only
+# placed layout
 place-picture: place
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$(FLOW_WORK)/3_place.def openroad -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl
-	PICTURE_DEF=$(FLOW_WORK)/3_place.def PICTURE_PNG=$(FLOW_WORK)/place_layout.png PICTURE_LAYERS=OUTLINE \
+	PICTURE_DEF=$(FLOW_WORK)/3_place.def PICTURE_PNG=$(FLOW_WORK)/place_layout.png \
 	PICTURE_LEFS="$(PICTURE_LEFS)" python3 flow/picture.py
 
 # global-route congestion over the macro row
@@ -122,7 +122,7 @@ SIGNOFF_CORES ?= $(NUM_CORES)
 SIGNOFF := signoff run signoff/mudet.toml -j $(SIGNOFF_CORES)
 SIGNOFF_OUT := build/signoff
 
-.PHONY: ci test test-bench test-unit test-lanes test-xreset test-scan-placed test-scan check-final report-port-clocks signoff-function signoff-early signoff
+.PHONY: ci ci-function ci-layout signoff-goals test test-bench test-unit test-lanes test-xreset test-scan-placed test-scan check-final report-port-clocks signoff-function signoff-early signoff
 
 test: test-bench test-unit test-lanes test-xreset
 
@@ -160,12 +160,30 @@ report-port-clocks: final
 	done
 
 signoff-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 signoff-early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early
 
-ci: signoff-function test-xreset test-lanes signoff-early test-scan-placed
+# the goals need the bench figures and the die area in one run, so the bench runs again
+# there, on the placed database
+signoff-goals: place
+	$(SIGNOFF) --only bench,placement,goals -D odb=build/flow/results/asap7/mudet/base/3_place.odb --out $(SIGNOFF_OUT)/goals
+
+# the function checks run beside synthesis and placement, each part at its own fixed
+# thread count
+CI_FUNCTION_CORES := 6
+CI_LAYOUT_CORES := 8
+
+ci:
+	$(MAKE) --no-print-directory -j2 -Oline ci-function ci-layout
+	$(MAKE) --no-print-directory signoff-goals NUM_CORES=$(CI_LAYOUT_CORES) SIGNOFF_CORES=$(CI_FUNCTION_CORES)
+
+ci-function:
+	$(MAKE) --no-print-directory signoff-function test-xreset test-lanes SIGNOFF_CORES=$(CI_FUNCTION_CORES)
+
+ci-layout:
+	$(MAKE) --no-print-directory signoff-early test-scan-placed NUM_CORES=$(CI_LAYOUT_CORES) SIGNOFF_CORES=$(CI_LAYOUT_CORES)
 
 # the project's own scripts run first, because the command exits with an error while any
 # check fails that is not on the pending list. The command writes its figures to

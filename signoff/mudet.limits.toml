@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 150000
 
 [limits]
 ir_drop_pct = 3
@@ -74,3 +74,7 @@ max = 7.0
 [[goal]]
 figure = "bench_max_first_llr_cycles"
 max = 48
+
+[[goal]]
+figure = "die_area_um2"
+max = 96577

@@ -2,9 +2,13 @@ include = "signoff/mudet.limits.toml"
 design = "design.json"
 patience = 4
 
+# the judged database; CI sets it to the placed one
+[vars]
+odb = "build/flow/results/asap7/mudet/hold/6_final.odb"
+
 [files]
 synth = "build/flow/results/asap7/mudet/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mudet/hold/6_final.odb"
+odb = "$odb"
 gds = "build/flow/results/asap7/mudet/hold/6_final.gds"
 
 [[mode]]
