@@ -3,8 +3,8 @@
 The values are a stand-in. The project holds no copy of the HE-LTF 4x
 sequence of IEEE 802.11ax, so the table is filled from the scrambler
 sequence x^7 + x^4 + 1 (all-ones start, period 127), a 1 output giving -1.
-The size and timing of the table do not depend on its contents, and the
-real sequence replaces this one without any other change.
+The logic depth of the table does not depend on its contents, but its cell
+count does, so the real sequence needs synthesis and sign-off again.
 """
 
 BINS = 2048

@@ -442,3 +442,11 @@ synthesis, macros aside.
      - not read
      - 0
      - 18,099
+
+Runs outside the flow
+---------------------
+
+The LTF sign table was synthesized alone with its stand-in content and with three random
+contents, to test whether its size and timing depend on the content (see *LTF sign table
+against its content*). The depth stays at 11 cells, and random contents take up to 10% more
+cells.
