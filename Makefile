@@ -26,11 +26,11 @@ if [ -f $(STAMPS)/$(1).key ] && [ "$$key" = "$$(cat $(STAMPS)/$(1).key)" ]; then
   echo "$(1): inputs unchanged"; \
 else \
   rm -f $(STAMPS)/$(1).key; \
-  $(ORFS) $(4) $(if $(5),&& $(5)) && echo "$$key" > $(STAMPS)/$(1).key; \
+  $(if $(4),$(ORFS) $(4) $(if $(5),&& $(5)),$(5)) && echo "$$key" > $(STAMPS)/$(1).key; \
 fi
 endef
 
-.PHONY: flow synth floorplan place check-floorplan place-picture congestion-map final-picture cts grt route eco hold final views
+.PHONY: flow synth floorplan place check-floorplan place-picture congestion-map final-picture cts grt route eco hold final views sdc-views check-sdc-views
 
 flow: final views
 
@@ -103,18 +103,45 @@ final: hold
 	$(call run_stage,final,hold,flow/layer_rc.tcl,$(LAYOUT) FLOW_VARIANT=hold do-finish do-gds)
 
 # hand-off views
-# each Liberty view is written in a session of its own, because with both corners loaded
-# the fast view takes the slow clock-to-output times.
+# each Liberty view is written in a session with one corner loaded, because with both
+# corners loaded the fast view takes the slow clock-to-output times, and is then timed as
+# one instance against the flat layout at its corner. The LEF is written with the SS view.
+VIEW := $(LAYOUT) FLOW_VARIANT=hold CORNERS= run VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(FINAL)/6_final.spef
+VIEW_SS := $(VIEW) CORNER=WC VIEW_LIB=$(VIEWS)/mudet_ss.lib VIEW_LEF=$(VIEWS)/mudet.lef
+VIEW_FF := $(VIEW) CORNER=BC VIEW_LIB=$(VIEWS)/mudet_ff.lib
+
 views: final
 	@mkdir -p $(VIEWS)
-	$(call run_stage,views_ss,final,,$(LAYOUT) FLOW_VARIANT=hold do-generate_abstract CORNERS= CORNER=WC,cp $(FINAL)/mudet_typ.lib $(VIEWS)/mudet_ss.lib)
-	$(call run_stage,views_ff,views_ss,,$(LAYOUT) FLOW_VARIANT=hold do-generate_abstract CORNERS= CORNER=BC,cp $(FINAL)/mudet_typ.lib $(VIEWS)/mudet_ff.lib)
-	cp $(FINAL)/mudet.lef $(VIEWS)/mudet.lef
+	$(call run_stage,views_ss,final,flow/liberty_view.tcl flow/check_liberty_view.tcl flow/port_registers.tcl,$(VIEW_SS) RUN_SCRIPT=$(CURDIR)/flow/liberty_view.tcl RUN_LOG_NAME_STEM=6_view_ss,\
+	  $(ORFS) $(VIEW_SS) RUN_SCRIPT=$(CURDIR)/flow/check_liberty_view.tcl RUN_LOG_NAME_STEM=6_check_view_ss)
+	$(call run_stage,views_ff,views_ss,,$(VIEW_FF) RUN_SCRIPT=$(CURDIR)/flow/liberty_view.tcl RUN_LOG_NAME_STEM=6_view_ff,\
+	  $(ORFS) $(VIEW_FF) VIEW_LEF=$(VIEWS)/mudet.lef RUN_SCRIPT=$(CURDIR)/flow/check_liberty_view.tcl RUN_LOG_NAME_STEM=6_check_view_ff)
+	PIN_ODB=$(FINAL)/6_final.odb PIN_TABLE=$(VIEWS)/mudet_pins.csv openroad -exit -no_init -no_splash -threads 1 flow/pin_table.tcl
 	cp $(FINAL)/6_final.gds $(VIEWS)/mudet.gds
 	cp $(FINAL)/6_final.v $(VIEWS)/mudet.v
 	cp $(FINAL)/6_final.spef $(VIEWS)/mudet.spef
-	cp constraints/func.sdc $(VIEWS)/mudet_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/mudet_shift.sdc
+	$(call run_stage,views_sdc,views_ff,flow/sdc_view.tcl flow/check_sdc_view.tcl constraints/func.sdc constraints/shift.sdc,,$(MAKE) --no-print-directory sdc-views)
+
+# stand-alone SDC views, one for each mode and corner, with each port budget counted from
+# the register clock pin nearest the mean clock arrival at that corner. Each is timed
+# against the original constraints, and after a sign-off run against its figures.
+VIEW_CORNERS := SS:WC FF:BC
+
+sdc-views:
+	for mode in func shift; do for pair in $(VIEW_CORNERS); do \
+	  corner=$${pair%%:*}; lower=$$(echo $$corner | tr A-Z a-z); \
+	  $(ORFS) $(VIEW) CORNER=$${pair##*:} VIEW_MODE=$$mode VIEW_SDC=$(VIEWS)/mudet_$${mode}_$$lower.sdc \
+	    RUN_SCRIPT=$(CURDIR)/flow/sdc_view.tcl RUN_LOG_NAME_STEM=6_sdc_view_$${mode}_$$lower || exit 1; \
+	done; done
+	$(MAKE) --no-print-directory check-sdc-views
+
+check-sdc-views:
+	for mode in func shift; do for corner in SS FF; do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  VIEW_NETLIST=$(VIEWS)/mudet.v VIEW_SPEF=$(VIEWS)/mudet.spef VIEW_SDC=$(VIEWS)/mudet_$${mode}_$$lower.sdc \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	  sta -no_init -no_splash -exit -threads $(NUM_CORES) flow/check_sdc_view.tcl || exit 1; \
+	done; done
 
 # tests and sign-off
 
@@ -190,7 +217,8 @@ ci-layout:
 # runs/signoff.csv.
 signoff: flow
 	$(MAKE) --no-print-directory test-xreset test-scan check-final report-port-clocks
-	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/mudet
+	$(SIGNOFF) --record --out $(SIGNOFF_OUT)/mudet; status=$$?; \
+	$(MAKE) --no-print-directory check-sdc-views SIGNOFF_REPORT=$(SIGNOFF_OUT)/mudet/report.json && exit $$status
 
 # placed timing at SS, grouped by unit
 report-place: place

@@ -1,42 +1,125 @@
 mudet integration notes
 =======================
 
-The SoC places two copies of mudet, one per 160 MHz radio. The copies are the same hard macro, and each is told apart only by its ``ring_id`` strap, which must be tied to a distinct node number and must not change while ``ring_rst_n`` is released. The ring passes through every copy, so the host sees the copies in ring order.
+The SoC places two copies of mudet, one per 160 MHz radio. The copies are the same hard macro, and each is told apart only by its ``ring_id`` strap. The ring passes through every copy, so the host sees the copies in ring order.
 
 Hand-off views
 --------------
 
-``make flow`` writes the views into ``build/views/``:
+``make flow`` writes every view into ``build/views/`` from the final layout. The LEF, the two Liberty views and the pin table are also committed in ``views/``, and sign-off's rebuilt check holds the committed files equal to the ones that each rebuild writes. The committed files were written by ``make views`` of the commit that added ``views/``, on the layout of commit c5c4f05, which passed sign-off, and the flow inputs of that layout are unchanged since. The README names the run that rebuilt them last.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - committed
    * - ``mudet.gds``
      - layout, ASAP7 layer map of the flow
+     - no
    * - ``mudet.lef``
-     - abstract, pins on M4 (west and east) and M5 (north), supplies on M9
+     - abstract, signal pins on M4 (west and east) and M5 (north), supplies on M9, M1 to M9 obstructed over the outline
+     - ``views/mudet.lef``
    * - ``mudet_ss.lib``, ``mudet_ff.lib``
      - timing views at SS and FF, each written in a session with one corner loaded
+     - ``views/``
+   * - ``mudet_pins.csv``
+     - pin table: name, direction, edge, layer and pin centre in um
+     - ``views/mudet_pins.csv``
    * - ``mudet.v``
      - final netlist, with the scan chains stitched
+     - no
    * - ``mudet.spef``
-     - extracted parasitics
-   * - ``mudet_func.sdc``, ``mudet_shift.sdc``
-     - the block's constraints by mode
+     - extracted parasitics of the final layout
+     - no
+   * - ``mudet_func_ss.sdc``, ``mudet_func_ff.sdc``, ``mudet_shift_ss.sdc``, ``mudet_shift_ff.sdc``
+     - stand-alone constraints for each mode and corner
+     - no
 
-The views come from the routed layout after the ECO and hold stages. The layout of commit c5c4f05 passed sign-off with thin margins (6.2 ps of setup and 7.3 ps of hold at SS), so views built from any other layout must pass sign-off again before they are used. The Liberty views rest on the SRAM's typical-only model, so their SRAM arcs are estimates.
+Each view is checked as it is written. Each Liberty view is timed as the one instance of a wrapper and compared, port by port, with the flat timing of the final layout at its corner. Setup and hold on ``tone_*`` and ``ring_in_*``, clock-to-output on ``llr_*`` and ``ring_out_*`` and the clock insertion of ``clk`` and ``ring_clk`` must agree within 2 ps or 1%. On the layout of c5c4f05 the largest differences were 3.6 ps on ``llr_*`` at SS (limit 7.7 ps) and 4.1 ps at FF (limit 4.6 ps). Each SDC view is read by OpenSTA with the views' netlist and SPEF, must give no warning, and must give the setup and hold slack of every port within 1 ps of the original constraints. After a sign-off run the worst setup and hold of each view are also held within 1 ps of the sign-off figures. On the layout of c5c4f05 the four views gave exactly the sign-off figures (setup +6.216 ps and hold +7.254 ps at SS in function mode).
 
-Clocks and resets
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+The block's constraints count each port budget from the mean clock arrival at the port registers of the layout. The SDC views give that arrival as a reference pin, the clock pin of the port register nearest the mean at the view's corner. That register differs between SS and FF, so there is one view per mode and corner.
+
+``write_timing_model`` leaves the derates out, so the Liberty views are nominal. With the 5% OCV of the specification applied on both sides, the flat timing is worse than the view by up to 46 ps of hold and 44 ps of setup on ``tone_*`` at SS (29 and 27 ps at FF) and by up to 26 ps on ``ring_in_*``. The views carry only the late clock-to-output, so hold at the top on ``llr_*`` reads up to 22.6 ps (SS) and 12.2 ps (FF) better than it is. The top must apply its own derate to the block's arcs, or be signed off flat with ``mudet.v`` and ``mudet.spef``.
+
+The views were written without a driving cell on any input. A driving cell counts once more into every arc of its port (25 ps on ASAP7 for the clocks), so each data input keeps only the slew that a BUFx2 would give it, as an input transition. The top drives the pins with its own cells. ``scan_en`` and ``scan_mode`` are held low in function mode, so they have no arcs in the Liberty views.
+
+The SRAM has a typical-only timing model, derated by 10% where it is timed, so every figure on a path through an SRAM is an estimate.
+
+Pin order
+---------
+
+``views/mudet_pins.csv`` gives every signal pin. The west edge carries ``tone_valid``, ``tone_tag``, ``tone_bin`` and ``tone_data`` from south to north on M4, and the east edge ``llr_valid``, ``llr_bin`` and ``llr_data`` likewise, so that the receive path runs west to east across the baseband. The clocks, resets, ring and scan pins are on the north edge on M5, with ``clk`` at its centre. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - 110 inputs
+   * - east
+     - M4
+     - 133 outputs
+   * - north
+     - M5
+     - 52 inputs, 42 outputs
+
+Clocks
+------
+
+``clk`` must be 1.12 GHz (0.893 ns), seven times the sample clock of the FFT, and ``ring_clk`` 100 MHz, asynchronous to it. Both run at 100 MHz in scan shift. The clock insertion inside the block, from its clock pin to the register and SRAM clock pins, is carried in the Liberty views as ``min_clock_tree_path`` and ``max_clock_tree_path``. The figures below are for a rising edge on the layout of c5c4f05.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion, min to max (ps)
+     - port registers, min, mean and max (ps)
+   * - ``clk``
+     - SS
+     - 541.9 to 916.9
+     - ``tone_*`` 650, 668, 689; ``llr_*`` 640, 653, 674
+   * - ``clk``
+     - FF
+     - 325.9 to 538.2
+     - ``tone_*`` 391, 408, 420; ``llr_*`` 390, 399, 411
+   * - ``ring_clk``
+     - SS
+     - 146.8 to 177.2
+     -
+   * - ``ring_clk``
+     - FF
+     - 89.8 to 109.1
+     -
+
+The port budgets count from the mean arrival at the port registers, so the top's tree must deliver ``clk`` to the register that drives ``tone_*`` and to the register that captures ``llr_*`` at the block's clock pin plus that mean, about 660 ps later at SS and 400 ps later at FF. A top tree that balances the block's clock pin against its own registers with no insertion gives away that much of the 400 ps input and 360 ps output budgets. The minimum insertion comes from SRAM clock pins and the maximum from register file entries behind their clock gates, so the spread is internal to the block and needs no action at the top. ``ring_clk`` is slow, and its 5 ns budgets leave room for any insertion.
+
+Resets and straps
 -----------------
 
-``clk`` must be 1.12 GHz (0.893 ns), seven times the sample clock of the FFT, and ``ring_clk`` 100 MHz, asynchronous to it. Both run at 100 MHz in scan shift. The resets are asynchronous and active low, and each is synchronized inside, so the top may drive them from any domain. The interface document gives each reset's minimum length (``rst_n`` 50 ns, ``ring_rst_n`` 30 ns) and what a reset of one domain alone does. ``scan_mode`` must be low in function mode.
+Both resets are asynchronous and active low, and each is synchronized inside, so the top may drive them from any domain. At power-up both must be applied with both clocks running, in any order and with any overlap, for at least these times (the interface document, Resets, gives what a reset of one domain alone does):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - minimum low time
+   * - ``rst_n``
+     - 50 ns (56 ``clk`` cycles)
+   * - ``ring_rst_n``
+     - 30 ns (3 ``ring_clk`` cycles)
+
+``ring_id`` is a 4-bit strap. The two copies must be tied to distinct node numbers, and a strap must not change while ``ring_rst_n`` is high. ``scan_mode`` and ``scan_en`` must be low in function mode.
 
 Port budgets
 ------------
-
-The block's budgets count from the mean clock arrival at its port registers, so the top's clock tree must deliver ``clk`` at the block's clock pin with the latency that the timing views give.
 
 .. list-table::
    :header-rows: 1
@@ -55,14 +138,23 @@ The block's budgets count from the mean clock arrival at its port registers, so 
      - 5 ns
    * - ``scan_*``
      - ``clk`` (chains 0 to 6), ``ring_clk`` (chain 7)
-     - 5 ns in shift mode
+     - 5 ns in shift mode; half a ``clk`` period in function mode
 
-Pin order
----------
-
-The west edge carries ``tone_valid``, ``tone_tag``, ``tone_bin`` and ``tone_data`` from south to north, and the east edge ``llr_valid``, ``llr_bin`` and ``llr_data`` likewise, so the receive path runs west to east across the baseband. The clocks, resets, ring and scan pins are on the north edge, with ``clk`` at its centre. The specification (Floorplan and clocking, Pins) gives the order in full.
+Every input is timed with a BUFx2 driver and every output with a 5 fF load.
 
 Power
 -----
 
-The supplies ``VDD`` and ``VSS`` are pins on M9 straps at a 21.12 um pitch. The block's static IR drop is budgeted at 3% per rail with 1.5 mW for each SRAM, and the top's own drop adds to it, so the top must keep its share of the SoC's drop budget below the rest. Signals use M1 to M7 only, so M8 and M9 above the block are free for the top's grid outside the block's straps.
+The supplies ``VDD`` and ``VSS`` are pins on M9 straps at a 21.12 um pitch. The specification limits the static IR drop to 3% per rail with 1.5 mW for each SRAM, and the drops of the block and the top add. Sign-off measured 1.64% on ``VDD`` and 1.59% on ``VSS`` inside the block at 55.8 mW on the workload (estimates, because the SRAM power comes from its typical model), so the top's grid must keep its own drop to the block's pins below 1.36% of the supply.
+
+Signals inside the block use M1 to M7, and its grid has straps on M5 to M9 over the whole core, with M8 and M9 at a 21.12 um pitch. The LEF therefore obstructs M1 to M9 over the whole outline, and no routing layer is free above the block. Top-level signals go around it, and the top's grid connects to the M9 supply pins.
+
+Open items
+----------
+
+The LTF sign table holds a stand-in sequence, because the project holds no copy of the HE-LTF 4x sequence of IEEE 802.11ax, and the defaults of the pilot table in the register map are stand-ins too. Replacing the sign table means running ``model/ltf.py`` with the real sequence, which rewrites ``rtl/mudet_ltf_table.sv``, and then synthesis, the layout and sign-off again, because the table's cell count depends on its content (runs/ltf_table_content.rst). The pilot table defaults need only new reset values in the configuration registers and the same rebuild.
+
+What is signed off
+------------------
+
+Sign-off covers the block alone: its function on RTL and on the synthesized and final netlists, equivalence, the clock crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics and 5% OCV, the port budgets and the clock skew at the port registers, slew, capacitance and fanout, placement, routing, the power grid and static IR drop, DRC and LVS. Not signed off are the timing of the two copies at the top, the block's Liberty views against its layout beyond the project's own check above, and any figure that rests on the SRAM's typical-only model, which stays an estimate. The README gives the run and commit of the sign-off.

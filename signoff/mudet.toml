@@ -22,6 +22,23 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram7_2048x39"
 
+# hand-off views committed beside the design, written by make views
+[[rebuilt]]
+committed = "views/mudet.lef"
+built = "build/views/mudet.lef"
+
+[[rebuilt]]
+committed = "views/mudet_ss.lib"
+built = "build/views/mudet_ss.lib"
+
+[[rebuilt]]
+committed = "views/mudet_ff.lib"
+built = "build/views/mudet_ff.lib"
+
+[[rebuilt]]
+committed = "views/mudet_pins.csv"
+built = "build/views/mudet_pins.csv"
+
 # chain ends in function mode: half a clk period either side
 [[timing.port]]
 name = "scan_in*"
