@@ -120,7 +120,7 @@ views: final
 	cp $(FINAL)/6_final.gds $(VIEWS)/mudet.gds
 	cp $(FINAL)/6_final.v $(VIEWS)/mudet.v
 	cp $(FINAL)/6_final.spef $(VIEWS)/mudet.spef
-	$(call run_stage,views_sdc,views_ff,flow/sdc_view.tcl flow/check_sdc_view.tcl constraints/func.sdc constraints/shift.sdc,,$(MAKE) --no-print-directory sdc-views)
+	$(call run_stage,views_sdc,views_ff,flow/sdc_view.tcl flow/check_sdc_view.tcl flow/mended_liberty.tcl constraints/func.sdc constraints/shift.sdc,,$(MAKE) --no-print-directory sdc-views)
 
 # stand-alone SDC views, one for each mode and corner, with each port budget counted from
 # the register clock pin nearest the mean clock arrival at that corner. Each is timed

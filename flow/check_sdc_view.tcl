@@ -40,28 +40,7 @@ proc captured {script} {
   return [lsearch -all -inline -nocase [split $output \n] *warning*]
 }
 
-# clock gates held open
-# with the kit's Liberty an ICG whose SE or ENA is held high passes no rising edge, because
-# the condition of the falling-only CLK to GCLK arc is then true and disables the default
-# arc. Shift mode holds SE high, so each SEQ library is read from a copy without it.
-proc read_mended_liberty {library} {
-  if {![string match *_SEQ_* [file tail $library]]} {
-    read_liberty $library
-    return
-  }
-  set channel [open $library]
-  set text [read $channel]
-  close $channel
-  if {![regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-    puts "FAIL: no clock gate arc to mend in $library"
-    exit 1
-  }
-  set channel [file tempfile copy mudet_seq]
-  puts -nonewline $channel $text
-  close $channel
-  read_liberty $copy
-  file delete $copy
-}
+source [file join [file dirname [info script]] mended_liberty.tcl]
 
 # kit and SRAM at one corner
 # the SRAM comes last, so that the session keeps the kit's units of ps and fF.
@@ -74,7 +53,10 @@ foreach flavour {LVT SLVT} {
       puts "FAIL: [llength $files] Liberty files for $group $flavour at $corner"
       exit 1
     }
-    read_mended_liberty [lindex $files 0]
+    if {[catch {read_mended_liberty [lindex $files 0]} message]} {
+      puts "FAIL: $message"
+      exit 1
+    }
   }
 }
 read_liberty [file join $libraries fakeram7_2048x39.lib]

@@ -1,27 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
-# clock gates held open
-# with the kit's Liberty an ICG whose SE or ENA is held high passes no rising edge, because
-# the condition of the falling-only CLK to GCLK arc is then true and disables the default
-# arc. Shift mode holds SE high, so each SEQ library is read from a copy without it.
-proc read_mended_liberty {library} {
-  if {![string match *_SEQ_* [file tail $library]]} {
-    read_liberty $library
-    return
-  }
-  set channel [open $library]
-  set text [read $channel]
-  close $channel
-  if {![regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-    error "no clock gate arc to mend in $library"
-  }
-  set channel [file tempfile copy mudet_seq]
-  puts -nonewline $channel $text
-  close $channel
-  read_liberty $copy
-  file delete $copy
-}
+source [file join [file dirname [info script]] mended_liberty.tcl]
 
 # one corner
 # each corner gets a view of its own, in which the helper picks the register that sign-off

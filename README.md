@@ -5,14 +5,14 @@ mudet is the uplink MU-MIMO detector of a Wi-Fi 6 access-point baseband. It take
 
 ![routed layout](runs/final_layout.png)
 
-The picture is the routed layout of commit c5c4f05 (SRAM row on the south edge, register file region over the middle channel).
+The picture is the routed layout of commit c5c4f05, written by `make final-picture`. Cells are coloured by unit, the nine SRAMs stand in one row on the south edge, the register file and east lane regions are outlined over the middle channels, and the ticks on the edges are the pins (tones west, LLRs east, ring, clocks and scan north).
 
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [runs](runs/README.rst).
 
 Status
 ------
 
-The layout of commit c5c4f05 is signed off: `make signoff` gave `SIGNOFF PASS mudet: 28 passed` with the sign-off configuration of commit 3199b26, and the project's own scripts passed (runs/capture_clocks_and_port_registers.rst). That run reran the hold stage, the final stages, the views and the checks, and took the earlier stages from the build cache, whose keys hash the content of their inputs. It was not a rebuild from a clean checkout, which last ran to its end at commit 8131aaf (runs/clean_checkout_8131aaf.rst). The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending keeps one row, `planned_cells`, because the locked planned size of 100,000 cells is twice the requirements' estimate of about 50,000 placed cells, and the design has about three times that estimate.
+The layout of commit c5c4f05 is signed off: `make signoff` gave `SIGNOFF PASS mudet: 28 passed` with the sign-off configuration of commit 3199b26, and the project's own scripts passed (runs/capture_clocks_and_port_registers.rst). That run reran the hold stage, the final stages, the views and the checks, and took the earlier stages from the build cache, whose keys hash the content of their inputs. A rebuild from a clean checkout, which last ran to its end at commit 8131aaf (runs/clean_checkout_8131aaf.rst), has not yet given that layout again, and release 1.0 waits for it. Synthesis, the floorplan, placement and the clock tree of a clean clone of commit 10afec7 gave databases byte for byte equal to the cached ones. The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending is empty.
 
 The RTL was frozen at commit c9edc36 and changed twice since: at commit 4a0f401, where four arrays became packed so that synthesis keeps their flip-flop names, and at commit 77c5ad4, where registered bits that are constant through a port of another module are masked or narrowed, because hierarchical synthesis kept them as flip-flops without reset and the random runs of the rtl comparison found 104 differences from them. Commit 4a77df7 gives the east lanes a placement region beside the register file. The outline is fixed. Once the clock tree is built, the delay buffers over branches whose registers are all late are removed (commit c6ab4da). After detailed routing an ECO on the routed database (`make eco`) aligns the port registers' clocks to the mean clock arrival, repairs slew, setup and hold on extracted parasitics and routes again. A hold stage (`make hold`) then works on the extracted wires: it swaps the cells of paths short of setup to their SLVT twins, which keeps every wire, delays the clocks of registers that capture paths still short and of port registers still early with BUFx2 steps, puts buffers in front of far loads over the slew limit and of data pins short of hold, routes them in place, and swaps once more on the extracted result (commits 667f5f2 and c5c4f05).
 
@@ -22,14 +22,14 @@ Targets against measured results
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_tone_cycles`) | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
-| latency | first LLR of a symbol at most 48 cycles after its last tone | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
+| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`), the same in every run on RTL and on the synthesized and final netlists (gate-level runs of sign-off, each at three seeds and all ones) | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
 | results | bit-exact against the model | every LLR word of the nine runs matches | `signoff run` bench, commit c5c4f05 (RTL of 77c5ad4) |
 | main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +6.2 ps at SS in function mode (routed, extracted); +742.2 ps in shift mode | `signoff run`, layout of c5c4f05 |
 | hold | met at SS and FF | +7.3 ps at SS, +9.5 ps at TT, +9.5 ps at FF, in both modes | `signoff run`, layout of c5c4f05 |
-| size | about 50,000 placed cells | 140,492 placed cells (147,542 after synthesis) at LANES = 3, about three times the estimate; 180,705 in the final layout, with the clock tree and repair buffers | `make place`, commit 4a77df7; `make check-final`, layout of c5c4f05 |
+| size | about 50,000 placed cells (the requirements' estimate); planned size corrected to 150,000 synthesized cells in the locked limits | 147,533 cells after synthesis (`synth_cells`) and 180,705 in the final layout at LANES = 3, with the clock tree and repair buffers (`placed_cells`) | `signoff run`, commit c5c4f05 |
 | SLVT share | at most 35% of cells | 20.2% placed, 16.7% in the final layout | `make place` floorplan check, commit 4a77df7; `make check-final`, layout of c5c4f05 |
 | starting utilization | 52% | 51.8% synthesized, 53.0% placed, 56.5% in the final layout | floorplan checks, commit 4a77df7 and layout of c5c4f05 |
-| outline | about 1.3:1, wide east-west, macros unrotated | die 353.5 x 273.2 (1.29 : 1) um; SRAMs MY and R0 in one row | floorplan check, commit 4a77df7 |
+| outline | about 1.3:1, wide east-west, macros unrotated; die area at most 96,577 um2, fixed at RTL freeze | die 353.5 x 273.2 um (1.29 : 1), 96,576.2 um2 (`die_area_um2`); SRAMs MY and R0 in one row | `signoff run`, layout of c5c4f05; floorplan check, commit 4a77df7 |
 | edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | floorplan check, commit 4a77df7 |
 | scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,111 or 2,112 `clk` flops and one of 127 `ring_clk` flops | `make test-scan`, layout of c5c4f05 |
 | reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit c5c4f05 |
@@ -43,6 +43,15 @@ Targets against measured results
 
 Figures that rest on the SRAM's timing or power come from its typical-only model and are estimates.
 
+Open items
+----------
+
+- The LTF sign table holds a stand-in sequence, because the project holds no copy of the HE-LTF 4x sequence of IEEE 802.11ax, and the pilot table defaults of the register map are stand-ins. Before tape-out both must be replaced, and the block synthesized, laid out and signed off again, because a new table is a new run: random contents of the sign table take up to 10% more cells than the stand-in at the same depth of 11 cells (runs/ltf_table_content.rst).
+- Two mutants of the sign-off draw survive: `read_bin >= ranges[r].first` stuck at 1 in `u_det.in_unit`, because a legal configuration never reads below the first bin of range 0, and bit 9 of the default gain arm in `u_det.u_scale`, because that arm is only taken for a user that is off and its gain reaches no output. doc/verification.rst gives the cases.
+- Estimates, because they rest on the SRAM's typical-only model: every timing figure on a path through an SRAM, the power of 55.8 mW, the IR drop and the SRAM arcs of the Liberty views.
+- The thinnest margins of the signed-off layout: setup +6.2 ps at SS (`u_seq/read_address[25]` to an operand register of lane 2), hold +7.3 ps at SS, data slew 319.4 ps against 320 ps on the nets of `u_seq/u_r11_round`, port register skew 38.0 ps against 44.65 ps at SS, and the check of the FF Liberty view on `llr_*`, 4.1 ps against its 4.6 ps limit.
+- The Liberty views are nominal, without OCV, and carry only the late clock-to-output (doc/integration.rst, Limits of the views).
+
 Tools
 -----
 
@@ -53,13 +62,13 @@ Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of lock, design, bench, coverage, mutants and the throughput and latency goals, the four-state reset check, the workload at LANES = 4 and 6, synthesis and placement with the floorplan check, the early sign-off on the placed database and the scan flush |
+| `make ci` | the test command: sign-off checks of lock, design, bench, coverage and mutants, the four-state reset check and the workload at LANES = 4 and 6, beside synthesis and placement with the floorplan check, the early sign-off on the placed database and the scan flush; then the goals (throughput, latency and die area) on the bench and the placed database |
 | `make test-bench` | the nine bench runs on RTL, with a closing line of passes and failures |
 | `make test-unit` | unit tests of the front end, the reciprocal square root, the wrappers, the ring and the back end |
 | `make place`, `make report-place` | synthesis, floorplan and placement; the placed timing by unit |
 | `make eco` | the ECO on the routed database: extraction, port register clocks aligned to the mean clock arrival, slew, setup and hold repair, a buffer for the far loads of each net over the slew limit, and routing again |
 | `make hold` | on the extracted ECO database, the cells of paths short of setup swapped to their SLVT twins, which keeps every wire, later clocks for the registers that capture the paths still short and for port registers still early, buffers for far loads over the slew limit and in front of the data pins short of hold, routed in place, and SLVT swaps again on the extracted result |
-| `make flow` | the whole flow to GDS, the ECO and hold stages included, and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/views/` |
+| `make flow` | the whole flow to GDS, the ECO and hold stages included, and the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC for each mode and corner, and the pin table, each Liberty and SDC view checked against the layout's own timing |
 | `make signoff` | the flow, the project's own scripts and the sign-off command, which writes its figures to runs/signoff.csv (`SIGNOFF_CORES` sets its cores) |
 
 Every result goes under `build/`, which is not committed, and a stage of the flow reruns only when the content of its inputs changes. `make ci` (through `.ci/run`) took 32 minutes on 4 threads from a clean clone of commit 3199b26, with an empty home folder and a sign-off run on the other cores, and passed.
