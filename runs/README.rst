@@ -450,3 +450,8 @@ The LTF sign table was synthesized alone with its stand-in content and with thre
 contents, to test whether its size and timing depend on the content (see *LTF sign table
 against its content*). The depth stays at 11 cells, and random contents take up to 10% more
 cells.
+
+The hand-off views were written from the signed-off layout of c5c4f05 and checked against
+its own timing: the Liberty views within 2 ps or 1% of the flat timing at each port, the
+stand-alone SDC views within 0.03 ps of the original constraints and equal to the sign-off
+figures (see *Hand-off views of the layout of c5c4f05*).
