@@ -442,6 +442,14 @@ synthesis, macros aside.
      - not read
      - 0
      - 18,099
+   * - detailed route of a clean clone of 10afec7, ``make route`` (see *Clean-checkout reproduction of the signed-off layout to the detailed route*); databases equal to the cached detailed route of c6ab4da
+     - detailed route
+     - -42.8
+     - -0.84
+     - -39.9
+     - 0
+     - 0
+     - 18,099
 
 Runs outside the flow
 ---------------------
