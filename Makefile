@@ -197,20 +197,20 @@ signoff-early: place
 signoff-goals: place
 	$(SIGNOFF) --only bench,placement,goals -D odb=build/flow/results/asap7/mudet/base/3_place.odb --out $(SIGNOFF_OUT)/goals
 
-# the function checks run beside synthesis and placement, each part at its own fixed
-# thread count
+# the function checks run beside synthesis and placement, and the checks of the placed
+# database beside each other, each part at its own fixed thread count
 CI_FUNCTION_CORES := 6
 CI_LAYOUT_CORES := 8
 
 ci:
 	$(MAKE) --no-print-directory -j2 -Oline ci-function ci-layout
-	$(MAKE) --no-print-directory signoff-goals NUM_CORES=$(CI_LAYOUT_CORES) SIGNOFF_CORES=$(CI_FUNCTION_CORES)
 
 ci-function:
 	$(MAKE) --no-print-directory signoff-function test-xreset test-lanes SIGNOFF_CORES=$(CI_FUNCTION_CORES)
 
 ci-layout:
-	$(MAKE) --no-print-directory signoff-early test-scan-placed NUM_CORES=$(CI_LAYOUT_CORES) SIGNOFF_CORES=$(CI_LAYOUT_CORES)
+	$(MAKE) --no-print-directory place NUM_CORES=$(CI_LAYOUT_CORES)
+	$(MAKE) --no-print-directory -j3 -Oline signoff-early test-scan-placed signoff-goals NUM_CORES=$(CI_LAYOUT_CORES) SIGNOFF_CORES=$(CI_FUNCTION_CORES)
 
 # the project's own scripts run first, because the command exits with an error while any
 # check fails that is not on the pending list. The command writes its figures to
