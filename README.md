@@ -12,7 +12,7 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integ
 Status
 ------
 
-The layout of commit c5c4f05 is signed off: `make signoff` gave `SIGNOFF PASS mudet: 28 passed` with the sign-off configuration of commit 3199b26, and the project's own scripts passed (runs/capture_clocks_and_port_registers.rst). That run reran the hold stage, the final stages, the views and the checks, and took the earlier stages from the build cache, whose keys hash the content of their inputs. A rebuild from a clean checkout, which last ran to its end at commit 8131aaf (runs/clean_checkout_8131aaf.rst), has not yet given that layout again, and release 1.0 waits for it. Synthesis, the floorplan, placement and the clock tree of a clean clone of commit 10afec7 gave databases byte for byte equal to the cached ones. The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending is empty.
+The layout of commit c5c4f05 is signed off: `make signoff` gave `SIGNOFF PASS mudet: 28 passed` with the sign-off configuration of commit 3199b26, and the project's own scripts passed (runs/capture_clocks_and_port_registers.rst). That run reran the hold stage, the final stages, the views and the checks, and took the earlier stages from the build cache, whose keys hash the content of their inputs. A rebuild from a clean checkout, which last ran to its end at commit 8131aaf (runs/clean_checkout_8131aaf.rst), has not yet given that layout again, and release 1.0 waits for it. A clean clone of commit 10afec7 gave the cached databases of synthesis, the floorplan, placement, the clock tree and the detailed route byte for byte (runs/clean_checkout_reproduction.rst). The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending is empty.
 
 The RTL was frozen at commit c9edc36 and changed twice since: at commit 4a0f401, where four arrays became packed so that synthesis keeps their flip-flop names, and at commit 77c5ad4, where registered bits that are constant through a port of another module are masked or narrowed, because hierarchical synthesis kept them as flip-flops without reset and the random runs of the rtl comparison found 104 differences from them. Commit 4a77df7 gives the east lanes a placement region beside the register file. The outline is fixed. Once the clock tree is built, the delay buffers over branches whose registers are all late are removed (commit c6ab4da). After detailed routing an ECO on the routed database (`make eco`) aligns the port registers' clocks to the mean clock arrival, repairs slew, setup and hold on extracted parasitics and routes again. A hold stage (`make hold`) then works on the extracted wires: it swaps the cells of paths short of setup to their SLVT twins, which keeps every wire, delays the clocks of registers that capture paths still short and of port registers still early with BUFx2 steps, puts buffers in front of far loads over the slew limit and of data pins short of hold, routes them in place, and swaps once more on the extracted result (commits 667f5f2 and c5c4f05).
 
@@ -71,4 +71,4 @@ Use
 | `make flow` | the whole flow to GDS, the ECO and hold stages included, and the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC for each mode and corner, and the pin table, each Liberty and SDC view checked against the layout's own timing |
 | `make signoff` | the flow, the project's own scripts and the sign-off command, which writes its figures to runs/signoff.csv (`SIGNOFF_CORES` sets its cores) |
 
-Every result goes under `build/`, which is not committed, and a stage of the flow reruns only when the content of its inputs changes. `make ci` (through `.ci/run`) took 32 minutes on 4 threads from a clean clone of commit 3199b26, with an empty home folder and a sign-off run on the other cores, and passed.
+Every result goes under `build/`, which is not committed, and a stage of the flow reruns only when the content of its inputs changes. `make ci` (through `.ci/run`) runs its function checks on 6 threads beside synthesis and placement on 8, and then the three checks of the placed database side by side. From a clean clone of commit fb7311a, with an empty home folder and a global route of the flow running on two more cores, it took 19.9 minutes (1,195 s) and passed.
