@@ -50,6 +50,7 @@ Open items
 - Two mutants of the sign-off draw survive: `read_bin >= ranges[r].first` stuck at 1 in `u_det.in_unit`, because a legal configuration never reads below the first bin of range 0, and bit 9 of the default gain arm in `u_det.u_scale`, because that arm is only taken for a user that is off and its gain reaches no output. doc/verification.rst gives the cases.
 - Estimates, because they rest on the SRAM's typical-only model: every timing figure on a path through an SRAM, the power of 55.8 mW, the IR drop and the SRAM arcs of the Liberty views.
 - The thinnest margins of the signed-off layout: setup +6.2 ps at SS (`u_seq/read_address[25]` to an operand register of lane 2), hold +7.3 ps at SS, data slew 319.4 ps against 320 ps on the nets of `u_seq/u_r11_round`, port register skew 38.0 ps against 44.65 ps at SS, and the check of the FF Liberty view on `llr_*`, 4.1 ps against its 4.6 ps limit.
+- The data slew margin of 0.6 ps is on nets that never switch. Inside `u_seq/u_r11_round`, a rounder with a constant shift, an inverter of a tie cell (`_1348_`, INVx2) drives 55 loads, and its own output slew is 271 ps of the 319.4 ps. Placement removes the buffers that gave each constant load its own tie cell, and the ECO's design repair leaves nets with a constant driver alone, so only the far-load step acts on them, and only down to the limit. Folding such gates into tie cells and splitting the tie fanout again in the ECO would leave 259 ps on a net that switches, by a reading of the final layout. That change was not tried.
 - The Liberty views are nominal, without OCV, and carry only the late clock-to-output (doc/integration.rst, Limits of the views).
 
 Tools
