@@ -29,7 +29,7 @@ The signed-off layout of c5c4f05 took synthesis to the ECO from the build cache,
    * - global route
      - ``5_1_grt.odb``
      - differs, see below
-     - not compared
+     - differs, same DEF and guides
    * - detailed route
      - ``5_2_route.odb``, ``5_route.odb``
      - equal
