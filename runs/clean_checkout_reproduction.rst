@@ -33,8 +33,12 @@ The signed-off layout of c5c4f05 took synthesis to the ECO from the build cache,
    * - detailed route
      - ``5_2_route.odb``, ``5_route.odb``
      - equal
-     - not compared
+     - equal
+   * - ECO repair
+     - ``eco/5_4_eco.odb``
+     - not run
+     - equal
 
 The global route database differs in its bytes, but its log is the same as the cached run's line for line, apart from run times and the checkout's path, and the DEF and the route guides written from both databases are equal. Neither database holds the checkout's path. The difference was not traced further, because the detailed route read from each gave the same bytes. The global route took 68 minutes here against 76 in the cache, at the same 200% of one core.
 
-The ECO and hold stages were not run in this comparison. The clean clone of 690e2ce runs them as part of ``make signoff``, and its record gives the comparison of the final layout.
+The clone of 10afec7 stopped after the detailed route. The clone of 690e2ce runs the rest as part of ``make signoff``, and its record gives the comparison of the final layout.
