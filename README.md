@@ -12,7 +12,7 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integ
 Status
 ------
 
-The layout of commit c5c4f05 is signed off: `make signoff` gave `SIGNOFF PASS mudet: 28 passed` with the sign-off configuration of commit 3199b26, and the project's own scripts passed (runs/capture_clocks_and_port_registers.rst). That run reran the hold stage, the final stages, the views and the checks, and took the earlier stages from the build cache, whose keys hash the content of their inputs. A rebuild from a clean checkout, which last ran to its end at commit 8131aaf (runs/clean_checkout_8131aaf.rst), has not yet given that layout again, and release 1.0 waits for it. A clean clone of commit 10afec7 gave the cached databases of synthesis, the floorplan, placement, the clock tree and the detailed route byte for byte, and a clean clone of commit 690e2ce, which runs `make signoff` and then `signoff run --release` as the release run, gave them too, as well as the ECO's repaired database, as far as that run had gone when this README was written (runs/clean_checkout_reproduction.rst). Its sign-off has not run yet. The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending is empty.
+The block is not signed off yet. The layout of commit c5c4f05 passed: `make signoff` gave `SIGNOFF PASS mudet: 28 passed` with the sign-off configuration of commit 3199b26, and the project's own scripts passed (runs/capture_clocks_and_port_registers.rst). That run reran the hold stage, the final stages, the views and the checks, and took the earlier stages from the build cache, whose keys hash the content of their inputs. A design is signed off only by a run that rebuilds it from a clean checkout, and the last such run that reached its end, at commit 8131aaf, missed (runs/clean_checkout_8131aaf.rst). Release 1.0 waits for that run. A clean clone of commit 10afec7 gave the cached databases of synthesis, the floorplan, placement, the clock tree and the detailed route byte for byte, and a clean clone of commit 690e2ce, which runs `make signoff` and then `signoff run --release` as the release run, gave them too, as well as the ECO's repaired database, as far as that run had gone when this README was written (runs/clean_checkout_reproduction.rst). Its sign-off has not run yet. The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending is empty.
 
 The RTL was frozen at commit c9edc36 and changed twice since: at commit 4a0f401, where four arrays became packed so that synthesis keeps their flip-flop names, and at commit 77c5ad4, where registered bits that are constant through a port of another module are masked or narrowed, because hierarchical synthesis kept them as flip-flops without reset and the random runs of the rtl comparison found 104 differences from them. Commit 4a77df7 gives the east lanes a placement region beside the register file. The outline is fixed. Once the clock tree is built, the delay buffers over branches whose registers are all late are removed (commit c6ab4da). After detailed routing an ECO on the routed database (`make eco`) aligns the port registers' clocks to the mean clock arrival, repairs slew, setup and hold on extracted parasitics and routes again. A hold stage (`make hold`) then works on the extracted wires: it swaps the cells of paths short of setup to their SLVT twins, which keeps every wire, delays the clocks of registers that capture paths still short and of port registers still early with BUFx2 steps, puts buffers in front of far loads over the slew limit and of data pins short of hold, routes them in place, and swaps once more on the extracted result (commits 667f5f2 and c5c4f05).
 
@@ -56,7 +56,7 @@ Open items
 Tools
 -----
 
-The project needs the tools installed on its build machine: Yosys (with read_slang built in), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus Verilog, Python 3, and the machine's `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/mudet.toml` is signed off. The project writes no checks of its own that the command makes; its own scripts cover the scan flush, the four-state reset check, the floorplan and scan check in CI, and the targets that the command does not measure.
+The project needs the tools installed on its build machine: Yosys (with read_slang built in), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator, Icarus Verilog, Python 3, and the machine's `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/mudet.toml` is signed off. The project writes no checks of its own that the command makes; its own scripts cover the scan flush, the four-state reset check, the floorplan and scan check in CI, the targets that the command does not measure, and the hand-off views against the layout's own timing, which the command does not judge.
 
 Use
 ---
