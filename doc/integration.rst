@@ -6,7 +6,7 @@ The SoC places two copies of mudet, one per 160 MHz radio. The copies are the sa
 Hand-off views
 --------------
 
-``make flow`` writes every view into ``build/views/`` from the final layout. The LEF, the two Liberty views and the pin table are also committed in ``views/``, and sign-off's rebuilt check holds the committed files equal to the ones that each rebuild writes. The committed files were written by ``make views`` of the commit that added ``views/``, on the layout of commit c5c4f05, which passed sign-off, and the flow inputs of that layout are unchanged since. The README names the run that rebuilt them last.
+``make flow`` writes every view into ``build/views/`` from the final layout. The LEF, the two Liberty views and the pin table are also committed in ``views/``, and sign-off's rebuilt check holds the committed files equal to the ones that each rebuild writes. The committed files were written by ``make views`` of commit d164ad7 on the layout of commit c5c4f05, whose flow inputs are unchanged since (runs/hand_off_views.rst). The files that stay under ``build/views/`` come from the ``make flow`` of each checkout, and the README names the run that rebuilt the views last.
 
 .. list-table::
    :header-rows: 1
