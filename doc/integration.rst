@@ -6,7 +6,7 @@ The SoC places two copies of mudet, one per 160 MHz radio. The copies are the sa
 Hand-off views
 --------------
 
-``make flow`` writes every view into ``build/views/`` from the final layout. The LEF, the two Liberty views and the pin table are also committed in ``views/``, and sign-off's rebuilt check holds the committed files equal to the ones that each rebuild writes. The committed files were written by ``make views`` of commit d164ad7 on the layout of commit c5c4f05, whose flow inputs are unchanged since (runs/hand_off_views.rst). The files that stay under ``build/views/`` come from the ``make flow`` of each checkout, and the README names the run that rebuilt the views last.
+``make flow`` writes every view into ``build/views/`` from the final layout. The LEF, the two Liberty views and the pin table are also committed in ``views/``, and sign-off's rebuilt check holds the committed files equal to the ones that each rebuild writes. The committed files were written by ``make views`` of commit d164ad7 on the layout of commit c5c4f05 (runs/hand_off_views.rst). The files of release 1.0 come from its release run, a ``make signoff`` of a clean clone of commit 690e2ce, which rebuilt the layout of c5c4f05 byte for byte and wrote the committed files again unchanged (runs/release_1_0.rst). The files that stay under ``build/views/`` come from the ``make flow`` of each checkout.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +73,7 @@ Pin order
 Clocks
 ------
 
-``clk`` must be 1.12 GHz (0.893 ns), seven times the sample clock of the FFT, and ``ring_clk`` 100 MHz, asynchronous to it. Both run at 100 MHz in scan shift. The clock insertion inside the block, from its clock pin to the register and SRAM clock pins, is carried in the Liberty views as ``min_clock_tree_path`` and ``max_clock_tree_path``. The figures below are for a rising edge on the layout of c5c4f05.
+``clk`` must be 1.12 GHz (0.893 ns), seven times the sample clock of the FFT, and ``ring_clk`` 100 MHz, asynchronous to it. Both run at 100 MHz in scan shift. The clock insertion inside the block, from its clock pin to the register and SRAM clock pins, is carried in the Liberty views as ``min_clock_tree_path`` and ``max_clock_tree_path``. The figures below are for a rising edge on the layout of release 1.0, which equals that of c5c4f05.
 
 .. list-table::
    :header-rows: 1

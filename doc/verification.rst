@@ -104,7 +104,7 @@ Figures
 
 Every run that carries LLRs prints D and these two figures. Sign-off reads them from the ``workload`` run and takes the maximum over all runs. ``first_llr_cycles`` is 41 in every run except ``pilot_last`` and ``modulations``, where a pilot on the first tone of a unit makes it 48.
 
-Sign-off's gate-level check runs every bench run on the synthesized and on the final netlist, each from three random start states and from all ones, with the same scoreboard. In the sign-off run of the layout of commit c5c4f05 (RTL of 77c5ad4) every one of these runs passed and printed the same figures as on RTL: D of 41 cycles, ``tone_cycles`` of 7.00, and ``first_llr_cycles`` of 41, or 48 in ``pilot_last`` and ``modulations``. The latency bound therefore holds on both netlists.
+Sign-off's gate-level check runs every bench run on the synthesized and on the final netlist, each from three random start states and from all ones, with the same scoreboard. In the sign-off run of the layout of commit c5c4f05 (RTL of 77c5ad4), and again in the release run of commit 690e2ce, every one of these runs passed and printed the same figures as on RTL: D of 41 cycles, ``tone_cycles`` of 7.00, and ``first_llr_cycles`` of 41, or 48 in ``pilot_last`` and ``modulations``. The latency bound therefore holds on both netlists.
 
 .. list-table::
    :header-rows: 1

@@ -442,12 +442,20 @@ synthesis, macros aside.
      - not read
      - 0
      - 18,099
-   * - detailed route of a clean clone of 10afec7, ``make route`` (see *Clean-checkout reproduction of the signed-off layout to the detailed route*); databases equal to the cached detailed route of c6ab4da
+   * - detailed route of a clean clone of 10afec7, ``make route`` (see *Clean-checkout reproduction of the signed-off layout*); databases equal to the cached detailed route of c6ab4da
      - detailed route
      - -42.8
      - -0.84
      - -39.9
      - 0
+     - 0
+     - 18,099
+   * - release 1.0: clean clone of 690e2ce, ``make signoff`` from an empty build folder, then ``signoff run --release``, both ``SIGNOFF PASS`` (see *Release 1.0: sign-off rebuilt from a clean checkout of 690e2ce*); every database equal to that of c5c4f05
+     - GDS, sign-off, release
+     - +6.2
+     - 0.0
+     - +7.3
+     - not read
      - 0
      - 18,099
 

@@ -5,14 +5,14 @@ mudet is the uplink MU-MIMO detector of a Wi-Fi 6 access-point baseband. It take
 
 ![routed layout](runs/final_layout.png)
 
-The picture is the routed layout of commit c5c4f05, written by `make final-picture`. Cells are coloured by unit, the nine SRAMs stand in one row on the south edge, the register file and east lane regions are outlined over the middle channels, and the ticks on the edges are the pins (tones west, LLRs east, ring, clocks and scan north).
+The picture is the routed layout of release 1.0, which equals that of commit c5c4f05, written by `make final-picture`. Cells are coloured by unit, the nine SRAMs stand in one row on the south edge, the register file and east lane regions are outlined over the middle channels, and the ticks on the edges are the pins (tones west, LLRs east, ring, clocks and scan north).
 
 Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [design review](doc/design_review.rst), [verification](doc/verification.rst), [runs](runs/README.rst).
 
 Status
 ------
 
-The block is not signed off yet. The layout of commit c5c4f05 passed: `make signoff` gave `SIGNOFF PASS mudet: 28 passed` with the sign-off configuration of commit 3199b26, and the project's own scripts passed (runs/capture_clocks_and_port_registers.rst). That run reran the hold stage, the final stages, the views and the checks, and took the earlier stages from the build cache, whose keys hash the content of their inputs. A design is signed off only by a run that rebuilds it from a clean checkout, and the last such run that reached its end, at commit 8131aaf, missed (runs/clean_checkout_8131aaf.rst). Release 1.0 waits for that run. A clean clone of commit 10afec7 gave the cached databases of synthesis, the floorplan, placement, the clock tree and the detailed route byte for byte, and a clean clone of commit 690e2ce, which runs `make signoff` and then `signoff run --release` as the release run, gave them too, as well as the ECO's repaired database, as far as that run had gone when this README was written (runs/clean_checkout_reproduction.rst). Its sign-off has not run yet. The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending is empty.
+Release 1.0 is commit 690e2ce, and the block is signed off. A clean clone of that commit with an empty build folder rebuilt every stage with `make signoff NUM_CORES=8`, in which the project's own scripts passed and sign-off gave `SIGNOFF PASS mudet: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`. `signoff run signoff/mudet.toml --release` on the same build then gave `SIGNOFF PASS mudet: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1_0.rst). These two runs are the release run that the table below cites. The lock check of the first had nothing to compare, because the clone's parent folder held no copy of the locked limits, and passed in the second. The rebuilt layout equals the layout of commit c5c4f05 byte for byte, bar the dates in the GDS and SPEF, so the figures of the earlier sign-off of c5c4f05, which took its stages to the ECO from the build cache, are the same (runs/clean_checkout_reproduction.rst). Commits after 690e2ce change no input of the flow or of sign-off, only the CI targets of the Makefile and the documents. The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending is empty.
 
 The RTL was frozen at commit c9edc36 and changed twice since: at commit 4a0f401, where four arrays became packed so that synthesis keeps their flip-flop names, and at commit 77c5ad4, where registered bits that are constant through a port of another module are masked or narrowed, because hierarchical synthesis kept them as flip-flops without reset and the random runs of the rtl comparison found 104 differences from them. Commit 4a77df7 gives the east lanes a placement region beside the register file. The outline is fixed. Once the clock tree is built, the delay buffers over branches whose registers are all late are removed (commit c6ab4da). After detailed routing an ECO on the routed database (`make eco`) aligns the port registers' clocks to the mean clock arrival, repairs slew, setup and hold on extracted parasitics and routes again. A hold stage (`make hold`) then works on the extracted wires: it swaps the cells of paths short of setup to their SLVT twins, which keeps every wire, delays the clocks of registers that capture paths still short and of port registers still early with BUFx2 steps, puts buffers in front of far loads over the slew limit and of data pins short of hold, routes them in place, and swaps once more on the extracted result (commits 667f5f2 and c5c4f05).
 
@@ -21,25 +21,25 @@ Targets against measured results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_tone_cycles`) | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
-| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`), the same in every run on RTL and on the synthesized and final netlists (gate-level runs of sign-off, each at three seeds and all ones) | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
-| results | bit-exact against the model | every LLR word of the nine runs matches | `signoff run` bench, commit c5c4f05 (RTL of 77c5ad4) |
-| main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +6.2 ps at SS in function mode (routed, extracted); +742.2 ps in shift mode | `signoff run`, layout of c5c4f05 |
-| hold | met at SS and FF | +7.3 ps at SS, +9.5 ps at TT, +9.5 ps at FF, in both modes | `signoff run`, layout of c5c4f05 |
-| size | about 50,000 placed cells (the requirements' estimate); planned size corrected to 150,000 synthesized cells in the locked limits | 147,533 cells after synthesis (`synth_cells`) and 180,705 in the final layout at LANES = 3, with the clock tree and repair buffers (`placed_cells`) | `signoff run`, commit c5c4f05 |
-| SLVT share | at most 35% of cells | 20.2% placed, 16.7% in the final layout | `make place` floorplan check, commit 4a77df7; `make check-final`, layout of c5c4f05 |
-| starting utilization | 52% | 51.8% synthesized, 53.0% placed, 56.5% in the final layout | floorplan checks, commit 4a77df7 and layout of c5c4f05 |
-| outline | about 1.3:1, wide east-west, macros unrotated; die area at most 96,577 um2, fixed at RTL freeze | die 353.5 x 273.2 um (1.29 : 1), 96,576.2 um2 (`die_area_um2`); SRAMs MY and R0 in one row | `signoff run`, layout of c5c4f05; floorplan check, commit 4a77df7 |
+| throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_tone_cycles`) | release run, commit 690e2ce (RTL of 77c5ad4) |
+| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`), the same in every run on RTL and on the synthesized and final netlists (gate-level runs of sign-off, each at three seeds and all ones) | release run, commit 690e2ce (RTL of 77c5ad4) |
+| results | bit-exact against the model | every LLR word of the nine runs matches | release run (bench), commit 690e2ce (RTL of 77c5ad4) |
+| main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +6.2 ps at SS in function mode (routed, extracted); +742.2 ps in shift mode | release run, commit 690e2ce |
+| hold | met at SS and FF | +7.3 ps at SS, +9.5 ps at TT, +9.5 ps at FF, in both modes | release run, commit 690e2ce |
+| size | about 50,000 placed cells (the requirements' estimate); planned size corrected to 150,000 synthesized cells in the locked limits | 147,533 cells after synthesis (`synth_cells`) and 180,705 in the final layout at LANES = 3, with the clock tree and repair buffers (`placed_cells`) | release run, commit 690e2ce |
+| SLVT share | at most 35% of cells | 20.2% placed, 16.7% in the final layout | `make place` floorplan check, commit 4a77df7; `make check-final` of the release run |
+| starting utilization | 52% | 51.8% synthesized, 53.0% placed, 56.5% in the final layout | floorplan checks, commit 4a77df7 and release run |
+| outline | about 1.3:1, wide east-west, macros unrotated; die area at most 96,577 um2, fixed at RTL freeze | die 353.5 x 273.2 um (1.29 : 1), 96,576.2 um2 (`die_area_um2`); SRAMs MY and R0 in one row | release run, commit 690e2ce; floorplan check, commit 4a77df7 |
 | edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | floorplan check, commit 4a77df7 |
-| scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,111 or 2,112 `clk` flops and one of 127 `ring_clk` flops | `make test-scan`, layout of c5c4f05 |
-| reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset`, commit c5c4f05 |
-| mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 20 of 20 | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | `signoff run`, commit c5c4f05 (RTL of 77c5ad4) |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.64% on VDD, 1.59% on VSS, at 55.8 mW on the workload (estimates: SRAM power from its typical model) | `signoff run`, layout of c5c4f05 |
-| slew | 320 ps data, 60 ps clock at TT | data 319.4 ps at worst (SS, `u_seq/u_r11_round`), none over; clock pins 50.6 ps at worst at TT, none of 14,908 over | `signoff run`, layout of c5c4f05 |
-| clock skew at port registers | within the port skew limit of sign-off (44.65 ps) | 38.0 ps at SS, 24.1 ps at TT, 18.9 ps at FF, none of 257 registers over; tone and LLR port registers spread over 41.3 and 36.3 ps at SS | `signoff run` and `make report-port-clocks`, layout of c5c4f05 |
-| DRC and LVS | no class of error beyond a stock block's | no DRC marker outside the classes that stock blocks break; LVS matches, no shorts or opens | `signoff run`, layout of c5c4f05 |
-| register file | one placement region abutting the lanes; single-cycle read paths without exceptions | one inclusive region, with lane 0 within 5 um of its west edge and lane 2 in a region against its east edge, no exception in the SDC; all 6,398 cells inside the region in the final layout | floorplan check, commit 4a77df7; `make check-final`, layout of c5c4f05 |
+| scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,111 or 2,112 `clk` flops and one of 127 `ring_clk` flops | `make test-scan` of the release run, commit 690e2ce |
+| reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset` of the release run, commit 690e2ce |
+| mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 20 of 20 | release run, commit 690e2ce (RTL of 77c5ad4) |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | release run, commit 690e2ce (RTL of 77c5ad4) |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.64% on VDD, 1.59% on VSS, at 55.8 mW on the workload (estimates: SRAM power from its typical model) | release run, commit 690e2ce |
+| slew | 320 ps data, 60 ps clock at TT | data 319.4 ps at worst (SS, `u_seq/u_r11_round`), none over; clock pins 50.6 ps at worst at TT, none of 14,908 over | release run, commit 690e2ce |
+| clock skew at port registers | within the port skew limit of sign-off (44.65 ps) | 38.0 ps at SS, 24.1 ps at TT, 18.9 ps at FF, none of 257 registers over; tone and LLR port registers spread over 41.3 and 36.3 ps at SS | release run and its `make report-port-clocks`, commit 690e2ce |
+| DRC and LVS | no class of error beyond a stock block's | no DRC marker outside the classes that stock blocks break; LVS matches, no shorts or opens | release run, commit 690e2ce |
+| register file | one placement region abutting the lanes; single-cycle read paths without exceptions | one inclusive region, with lane 0 within 5 um of its west edge and lane 2 in a region against its east edge, no exception in the SDC; all 6,398 cells inside the region in the final layout | floorplan check, commit 4a77df7; `make check-final` of the release run |
 
 Figures that rest on the SRAM's timing or power come from its typical-only model and are estimates.
 
