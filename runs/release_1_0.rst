@@ -27,7 +27,7 @@ The run took two sittings on the same clone and build folder, both from commit 6
    * - second, 26 December 08:57 to 14:04
      - synthesis to the detailed route skipped by their keys; the ECO from its start (repair and route), hold stage, final stages and GDS, views, own scripts, ``signoff run``, then ``signoff run --release``
 
-Every database of the rebuild is equal byte for byte to the cached one of c5c4f05, and the GDS and SPEF differ only in the dates that their writers stamp (runs/clean_checkout_reproduction.rst). The views equal the cached ones, and the committed LEF, Liberty views and pin table equal the rebuilt ones, which the rebuilt check confirmed. So the committed files alone give the signed-off layout, and no cause of a difference was left to find.
+Every database of the rebuild is equal byte for byte to the cached one of c5c4f05, except the global route's, which differs in its bytes but writes the same DEF and route guides, and the GDS and SPEF differ only in the dates that their writers stamp (runs/clean_checkout_reproduction.rst). The views equal the cached ones, the GDS and SPEF apart from their dates, and the committed LEF, Liberty views and pin table equal the rebuilt ones, which the rebuilt check confirmed. So the committed files alone give the signed-off layout, and no cause of a difference was left to find.
 
 Figures
 -------
