@@ -19,9 +19,11 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 # a stage reruns when the hash of its inputs, and of the stage before it, changes. File
 # dates and the checkout's own path are left out, so that a copied build folder is reused.
+# The thread count is part of the key, because the threaded steps of placement and routing
+# are only known to repeat at the same count.
 define run_stage
 @mkdir -p $(STAMPS)
-@key=$$( { cat $(STAMPS)/$(2).key 2>/dev/null; cat /dev/null $(3) | sha256sum; echo "$(subst $(CURDIR),.,$(ORFS_ARGS))"; } | sha256sum | cut -c1-32 ); \
+@key=$$( { cat $(STAMPS)/$(2).key 2>/dev/null; cat /dev/null $(3) | sha256sum; echo "$(subst $(CURDIR),.,$(ORFS_ARGS)) NUM_CORES=$(NUM_CORES)"; } | sha256sum | cut -c1-32 ); \
 if [ -f $(STAMPS)/$(1).key ] && [ "$$key" = "$$(cat $(STAMPS)/$(1).key)" ]; then \
   echo "$(1): inputs unchanged"; \
 else \

@@ -80,4 +80,4 @@ Power and IR drop rest on the SRAM's typical-only model and are estimates, as ar
 What was not done
 -----------------
 
-The data slew keeps its margin of 0.6 ps, on constant nets of ``u_seq/u_r11_round``. The rebuild passed, so no flow change was needed, and the fix described in the README's open items was not made, because it would change the layout after sign-off. The antenna check does not apply, because the kit has no antenna rules. The run was not repeated at another thread count; the README asks for one ``NUM_CORES`` per build folder.
+The data slew keeps its margin of 0.6 ps, on constant nets of ``u_seq/u_r11_round``. The rebuild passed, so no flow change was needed, and the fix described in the README's open items was not made, because it would change the layout after sign-off. The antenna check does not apply, because the kit has no antenna rules. The run was not repeated at another thread count. The stage keys of 690e2ce leave the thread count out, so the README then asked for one ``NUM_CORES`` per build folder. Later commits put it into the keys.

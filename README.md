@@ -12,7 +12,7 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integ
 Status
 ------
 
-Release 1.0 is commit 690e2ce, and the block is signed off. A clean clone of that commit with an empty build folder rebuilt every stage with `make signoff NUM_CORES=8`, in which the project's own scripts passed and sign-off gave `SIGNOFF PASS mudet: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`. `signoff run signoff/mudet.toml --release` on the same build then gave `SIGNOFF PASS mudet: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1_0.rst). These two runs are the release run that the table below cites. The lock check of the first had nothing to compare, because the clone's parent folder held no copy of the locked limits, and passed in the second. The rebuilt layout equals the layout of commit c5c4f05 byte for byte, bar the dates in the GDS and SPEF and the bytes of the global route database (same DEF and guides), so the figures of the earlier sign-off of c5c4f05, which took its stages to the ECO from the build cache, are the same (runs/clean_checkout_reproduction.rst). Commits after 690e2ce change no input of the flow or of sign-off, only the CI targets of the Makefile and the documents. The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending is empty.
+Release 1.0 is commit 690e2ce, and the block is signed off. A clean clone of that commit with an empty build folder rebuilt every stage with `make signoff NUM_CORES=8`, in which the project's own scripts passed and sign-off gave `SIGNOFF PASS mudet: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`. `signoff run signoff/mudet.toml --release` on the same build then gave `SIGNOFF PASS mudet: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1_0.rst). These two runs are the release run that the table below cites. The lock check of the first had nothing to compare, because the clone's parent folder held no copy of the locked limits, and passed in the second. The rebuilt layout equals the layout of commit c5c4f05 byte for byte, bar the dates in the GDS and SPEF and the bytes of the global route database (same DEF and guides), so the figures of the earlier sign-off of c5c4f05, which took its stages to the ECO from the build cache, are the same (runs/clean_checkout_reproduction.rst). Commits after 690e2ce change no input of the flow or of sign-off, only the CI targets of the Makefile, the stage keys, which now include the thread count, and the documents. A build folder of 690e2ce is therefore built again once by a later checkout. The margins are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. signoff/pending is empty.
 
 The RTL was frozen at commit c9edc36 and changed twice since: at commit 4a0f401, where four arrays became packed so that synthesis keeps their flip-flop names, and at commit 77c5ad4, where registered bits that are constant through a port of another module are masked or narrowed, because hierarchical synthesis kept them as flip-flops without reset and the random runs of the rtl comparison found 104 differences from them. Commit 4a77df7 gives the east lanes a placement region beside the register file. The outline is fixed. Once the clock tree is built, the delay buffers over branches whose registers are all late are removed (commit c6ab4da). After detailed routing an ECO on the routed database (`make eco`) aligns the port registers' clocks to the mean clock arrival, repairs slew, setup and hold on extracted parasitics and routes again. A hold stage (`make hold`) then works on the extracted wires: it swaps the cells of paths short of setup to their SLVT twins, which keeps every wire, delays the clocks of registers that capture paths still short and of port registers still early with BUFx2 steps, puts buffers in front of far loads over the slew limit and of data pins short of hold, routes them in place, and swaps once more on the extracted result (commits 667f5f2 and c5c4f05).
 
@@ -72,4 +72,4 @@ Use
 | `make flow` | the whole flow to GDS, the ECO and hold stages included, and the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC for each mode and corner, and the pin table, each Liberty and SDC view checked against the layout's own timing |
 | `make signoff` | the flow, the project's own scripts and the sign-off command, which writes its figures to runs/signoff.csv (`SIGNOFF_CORES` sets its cores) |
 
-Every result goes under `build/`, which is not committed and may be a link to a folder on a larger disk, and a stage of the flow reruns only when the content of its inputs changes. The key of a stage leaves out the thread count, and placement and routing results depend on it, so one build folder must keep one `NUM_CORES`. Sign-off and CI use 8 for the flow. `make ci` (through `.ci/run`) runs its function checks on 6 threads beside synthesis and placement on 8, and then the three checks of the placed database side by side. From a clean clone of commit fb7311a, with an empty home folder and a global route of the flow running on two more cores, it took 19.9 minutes (1,195 s) and passed.
+Every result goes under `build/`, which is not committed and may be a link to a folder on a larger disk, and a stage of the flow reruns only when the content of its inputs changes. The key of a stage also holds the thread count (`NUM_CORES`), so a stage built at another count is built again. Sign-off and CI use 8 for the flow, and no layout in runs/ was built at another count. `make ci` (through `.ci/run`) runs its function checks on 6 threads beside synthesis and placement on 8, and then the three checks of the placed database side by side. From a clean clone of commit fb7311a, with an empty home folder and a global route of the flow running on two more cores, it took 19.9 minutes (1,195 s) and passed.
