@@ -42,8 +42,12 @@ synth:
 floorplan: synth
 	$(call run_stage,floorplan,synth,flow/floorplan.tcl flow/scan_swap.tcl flow/register_file_region.tcl flow/tapcell.tcl flow/pdn.tcl,do-floorplan)
 
+# CI clears PLACE_CHECK and runs the floorplan check beside the other checks of the placed
+# database.
+PLACE_CHECK ?= check-floorplan
+
 place: floorplan
-	$(call run_stage,place,floorplan,flow/scan_stitch.tcl flow/netlist_trace.tcl flow/legalize.tcl,do-place,$(MAKE) --no-print-directory check-floorplan)
+	$(call run_stage,place,floorplan,flow/scan_stitch.tcl flow/netlist_trace.tcl flow/legalize.tcl,do-place,$(if $(PLACE_CHECK),$(MAKE) --no-print-directory $(PLACE_CHECK)))
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_ODB=$(RESULTS)/3_place.odb RUN_LOG_NAME_STEM=3_6_check_floorplan
@@ -211,8 +215,8 @@ ci-function:
 	$(MAKE) --no-print-directory signoff-function test-xreset test-lanes SIGNOFF_CORES=$(CI_FUNCTION_CORES)
 
 ci-layout:
-	$(MAKE) --no-print-directory place NUM_CORES=$(CI_LAYOUT_CORES)
-	$(MAKE) --no-print-directory -j3 -Oline signoff-early test-scan-placed signoff-goals NUM_CORES=$(CI_LAYOUT_CORES) SIGNOFF_CORES=$(CI_FUNCTION_CORES)
+	$(MAKE) --no-print-directory place NUM_CORES=$(CI_LAYOUT_CORES) PLACE_CHECK=
+	$(MAKE) --no-print-directory -j4 -Oline check-floorplan signoff-early test-scan-placed signoff-goals NUM_CORES=$(CI_LAYOUT_CORES) SIGNOFF_CORES=$(CI_FUNCTION_CORES)
 
 # the project's own scripts run first, because the command exits with an error while any
 # check fails that is not on the pending list. The command writes its figures to
