@@ -42,7 +42,8 @@ done > $out/models/clock_gate_cells.v
 grep -o '^ *TAPCELL[A-Za-z0-9_]*\|^ *FILLER[A-Za-z0-9_]*\|^ *DECAP[A-Za-z0-9_]*' $out/mudet_stitched.v | sort -u | \
   awk '{print "module " $1 " ();\nendmodule"}' > $out/models/physical_cells.v
 
-verilator --binary --timing -j 4 --build-jobs 8 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+# the flush runs for well under a second, so the model is compiled without optimization
+verilator --binary --timing -j 4 --build-jobs 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
   --top-module scan_flush_tb -Mdir $out/obj \
   $out/mudet_stitched.v $out/cells.v $out/models/fakeram7_2048x39.v $out/models/clock_gate_cells.v \
   $out/models/physical_cells.v tests/scan/scan_flush_tb.sv > $out/build.log 2>&1 || { tail -20 $out/build.log; exit 1; }
