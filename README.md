@@ -72,4 +72,4 @@ Use
 | `make flow` | the whole flow to GDS, the ECO and hold stages included, and the hand-off views in `build/views/`: GDS, LEF, Liberty at SS and FF, netlist, SPEF, stand-alone SDC for each mode and corner, and the pin table, each Liberty and SDC view checked against the layout's own timing |
 | `make signoff` | the flow, the project's own scripts and the sign-off command, which writes its figures to runs/signoff.csv (`SIGNOFF_CORES` sets its cores) |
 
-Every result goes under `build/`, which is not committed and may be a link to a folder on a larger disk, and a stage of the flow reruns only when the content of its inputs changes. The key of a stage also holds the thread count (`NUM_CORES`), so a stage built at another count is built again. Sign-off and CI use 8 for the flow, and no layout in runs/ was built at another count. `make ci` (through `.ci/run`) runs its function checks on 6 threads beside synthesis and placement on 8, and then the three checks of the placed database side by side. From a clean clone of commit fb7311a, with an empty home folder and a global route of the flow running on two more cores, it took 19.9 minutes (1,195 s) and passed.
+Every result goes under `build/`, which is not committed and may be a link to a folder on a larger disk, and a stage of the flow reruns only when the content of its inputs changes. The key of a stage also holds the thread count (`NUM_CORES`), so a stage built at another count is built again. Sign-off and CI use 8 for the flow, and no layout in runs/ was built at another count. `make ci` (through `.ci/run`) runs its function checks on 6 threads beside synthesis and placement on 8, and then the four checks of the placed database side by side (floorplan check, early sign-off, scan flush, goals). From a clean clone of commit 48d6ba5, with an empty home folder and nothing else running on the machine, it took 15.3 minutes (916 s) and passed. Synthesis and placement took 12.5 minutes of that and the checks of the placed database 2.7. Before the floorplan check joined the others and the scan flush model was compiled without optimization, those checks took 9.4 minutes.
