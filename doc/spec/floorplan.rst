@@ -95,7 +95,56 @@ M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and M8 to M9 vias 0.114 um, beca
 Clocks
 ~~~~~~
 
-``clk`` enters at the centre of the north edge and is built as one tree for the registers, clock gates and the nine SRAM clock gates. The SRAM clock pins are joined to the register tree after the tree is built, so that the macros are not balanced on a separate tree. The tree builder puts chains of delay buffers in front of the clock gates to balance them, and the wire repeaters that hold the clock slew are added after that, so some gated branches end up late. Once the tree is built, a delay buffer is removed wherever every register under it is later than the median register by more than the buffer's delay and 10 ps. Every SRAM clock is gated by its access enable inside ``mem_2048x39``, because a free-running macro clock draws about 3 mW by its Liberty model. ``ring_clk`` has its own tree in the north strip for the ring node and the ring side of the handshake. Clock-pin slew is held to 60 ps at the typical corner. The port budgets count from the mean clock arrival of all registers, so the ECO after routing puts BUFx12 steps in front of port registers that are early against that mean and moves late ones to a net near it. On the extracted wires of the ECO's route, the hold stage gives a port register still more than 30 ps early BUFx2 steps of its own. It also delays the clock of a register that captures a path short of setup by one or more BUFx2, where the paths that the register launches have the slack to spare.
+``clk`` enters at the centre of the north edge and drives one tree of equal depth for every register clock pin, clock gate and SRAM clock pin. From release 1.1 on the tree is built by the flow's own script, level by level from the clock pins up, before the tree builder runs. The tree builder then builds only the ``ring_clk`` tree, which serves the ring node and the ring side of the handshake in the north strip. Release 1.0 used the tree builder's own ``clk`` tree, in which the clock gates were balanced against the registers by chains of delay buffers (runs/clock_tree_latency.rst).
+
+Sinks
+^^^^^
+
+The placed design has 14,781 ``clk`` flip-flops and nine SRAM clock pins. 6,806 flip-flops take the clock directly. The others sit behind 174 clock gates, from 1 to 230 flip-flops each, with one gate of 1,481 (``u_cfg/active_clk``, the configuration registers). Every SRAM clock pin is driven by its own gate inside ``mem_2048x39``, and the pin is 25 fF at the north end of the macro's pin edge, about 167 um up from the south core edge, so the nine pins lie along the south edge of the north strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - extent (um)
+   * - north strip
+     - lanes and register file over channels 1 to 3, sequencer, reciprocal square root unit, tracker, ring node and configuration
+     - x 2 to 351, y 171 to 271
+   * - west column
+     - training front end and the ``tone_*`` port registers, spread over the whole edge
+     - x 2 to 49, y 2 to 171
+   * - east column
+     - detector and the ``llr_*`` port registers, spread over the whole edge
+     - x 280 to 351, y 2 to 171
+   * - channels 1 to 4 and the pin edge of TB2
+     - request and capture registers of the SRAM wrappers, SRAM clock pins at their north ends
+     - 12 um wide, y 2 to 169
+
+Structure
+^^^^^^^^^
+
+Every path from the clock pin to a register or SRAM clock pin passes the same number of cells. Level 1 drives the clock pins, and each level above drives the level below. A clock gate takes the place of the buffer of its level, so a gate never stands behind delay buffers.
+
+#. Leaf clusters. The clock pins behind each driver are split by recursive bisection at the median of the longer side, until a cluster holds at most 24 pins within 30 um (half perimeter). Ungated flip-flops are split in one set and each gate's flip-flops in a set of their own.
+#. Level 1. A gate whose flip-flops form one cluster drives them itself. Every other cluster gets a leaf buffer at its centre of mass. Each SRAM gate drives its one pin and counts as a level 1 driver.
+#. Gate levels. The leaf buffers of a gate with several clusters are grouped the same way, at most 8 within 60 um at level 2, 8 within 120 um at level 3 and 6 at any distance above, until one group is left. The gate drives that group and so stands at the level reached. For example, the gates of the register file entries (24 flip-flops each) stand at level 1, the lane operand gates (216 to 230) at level 3, and the gate of the ``tone_*`` port registers, whose 118 flip-flops run the length of the west edge, at level 4.
+#. Levels above. The level 1 drivers, ungated and gated, are grouped in the same way, and each group gets a buffer at level 2. The gates that stand at level 2 join the level 2 buffers, and so on, until a single driver is left at the top.
+#. Root. The clock pin drives a BUFx24 on the row under the pin, which drives the top driver across the north strip.
+
+Each new buffer is placed at the centre of mass of its loads and legalized with the rest. A buffer whose loads all belong to one placement region joins that region, so the register file entries are driven from inside their region. The SRAM gates are driven at level 2 with their neighbours, so an SRAM samples its address and write data registers, which are level 1 loads too, at the same clock arrival.
+
+Cells and slew
+^^^^^^^^^^^^^^
+
+Buffers at every level are BUFx16f, and the root buffer is BUFx24, all LVT. Every clock gate is resized to ICGx8DC, whose delay at SS, 28 to 45 ps for 15 to 40 fF of load, is that of a BUFx16f within 5 ps, so that a gate and a buffer of one level add the same delay. A leaf cluster of 24 flip-flops loads its driver with about 11 fF of pins and 12 to 15 fF of wire. The tree is built for at most 60 ps of slew at SS on every pin of the tree, and the clock pin limit of sign-off is 60 ps at TT. Clock wires are routed on M4 to M7 and estimated on M5.
+
+Insertion
+^^^^^^^^^
+
+The tree has one level more than the number of levels needed by the deepest gate or by the 6,806 ungated flip-flops, about 5 levels and the root buffer. At SS a BUFx16f or ICGx8DC stage takes 32 to 40 ps with 15 to 40 fF of load. The wires of levels 1 and 2 are under 30 um and add a few picoseconds. The upper levels span up to 170 um (the half-width of the north strip) and the root wire about 100 um, which add 10 to 25 ps each at 19 ohm and 0.17 fF per um. The expected insertion at SS is therefore 6 x 38 ps of cells and about 70 ps of wire, near 300 ps, the same for every sink within the skew of the wires, about 30 ps before timing repair. At FF the cells are about 45% faster, near 170 ps. This is against 541.9 to 916.9 ps at SS for release 1.0, whose port registers were clocked near 660 ps.
+
+The port budgets still count from the mean clock arrival of all registers, and the ECO and the hold stage still align the port registers to that mean and delay the clocks of registers that capture paths short of setup, as for release 1.0. Those steps add cells in front of single registers only, and the figures of the final layout are given in the integration notes.
 
 Scan
 ~~~~
