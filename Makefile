@@ -77,7 +77,7 @@ final-picture: final
 LAYOUT := DESIGN_CONFIG=$(CURDIR)/flow/layout.mk
 
 cts: place
-	$(call run_stage,cts,place,flow/layout.mk flow/pre_cts.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/gated_clocks.tcl flow/legalize.tcl,$(LAYOUT) do-cts)
+	$(call run_stage,cts,place,flow/layout.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/tie_cells.tcl flow/legalize.tcl,$(LAYOUT) do-cts)
 
 # detailed routing starts only from a global route without overflow, which global_route
 # itself enforces.

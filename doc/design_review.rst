@@ -82,3 +82,88 @@ The plan was reviewed against the requirements before design work began, by read
      - serious
      - The assertion is synchronized in the ring_clk domain and applied between request pairs, and the clk-domain reset waits a fixed count that is part of rst_n's minimum length.
      - ``test=core_reset`` and ``test=reset_min``: rst_n asserted in each cycle of a served read, and the resets at their minimum length.
+
+Clock tree of release 1.1
+-------------------------
+
+The clock tree of release 1.1 changes the clocking architecture, so its plan (specification, Floorplan and clocking, Clocks) was reviewed before it was built, against the requirements and the plan alone. The review built the planned tree on a placement drawn from the plan's region table and sink counts, routed its nets as Steiner trees at the M5 resistance and capacitance of the platform, and timed it with OpenSTA at SS, TT and FF with 5% OCV. Its figures depend on that placement where the row says so. The rows below give each finding and what the plan does now. The trials and runs that cover them are recorded in runs/clock_tree_levels.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT-1
+     - A register in the south-west corner and one beside the clock pin both pass 7 cells, and both paths run to a top driver near the middle of the die and back, with at least 490 um of wire. The register beside the pin is the later one (403.9 against 375.8 ps at SS). Insertion spread over 310 to 417 ps at SS, against the plan's 300 ps within 30 ps, because a 170 um wire adds 42 ps, not 10 to 25 ps.
+     - serious
+     - Every gate is cloned down to the leaves, so that the levels above hold buffers only. Spans are bounded up to level 4, and the few drivers of the upper levels are grouped by distance to their group's centre. The expected insertion is taken from the trials on the placed design, not from the estimate.
+     - Clock arrival at every register and SRAM clock pin after the tree is built, at SS and FF, in each trial on the placement, and the port clock report of the final layout.
+   * - CT-2
+     - 79 pins of the tree exceed 60 ps of slew at SS, up to 180 ps, mostly inputs of level 3 and 4 drivers fed by nets of 100 to 445 um. A BUFx16f into one load reaches 81 ps at 125 um.
+     - serious
+     - Level 2 groups at most 8 drivers within 45 um, level 3 6 within 90 um and level 4 4 within 180 um, and a driver of several clock gates is a BUFx24. Two inputs of the top levels remain over 60 ps at SS in the trials (112 ps), listed as open.
+     - Slew at every pin of the clk tree after the tree is built, in each trial.
+   * - CT-3
+     - The plan gave the clock pin slew limit for TT only, while the specification's clock checks apply at every corner and mode.
+     - minor
+     - The plan builds for 60 ps at SS, the slowest corner, on the clock pins.
+     - The sign-off clocks check on the final layout.
+   * - CT-4
+     - A register file entry (gate at level 1) feeds a lane operand register (gate at level 3) in one cycle without an exception. Their clocks part at the top driver, launch 432.6 ps and capture 302.2 ps at SS, so 119 ps of the cycle is lost.
+     - serious
+     - Each gate is cloned, one clone for each cluster of its flip-flops, so every gate drives flip-flops directly and the entries and the operand registers stand at the same level.
+     - Setup after the tree and after the global route, on the placed design; the sign-off slack check on the final layout.
+   * - CT-5
+     - The SRAM holds its inputs for 50 ps, more than the 46.3 ps clock to output of a request register at FF, so hold fails by 12.2 ps with the 8 ps uncertainty even at zero skew, and 459 of 468 SRAM inputs fail at FF.
+     - serious
+     - Each SRAM gate stands at level 2, beside its macro's clock pin, so the macro is clocked one level ahead of its request registers (about 15 to 30 ps at SS in the trials).
+     - SRAM clock arrival against the registers in each trial; hold at FF after the global route and on the final layout.
+   * - CT-6
+     - The SRAM model is typical only, and the plan did not mark the SRAM figures as estimates.
+     - minor
+     - The plan marks them as estimates.
+     - The specification.
+   * - CT-7
+     - The clock pins of gates above level 1 see the clock 120 to 255 ps before the registers, which their enable paths lose.
+     - minor
+     - Gates are cloned down to level 1, as for CT-4.
+     - Clock gating setup in the timing of each run.
+   * - CT-8
+     - The tone registers are 52 ps early against the mean and most llr registers up to 38 ps late. The ECO adds cells in front of registers only, so late registers cannot be brought back.
+     - minor
+     - Port registers stand at level 1 like every other register. The ECO and hold stage move late port registers to nets near the mean, as for release 1.0.
+     - The port clock report and the sign-off port skew check on the final layout.
+   * - CT-9
+     - Scan shift at FF: 3,586 chain links between flip-flops under different leaf drivers fail hold, up to -93 ps.
+     - serious
+     - Hold is repaired with scan enable free, after the tree, after the global route and in the ECO, as for release 1.0. No lockup latch is added.
+     - Hold buffer counts of each run and the sign-off hold check in shift mode.
+   * - CT-10
+     - Functional neighbours under different leaf drivers: 4,457 of 14,428 direct paths fail hold at FF, up to -91 ps.
+     - serious
+     - Tighter spread (CT-1) and hold repair, as for CT-9.
+     - Hold buffer counts after the tree and the global route, against release 1.0's 22,467 and 5,574.
+   * - CT-11
+     - The clock input of ICGx8DC is 6.1 fF against 2.4 fF for BUFx16f, so a driver of gates carries 2.5 times the load, with 62 ps of slew at 40 fF.
+     - minor
+     - A driver whose loads weigh more than its group limit, counting a gate as 2.5 buffers, is a BUFx24.
+     - Slew at every pin of the tree, as for CT-2.
+   * - CT-12
+     - The planned tree draws 19.5 mW at TT with every gate enabled. Leaf drivers sized to their load would save a third, and median bisection left 11.7 flip-flops per leaf.
+     - minor
+     - Bisection cuts at multiples of the cluster size, 15.3 flip-flops per leaf buffer in the trials. Leaf drivers are not sized to their load yet, listed as open.
+     - Clock network power at TT on the workload's activity, by the same script for release 1.0 and 1.1.
+   * - CT-13
+     - The north pin list names one ``scan_in`` and one ``scan_out`` for eight chains.
+     - minor
+     - None needed. The list names ports, and each scan port is eight bits wide (interface, Ports).
+     - The CI floorplan and scan check.
+   * - CT-14
+     - The centre of mass of upper-level groups falls on the macro row, so legalization moves their drivers up to 21 um into a channel.
+     - minor
+     - A driver's point is moved sideways off a macro and its halo to the nearer edge. A driver whose loads all lie in placement regions joins the region of most of them.
+     - Placement check after the tree in each run.

@@ -6,7 +6,7 @@ The SoC places two copies of mudet, one per 160 MHz radio. The copies are the sa
 Hand-off views
 --------------
 
-``make flow`` writes every view into ``build/views/`` from the final layout. The LEF, the two Liberty views and the pin table are also committed in ``views/``, and sign-off's rebuilt check holds the committed files equal to the ones that each rebuild writes. The committed files were written by ``make views`` of commit d164ad7 on the layout of commit c5c4f05 (runs/hand_off_views.rst). The files of release 1.0 come from its release run, a ``make signoff`` of a clean clone of commit 690e2ce, which rebuilt the layout of c5c4f05 byte for byte and wrote the committed files again unchanged (runs/release_1_0.rst). The files that stay under ``build/views/`` come from the ``make flow`` of each checkout.
+``make flow`` writes every view into ``build/views/`` from the final layout. The LEF and the pin table are also committed in ``views/``, and sign-off's rebuilt check holds the committed files equal to the ones that each rebuild writes. The Liberty views follow the routed wires, and a second machine of the same kind routed release 1.0 differently and wrote Liberty views that differ from the release machine's in 267 entries at SS and 231 at FF (runs/rebuild_second_machine.rst). They are therefore taken from the build of the release run, and checked against the layout's own timing as they are written. The committed LEF and pin table were written by ``make views`` of commit d164ad7 on the layout of commit c5c4f05 (runs/hand_off_views.rst), and again unchanged by the release run of release 1.0, a ``make signoff`` of a clean clone of commit 690e2ce (runs/release_1_0.rst). Commit 690e2ce also holds the Liberty views of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ Hand-off views
      - ``views/mudet.lef``
    * - ``mudet_ss.lib``, ``mudet_ff.lib``
      - timing views at SS and FF, each written in a session with one corner loaded
-     - ``views/``
+     - no (release 1.0: ``views/`` of commit 690e2ce)
    * - ``mudet_pins.csv``
      - pin table: name, direction, edge, layer and pin centre in um
      - ``views/mudet_pins.csv``

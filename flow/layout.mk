@@ -9,7 +9,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 
 # clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# the clk tree is built before the tree builder runs, which then builds ring_clk only,
+# from the roots that the clock tree hook adds
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

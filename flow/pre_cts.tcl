@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] legalize.tcl]
-source [file join [file dirname [info script]] sram_clocks.tcl]
-source [file join [file dirname [info script]] gated_clocks.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] tie_cells.tcl]
 
 # clock wires
 # the tree is routed on M4 and above, so its wires are estimated as M5 (19 ohm/um) rather
@@ -12,11 +12,12 @@ set_wire_rc -clock -layer M5
 # drove 110 um of wire to it, with 119 ps of slew at TT. Each clock port now drives one
 # BUFx12 on the row under its pin. The buffer and its output net take different names,
 # because a Verilog module cannot hold a net and an instance of one name.
+# clk takes a BUFx24, which drives the top of its tree.
 set block [ord::get_db_block]
-foreach port {clk ring_clk} {
+foreach {port cell} {clk BUFx24_ASAP7_75t_L ring_clk BUFx12_ASAP7_75t_L} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create $block $master ${port}_buffer]
   set tree [odb::dbNet_create $block ${port}_input]
   $tree setSigType CLOCK
@@ -33,6 +34,23 @@ foreach port {clk ring_clk} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+
+fold_constant_inverters
+split_tie_nets 8 30.0
+
+# clk tree
+# built here, level by level, so the tree builder builds the ring_clk tree only
+build_clock_tree clk_input
 detailed_placement
 
-hold_sram_gates
+# ring_clk tree
+# the tree builder takes only the roots that it is given, so the nets behind the ring's
+# clock gates are named as roots too.
+set roots ring_clk_input
+foreach iterm [[$block findNet ring_clk_input] getITerms] {
+  if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend roots [[[[$iterm getInst] getFirstOutput] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$roots}"
+

@@ -458,9 +458,67 @@ synthesis, macros aside.
      - not read
      - 0
      - 18,099
+   * - flow of release 1.0 at 47e7ce3 on a third machine, ``make route``, clock tree stage (see *Release 1.0 rebuilt on other machines*)
+     - clock tree
+     - -65.8
+     - -0.77
+     - -95.8
+     - not routed
+     - not routed
+     - 18,099
+   * - the same, global route; the figures of the release build (see *Release 1.0 rebuilt on other machines*)
+     - global route
+     - -90.0
+     - -1.45
+     - +10.0
+     - 0
+     - not routed
+     - 18,099
+   * - tree 1 of release 1.1 on the placement of 47e7ce3, ``make grt`` (see *Clock tree of equal depth for release 1.1*)
+     - clock tree
+     - -15.5
+     - -0.02
+     - +10.0
+     - not routed
+     - not routed
+     - 18,099
+   * - the same, global route
+     - global route
+     - -37.6
+     - -0.10
+     - +10.0
+     - 0
+     - not routed
+     - 18,099
+   * - the same global route again, from the same clock tree database, in another checkout path with another home folder and a larger environment; DEF and guides equal (see *Release 1.0 rebuilt on other machines*)
+     - global route
+     - -37.6
+     - -0.10
+     - +10.0
+     - 0
+     - not routed
+     - 18,099
+   * - tree 3 of release 1.1, 30 um gate clusters, ``make grt`` (see *Clock tree of equal depth for release 1.1*)
+     - clock tree
+     - -15.5
+     - -0.02
+     - +10.0
+     - not routed
+     - not routed
+     - 18,099
+   * - the same, global route
+     - global route
+     - -30.3
+     - -0.15
+     - +10.0
+     - 0
+     - not routed
+     - 18,099
 
 Runs outside the flow
 ---------------------
+
+Eleven builds of the clk tree on the placement of 47e7ce3 were read before timing repair, with placement parasitics, for trees 1, 2 and 3 of release 1.1 and their variants (see *Clock tree of equal depth for release 1.1*). Tree 2, an H-tree to 16 taps, reached its taps at 267 to 313 ps and its registers at 360 to 514 ps at SS, and was not run in the flow.
 
 The LTF sign table was synthesized alone with its stand-in content and with three random
 contents, to test whether its size and timing depend on the content (see *LTF sign table

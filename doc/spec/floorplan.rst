@@ -124,27 +124,27 @@ The placed design has 14,781 ``clk`` flip-flops and nine SRAM clock pins. 6,806 
 Structure
 ^^^^^^^^^
 
-Every path from the clock pin to a register or SRAM clock pin passes the same number of cells. Level 1 drives the clock pins, and each level above drives the level below. A clock gate takes the place of the buffer of its level, so a gate never stands behind delay buffers.
+Every path from the clock pin to a register or SRAM clock pin passes the same number of cells. Level 1 drives the clock pins, and each level above drives the level below.
 
-#. Leaf clusters. The clock pins behind each driver are split by recursive bisection at the median of the longer side, until a cluster holds at most 24 pins within 30 um (half perimeter). Ungated flip-flops are split in one set and each gate's flip-flops in a set of their own.
-#. Level 1. A gate whose flip-flops form one cluster drives them itself. Every other cluster gets a leaf buffer at its centre of mass. Each SRAM gate drives its one pin and counts as a level 1 driver.
-#. Gate levels. The leaf buffers of a gate with several clusters are grouped the same way, at most 8 within 60 um at level 2, 8 within 120 um at level 3 and 6 at any distance above, until one group is left. The gate drives that group and so stands at the level reached. For example, the gates of the register file entries (24 flip-flops each) stand at level 1, the lane operand gates (216 to 230) at level 3, and the gate of the ``tone_*`` port registers, whose 118 flip-flops run the length of the west edge, at level 4.
-#. Levels above. The level 1 drivers, ungated and gated, are grouped in the same way, and each group gets a buffer at level 2. The gates that stand at level 2 join the level 2 buffers, and so on, until a single driver is left at the top.
-#. Root. The clock pin drives a BUFx24 on the row under the pin, which drives the top driver across the north strip.
+#. Leaf clusters. The clock pins behind each driver are split by recursive bisection across the longer side, with each cut at a multiple of the cluster size, until a cluster holds at most 24 pins within 30 um (half perimeter) for a leaf buffer, or within 45 um for a clock gate, since every gate clone adds a gate's clock power. The 6,806 ungated flip-flops are split in one set and each gate's flip-flops in a set of their own.
+#. Level 1. Each cluster of ungated flip-flops gets a leaf buffer at its centre of mass. A clock gate drives its first cluster itself and is cloned for each further cluster, with the same enable and test enable, so that every gate drives flip-flops directly. On the placed design the 174 gates become 623 gates and clones, and 444 leaf buffers serve the ungated flip-flops.
+#. Levels above. Each level groups the drivers of the level below by the same bisection, at most 8 within 45 um at level 2, 6 within 90 um at level 3, 4 within 180 um at level 4 and 4 at any distance above, and puts a driver at the centre of mass of each group. From level 4 on, where a few drivers lie far apart, the groups of the bisection are refined by assigning each driver to the nearest group centre with room, so that each group is compact. The levels continue until one driver is left, which is level 6 on the placed design.
+#. Root. The clock pin drives a BUFx24 on the row under the pin, which drives the top driver.
+#. SRAM clocks. The SRAM holds its inputs for 50 ps, more than a request register's clock to output at FF. Each SRAM gate therefore stands at level 2, beside its macro's clock pin, and clocks the macro one level ahead of the request registers that drive it.
 
-Each new buffer is placed at the centre of mass of its loads and legalized with the rest. A buffer whose loads all belong to one placement region joins that region, so the register file entries are driven from inside their region. The SRAM gates are driven at level 2 with their neighbours, so an SRAM samples its address and write data registers, which are level 1 loads too, at the same clock arrival.
+A driver whose loads all lie in placement regions joins the region of most of them, so the register file entries and the lanes are driven from inside their regions. A driver's point on the macro row or its halo is moved sideways to the nearer edge. Every new cell is then legalized with the rest.
 
 Cells and slew
 ^^^^^^^^^^^^^^
 
-Buffers at every level are BUFx16f, and the root buffer is BUFx24, all LVT. Every clock gate is resized to ICGx8DC, whose delay at SS, 28 to 45 ps for 15 to 40 fF of load, is that of a BUFx16f within 5 ps, so that a gate and a buffer of one level add the same delay. A leaf cluster of 24 flip-flops loads its driver with about 11 fF of pins and 12 to 15 fF of wire. The tree is built for at most 60 ps of slew at SS on every pin of the tree, and the clock pin limit of sign-off is 60 ps at TT. Clock wires are routed on M4 to M7 and estimated on M5.
+Leaf buffers and the drivers of levels 2 and 3 are BUFx16f, and those of level 4 and above BUFx24, all LVT. A driver of several clock gates is a BUFx24, because a gate's clock input is 6.1 fF against 2.4 fF for a BUFx16f, and the group limits count a gate as 2.5 loads for that choice. Every clock gate is an ICGx8DC, which takes 28 to 45 ps at SS for 15 to 40 fF, close to a BUFx16f. A leaf cluster of 24 flip-flops loads its driver with about 11 fF of pins and 12 to 15 fF of wire. The tree is built for at most 60 ps of slew at SS on every clock pin. Clock wires are routed on M4 to M7 and estimated on M5 (19 ohm and 0.17 fF per um).
 
 Insertion
 ^^^^^^^^^
 
-The tree has one level more than the number of levels needed by the deepest gate or by the 6,806 ungated flip-flops, about 5 levels and the root buffer. At SS a BUFx16f or ICGx8DC stage takes 32 to 40 ps with 15 to 40 fF of load. The wires of levels 1 and 2 are under 30 um and add a few picoseconds. The upper levels span up to 170 um (the half-width of the north strip) and the root wire about 100 um, which add 10 to 25 ps each at 19 ohm and 0.17 fF per um. The expected insertion at SS is therefore 6 x 38 ps of cells and about 70 ps of wire, near 300 ps, the same for every sink within the skew of the wires, about 30 ps before timing repair. At FF the cells are about 45% faster, near 170 ps. This is against 541.9 to 916.9 ps at SS for release 1.0, whose port registers were clocked near 660 ps.
+The tree has six levels under the root buffer on the placed design, seven cells on every path. At SS a BUFx16f, BUFx24 or ICGx8DC stage takes 30 to 45 ps, and the wires of the upper levels, up to 150 um, add up to 40 ps each. Built on the placed design and timed with placement parasitics, the clock reaches the registers from 313 to 430 ps at SS (mean 380 ps, 90% within 346 to 413 ps) and from 179 to 260 ps at FF, and the SRAM clock pins at 313 to 360 ps at SS. These figures rest in part on the SRAM's typical-only model and are estimates for the SRAM pins. Release 1.0 had 541.9 to 916.9 ps at SS, with its port registers near 660 ps. The figures of the final layout are given in the integration notes.
 
-The port budgets still count from the mean clock arrival of all registers, and the ECO and the hold stage still align the port registers to that mean and delay the clocks of registers that capture paths short of setup, as for release 1.0. Those steps add cells in front of single registers only, and the figures of the final layout are given in the integration notes.
+The port budgets still count from the mean clock arrival of all registers, and the ECO and the hold stage still align the port registers to that mean and delay the clocks of registers that capture paths short of setup, as for release 1.0.
 
 Scan
 ~~~~
