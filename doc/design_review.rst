@@ -105,7 +105,7 @@ The clock tree of release 1.1 changes the clocking architecture, so its plan (sp
    * - CT-2
      - 79 pins of the tree exceed 60 ps of slew at SS, up to 180 ps, mostly inputs of level 3 and 4 drivers fed by nets of 100 to 445 um. A BUFx16f into one load reaches 81 ps at 125 um.
      - serious
-     - Level 2 groups at most 8 drivers within 45 um, level 3 6 within 90 um and level 4 4 within 180 um, and a driver of several clock gates is a BUFx24. Two inputs of the top levels remain over 60 ps at SS in the trials (112 ps), listed as open.
+     - Level 2 groups at most 8 drivers within 45 um, level 3 6 within 90 um and level 4 4 within 180 um, a driver of several clock gates is a BUFx24, and each level from 5 up whose longest wire exceeds 100 um gets a BUFx24 halfway along the wire to each of its loads. On the placed design one pin of the tree stays over 60 ps at SS, the top driver's input (68 ps), listed as open.
      - Slew at every pin of the clk tree after the tree is built, in each trial.
    * - CT-3
      - The plan gave the clock pin slew limit for TT only, while the specification's clock checks apply at every corner and mode.
@@ -165,5 +165,5 @@ The clock tree of release 1.1 changes the clocking architecture, so its plan (sp
    * - CT-14
      - The centre of mass of upper-level groups falls on the macro row, so legalization moves their drivers up to 21 um into a channel.
      - minor
-     - A driver's point is moved sideways off a macro and its halo to the nearer edge. A driver whose loads all lie in placement regions joins the region of most of them.
+     - A driver's point is moved sideways off a macro and its halo to the nearer edge. Level 2 groups drivers of one placement region only, and a driver joins the region of most of its loads.
      - Placement check after the tree in each run.

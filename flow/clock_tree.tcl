@@ -112,6 +112,23 @@ proc ::clock_compact_clusters {nodes count span} {
   return $groups
 }
 
+# level 2 groups drivers inside one placement region only, so that its driver can stand in
+# that region beside them. A group that mixed register file gates with drivers outside the
+# region put 124 ps of slew on the gates' clock pins.
+proc ::clock_region_clusters {nodes count span} {
+  set parts [dict create]
+  foreach node $nodes {
+    set object [lindex $node 0]
+    set group [expr {[string match *dbInst* $object] ? [$object getGroup] : "NULL"}]
+    dict lappend parts $group $node
+  }
+  set clusters {}
+  dict for {group part} $parts {
+    lappend clusters {*}[clock_clusters $part $count $span]
+  }
+  return $clusters
+}
+
 # a point clear of the macros and their halos, moved sideways to the nearer edge
 proc ::clock_clear_point {x y} {
   foreach box $::clock_macro_boxes {
@@ -215,10 +232,10 @@ proc ::clock_clone_gate {gate} {
   return $drivers
 }
 
-# a driver whose loads all lie in placement regions joins the region of most of them and
+# a driver joins the placement region of most of its loads, where most lie in one, and
 # moves inside it. Left out of every region, the legalizer pushes it past the edge of the
 # run of abutting regions, and a driver of register file and lane gates stood 40 um from
-# its loads. The regions' own hook then joins no driver whose loads span two regions.
+# its loads. The regions' own hook joins only drivers whose loads all lie in one region.
 proc ::clock_join_regions {} {
   set block [ord::get_db_block]
   set joined 0
@@ -232,15 +249,10 @@ proc ::clock_join_regions {} {
       set groups [dict create]
       foreach iterm [[$output getNet] getITerms] {
         if {$iterm eq $output} continue
-        set group [[$iterm getInst] getGroup]
-        if {$group eq "NULL"} {
-          set groups {}
-          break
-        }
-        dict incr groups $group
+        dict incr groups [[$iterm getInst] getGroup]
       }
-      if {![dict size $groups]} continue
       set group [lindex [lsort -stride 2 -index 1 -integer -decreasing $groups] 0]
+      if {$group eq "NULL"} continue
       $group addInst $inst
       set box [lindex [[$group getRegion] getBoundaries] 0]
       set master [$inst getMaster]
@@ -311,6 +323,7 @@ proc ::build_clock_tree {root_name} {
   set nodes $leaves
   set level 1
   set counts {}
+  set levels [dict create]
   while {[llength $nodes] > 1} {
     incr level
     if {$level == 3} {
@@ -319,15 +332,49 @@ proc ::build_clock_tree {root_name} {
     lassign [clock_level_limits $level] loads span cell
     set drivers {}
     set serial 0
-    set clusters [expr {$level >= 4 ? [clock_compact_clusters $nodes $loads $span] : [clock_clusters $nodes $loads $span]}]
+    if {$level >= 4} {
+      set clusters [clock_compact_clusters $nodes $loads $span]
+    } elseif {$level == 2} {
+      set clusters [clock_region_clusters $nodes $loads $span]
+    } else {
+      set clusters [clock_clusters $nodes $loads $span]
+    }
     foreach cluster $clusters {
       set driver_cell [expr {[clock_weight $cluster] > $loads ? $::clock_strong_buffer : $cell}]
       lappend drivers [clock_driver $driver_cell clock_l${level}_[incr serial] $cluster]
     }
     lappend counts "$serial at level $level"
+    dict set levels $level $drivers
     set nodes $drivers
   }
   clock_connect [lindex $nodes 0] $root
+
+  # repeaters on the top levels
+  # from level 5 up a driver reaches loads up to 150 um away. The tree builder's wire repair
+  # put repeaters on some of those nets only, which made their branches a level deeper, so
+  # instead every load of a level whose longest wire exceeds 100 um gets a BUFx24 halfway to
+  # its driver.
+  set repeaters 0
+  dict for {level drivers} $levels {
+    if {$level < 5} continue
+    set longest 0.0
+    foreach driver $drivers {
+      foreach load [clock_pins_of [[[lindex $driver 0] getFirstOutput] getNet]] {
+        set node [clock_node [[lindex $load 0] getInst]]
+        set longest [expr {max($longest, abs([lindex $node 1] - [lindex $driver 1]) + abs([lindex $node 2] - [lindex $driver 2]))}]
+      }
+    }
+    if {$longest <= 100.0} continue
+    foreach driver $drivers {
+      set net [[[lindex $driver 0] getFirstOutput] getNet]
+      foreach load [clock_pins_of $net] {
+        set node [clock_node [[lindex $load 0] getInst]]
+        set point [list [expr {([lindex $node 1] + [lindex $driver 1]) / 2}] [expr {([lindex $node 2] + [lindex $driver 2]) / 2}]]
+        clock_connect [clock_driver $::clock_strong_buffer clock_r${level}_[incr repeaters] [list $node] $point] $net
+      }
+    }
+    lappend counts "repeaters after level $level"
+  }
   clock_join_regions
 
 

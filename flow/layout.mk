@@ -10,8 +10,9 @@ export HOLD_SLACK_MARGIN = 10
 
 # clock tree
 # the clk tree is built before the tree builder runs, which then builds ring_clk only,
-# from the roots that the clock tree hook adds
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+# from the roots that the clock tree hook adds. Its wire repair is left out, because it
+# buffers long nets of every clock, which made some branches of the clk tree a level deeper.
+export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

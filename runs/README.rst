@@ -514,6 +514,22 @@ synthesis, macros aside.
      - 0
      - not routed
      - 18,099
+   * - tree 3 of release 1.1, 45 um gate clusters and tie cells, ``make grt`` (see *Clock tree of equal depth for release 1.1*)
+     - clock tree
+     - +0.0
+     - 0.0
+     - +10.0
+     - not routed
+     - not routed
+     - 18,099
+   * - the same, global route
+     - global route
+     - -5.8
+     - -0.02
+     - +10.0
+     - 0
+     - not routed
+     - 18,099
 
 Runs outside the flow
 ---------------------

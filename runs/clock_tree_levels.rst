@@ -98,15 +98,33 @@ Clock arrival at the register clock pins with placement parasitics, late (SS) an
      - 382 / 388
      - 27 (128 ps at a level 4 input)
      - 567 BUFx16f, 128 BUFx24, 632 gates and clones
+   * - tree 3, gate clusters up to 45 um, level 2 within one region, equal repeaters on levels 5 and 6 and no wire repair by the tree builder
+     - 349, 375, 394, 422, 436
+     - 199, 225, 259
+     - 349 to 389
+     - 390 / 398
+     - 16 (100 ps at the loads of a lane 2 driver pushed 40 um west of them)
+     - 558 BUFx16f, 141 BUFx24, 632 gates and clones
+   * - tree 3 as the flow builds it: a driver also joins the region of most of its loads
+     - 349, 375, 394, 421, 433
+     - 199, 224, 249
+     - 349 to 389
+     - 390 / 398
+     - 1 (68 ps at the top driver's input, 100 um from the root buffer)
+     - 558 BUFx16f, 141 BUFx24, 632 gates and clones
+
+The last three rows answer the slew that remained. The tree builder's wire repair, which runs on every clock net when it builds the ring tree, had put a BUFx12f or BUFx16f on four top-level nets of the clk tree, so those branches were a level deeper (one level 3 input at 316 ps against 265 ps for the earliest) and SLVT. The repair is left out, and instead each load of levels 5 and 6, whose longest wires exceed 100 um, gets a BUFx24 halfway along its wire. A level 2 driver that mixed register file gates with drivers outside the region was placed inside the region and left 124 ps at its loads, so level 2 groups drivers of one region only. A lane 2 driver, whose loads were mostly inside the lane 2 region and partly beside it, joined no region and was pushed 40 um west of the run of regions, so a driver now joins the region of most of its loads.
 
 Two variants of tree 3 were dropped. Counting a gate as 2.5 loads in the grouping itself and adding BUFx24 repeaters on the top levels, the same number on every branch, cut the pins over 60 ps to 22 (102 ps at worst) but added a level and moved the registers to 343 to 495 ps. Without the tree builder's wire repair, which put two buffers on one top-level net of the clk tree, a level 4 input reached 188 ps.
 
 Gate clusters of 30 um split each 24-bit register file entry, whose flip-flops run along the 100 um height of its region, into four to seven clones, and gave 765 clones in all. Clusters of up to 45 um give 449 clones and the same spread, with 27 pins over 60 ps. Up to 60 um gave 329 clones and 157 clock pins of flip-flops between 60 and 70 ps at SS. Every clone adds a gate's clock power, so the flow takes 45 um.
 
+The tree as the flow builds it has nine cells on every path: the root buffer, six levels and two levels of repeaters. Its registers are clocked within 84 ps of each other at SS and 90% of them within 46 ps, and the mean clock of the ``tone_*`` and ``llr_*`` registers is 390 and 398 ps at SS, against about 660 ps for release 1.0's port registers after its ECO. It has 720 buffers (20 of them in the ``ring_clk`` tree and the two clock port buffers) and 634 clock gates, against 2,271 buffers and 185 gates.
+
 Clock tree and global route stages
 ----------------------------------
 
-Tree 1 and tree 3 (30 um gate clusters) ran through ``make grt`` with ``NUM_CORES=8``, each in a build folder of its own on the same placement, beside the flow of release 1.0.
+Tree 1, tree 3 with 30 um gate clusters, and tree 3 with 45 um gate clusters and the tie cells of the flow (constant inverters folded, constant nets split) ran through ``make grt`` with ``NUM_CORES=8``, each in a build folder of its own on the same placement, beside the flow of release 1.0. The last is the tree of the flow but for its last three changes (region-bound level 2, equal top repeaters, majority region).
 
 .. list-table::
    :header-rows: 1
@@ -115,27 +133,34 @@ Tree 1 and tree 3 (30 um gate clusters) ran through ``make grt`` with ``NUM_CORE
      - release 1.0
      - tree 1
      - tree 3
+     - tree 3, 45 um gate clusters, tie cells
    * - clock tree stage, setup after repair (ps)
      - -65.8
      - -15.5
      - -15.5
+     - +0.0
    * - clock tree stage, hold after repair (ps)
      - -95.8
+     - +10.0
      - +10.0
      - +10.0
    * - hold buffers at the clock tree
      - 22,467
      - 13,891
      - 7,026
+     - 7,594
    * - clock tree stage time
      - 25.1 min
      - 19.6 min
      - 11.4 min
+     - 12.9 min
    * - global route, setup (ps) and TNS (ns) after repair
      - -90.0, -1.45 (43 endpoints)
      - -37.6, -0.10 (5)
      - -30.3, -0.15 (7)
+     - -5.8, -0.02 (4)
    * - global route, hold (ps)
+     - +10.0
      - +10.0
      - +10.0
      - +10.0
@@ -143,11 +168,14 @@ Tree 1 and tree 3 (30 um gate clusters) ran through ``make grt`` with ``NUM_CORE
      - 5,574
      - 1,062
      - 863
+     - 861
    * - global route wire
      - 1,044,419 um
      - 1,000,920 um
      - 984,089 um
+     - 981,149 um
    * - global route overflow
+     - 0
      - 0
      - 0
      - 0
@@ -155,10 +183,11 @@ Tree 1 and tree 3 (30 um gate clusters) ran through ``make grt`` with ``NUM_CORE
      - 114 min (68 min on the release machine)
      - 36.6 min
      - 32.1 min
+     - 34.2 min
 
-The worst setup path after both stages of trees 1 and 3 ends at ``u_det/cancel_grid_im[17]`` and is a data path of the detector, where release 1.0's ends at ``u_det/rotate_re[16]`` between the gate tree and the register tree. The stage times ran beside other jobs on the machine, the release flow's global route most of all.
+The worst setup path after both stages of trees 1 and 3 ends at ``u_det/cancel_grid_im[17]`` and is a data path of the detector, where release 1.0's ends at ``u_det/rotate_re[16]`` between the gate tree and the register tree. With 45 um gate clusters the clock tree stage met setup, and the global route ended at -5.8 ps on four endpoints, the worst again at ``u_det/rotate_re[16]``. The stage times ran beside other jobs on the machine, the release flow's global route most of all.
 
 What was not done
 -----------------
 
-No tree of this record has been routed in detail, and none has been through the ECO, the hold stage or sign-off, so the targets on the final layout (insertion, setup, hold, slew, port skew, clock and total power) are not measured. The clock power of the trees was read only with a default switching activity, which is not the workload's, and is not given here. Leaf drivers are not sized to their load. Tree 3 keeps pins over 60 ps of slew at SS on the inputs of its top levels (112 to 128 ps), where a few drivers reach loads 150 um away.
+No tree of this record has been routed in detail, and none has been through the ECO, the hold stage or sign-off, so the targets on the final layout (insertion, setup, hold, slew, port skew, clock and total power) are not measured. The clock power of the trees was read only with a default switching activity, which is not the workload's, and is not given here. With that activity OpenSTA put the clock group of tree 3 with 30 um gate clusters 4% above release 1.0's tree, from the internal power of its 948 gates and clones, which led to the 45 um clusters. Leaf drivers are not sized to their load.

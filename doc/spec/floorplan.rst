@@ -128,21 +128,22 @@ Every path from the clock pin to a register or SRAM clock pin passes the same nu
 
 #. Leaf clusters. The clock pins behind each driver are split by recursive bisection across the longer side, with each cut at a multiple of the cluster size, until a cluster holds at most 24 pins within 30 um (half perimeter) for a leaf buffer, or within 45 um for a clock gate, since every gate clone adds a gate's clock power. The 6,806 ungated flip-flops are split in one set and each gate's flip-flops in a set of their own.
 #. Level 1. Each cluster of ungated flip-flops gets a leaf buffer at its centre of mass. A clock gate drives its first cluster itself and is cloned for each further cluster, with the same enable and test enable, so that every gate drives flip-flops directly. On the placed design the 174 gates become 623 gates and clones, and 444 leaf buffers serve the ungated flip-flops.
-#. Levels above. Each level groups the drivers of the level below by the same bisection, at most 8 within 45 um at level 2, 6 within 90 um at level 3, 4 within 180 um at level 4 and 4 at any distance above, and puts a driver at the centre of mass of each group. From level 4 on, where a few drivers lie far apart, the groups of the bisection are refined by assigning each driver to the nearest group centre with room, so that each group is compact. The levels continue until one driver is left, which is level 6 on the placed design.
+#. Levels above. Each level groups the drivers of the level below by the same bisection, at most 8 within 45 um at level 2, 6 within 90 um at level 3, 4 within 180 um at level 4 and 4 at any distance above, and puts a driver at the centre of mass of each group. Level 2 groups only drivers of one placement region, or only drivers outside every region. From level 4 on, where a few drivers lie far apart, the groups of the bisection are refined by assigning each driver to the nearest group centre with room, so that each group is compact. The levels continue until one driver is left, which is level 6 on the placed design.
+#. Repeaters. A level from 5 up whose longest wire exceeds 100 um gets a BUFx24 halfway along the wire to each of its loads, on every branch of that level alike, so that the depth stays equal. On the placed design both levels 5 and 6 get them.
 #. Root. The clock pin drives a BUFx24 on the row under the pin, which drives the top driver.
 #. SRAM clocks. The SRAM holds its inputs for 50 ps, more than a request register's clock to output at FF. Each SRAM gate therefore stands at level 2, beside its macro's clock pin, and clocks the macro one level ahead of the request registers that drive it.
 
-A driver whose loads all lie in placement regions joins the region of most of them, so the register file entries and the lanes are driven from inside their regions. A driver's point on the macro row or its halo is moved sideways to the nearer edge. Every new cell is then legalized with the rest.
+A driver joins the placement region of most of its loads, where most lie in one, so the register file entries and the lanes are driven from inside their regions. A driver's point on the macro row or its halo is moved sideways to the nearer edge. Every new cell is then legalized with the rest.
 
 Cells and slew
 ^^^^^^^^^^^^^^
 
-Leaf buffers and the drivers of levels 2 and 3 are BUFx16f, and those of level 4 and above BUFx24, all LVT. A driver of several clock gates is a BUFx24, because a gate's clock input is 6.1 fF against 2.4 fF for a BUFx16f, and the group limits count a gate as 2.5 loads for that choice. Every clock gate is an ICGx8DC, which takes 28 to 45 ps at SS for 15 to 40 fF, close to a BUFx16f. A leaf cluster of 24 flip-flops loads its driver with about 11 fF of pins and 12 to 15 fF of wire. The tree is built for at most 60 ps of slew at SS on every clock pin. Clock wires are routed on M4 to M7 and estimated on M5 (19 ohm and 0.17 fF per um).
+Leaf buffers and the drivers of levels 2 and 3 are BUFx16f, and those of level 4 and above and the repeaters BUFx24, all LVT. A driver of several clock gates is a BUFx24, because a gate's clock input is 6.1 fF against 2.4 fF for a BUFx16f, and the group limits count a gate as 2.5 loads for that choice. Every clock gate is an ICGx8DC, which takes 28 to 45 ps at SS for 15 to 40 fF, close to a BUFx16f. A leaf cluster of 24 flip-flops loads its driver with about 11 fF of pins and 12 to 15 fF of wire. The tree is built for at most 60 ps of slew at SS on every clock pin. Clock wires are routed on M4 to M7 and estimated on M5 (19 ohm and 0.17 fF per um).
 
 Insertion
 ^^^^^^^^^
 
-The tree has six levels under the root buffer on the placed design, seven cells on every path. At SS a BUFx16f, BUFx24 or ICGx8DC stage takes 30 to 45 ps, and the wires of the upper levels, up to 150 um, add up to 40 ps each. Built on the placed design and timed with placement parasitics, the clock reaches the registers from 313 to 430 ps at SS (mean 380 ps, 90% within 346 to 413 ps) and from 179 to 260 ps at FF, and the SRAM clock pins at 313 to 360 ps at SS. These figures rest in part on the SRAM's typical-only model and are estimates for the SRAM pins. Release 1.0 had 541.9 to 916.9 ps at SS, with its port registers near 660 ps. The figures of the final layout are given in the integration notes.
+The tree has six levels and two levels of repeaters under the root buffer on the placed design, nine cells on every path. At SS a BUFx16f, BUFx24 or ICGx8DC stage takes 30 to 45 ps, and the wires of the upper levels, up to 75 um between repeaters, add a few picoseconds each. Built on the placed design and timed with placement parasitics, the clock reaches the registers from 349 to 433 ps at SS (mean 394 ps, 90% within 375 to 421 ps) and from 199 to 249 ps at FF, and the SRAM clock pins at 349 to 389 ps at SS, 32 ps ahead of the registers on average. One pin of the tree exceeds 60 ps of slew at SS, the input of the top driver (68 ps), 100 um from the root buffer. These figures rest in part on the SRAM's typical-only model and are estimates for the SRAM pins. Release 1.0 had 541.9 to 916.9 ps at SS, with its port registers near 660 ps. The figures of the final layout are given in the integration notes.
 
 The port budgets still count from the mean clock arrival of all registers, and the ECO and the hold stage still align the port registers to that mean and delay the clocks of registers that capture paths short of setup, as for release 1.0.
 
