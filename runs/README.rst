@@ -530,6 +530,30 @@ synthesis, macros aside.
      - 0
      - not routed
      - 18,099
+   * - tree 3 of release 1.1 as the flow builds it, commit 4480ac5, ``make grt`` (see *Clock tree of equal depth for release 1.1*)
+     - clock tree
+     - +0.2
+     - 0.0
+     - +10.0
+     - not routed
+     - not routed
+     - 18,099
+   * - the same, global route
+     - global route
+     - -10.0
+     - -0.05
+     - +10.0
+     - 0
+     - not routed
+     - 18,099
+   * - flow of release 1.0 at 47e7ce3 on a third machine, detailed route; 805,701 um of wire, as on the release machine (see *Release 1.0 rebuilt on other machines*)
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 18,099
 
 Runs outside the flow
 ---------------------

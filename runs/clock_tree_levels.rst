@@ -124,7 +124,7 @@ The tree as the flow builds it has nine cells on every path: the root buffer, si
 Clock tree and global route stages
 ----------------------------------
 
-Tree 1, tree 3 with 30 um gate clusters, and tree 3 with 45 um gate clusters and the tie cells of the flow (constant inverters folded, constant nets split) ran through ``make grt`` with ``NUM_CORES=8``, each in a build folder of its own on the same placement, beside the flow of release 1.0. The last is the tree of the flow but for its last three changes (region-bound level 2, equal top repeaters, majority region).
+Tree 1, tree 3 with 30 um gate clusters, and tree 3 with 45 um gate clusters and the tie cells of the flow (constant inverters folded, constant nets split) ran through ``make grt`` with ``NUM_CORES=8``, each in a build folder of its own on the same placement, beside the flow of release 1.0. That one is the tree of the flow but for its last three changes (region-bound level 2, equal top repeaters, majority region). The tree as the flow builds it then ran the same way, at commit 4480ac5, in the checkout's own build folder.
 
 .. list-table::
    :header-rows: 1
@@ -134,13 +134,16 @@ Tree 1, tree 3 with 30 um gate clusters, and tree 3 with 45 um gate clusters and
      - tree 1
      - tree 3
      - tree 3, 45 um gate clusters, tie cells
+     - tree 3 as the flow builds it, tie cells
    * - clock tree stage, setup after repair (ps)
      - -65.8
      - -15.5
      - -15.5
      - +0.0
+     - +0.2
    * - clock tree stage, hold after repair (ps)
      - -95.8
+     - +10.0
      - +10.0
      - +10.0
      - +10.0
@@ -149,17 +152,21 @@ Tree 1, tree 3 with 30 um gate clusters, and tree 3 with 45 um gate clusters and
      - 13,891
      - 7,026
      - 7,594
+     - 6,399
    * - clock tree stage time
      - 25.1 min
      - 19.6 min
      - 11.4 min
      - 12.9 min
+     - 9.6 min
    * - global route, setup (ps) and TNS (ns) after repair
      - -90.0, -1.45 (43 endpoints)
      - -37.6, -0.10 (5)
      - -30.3, -0.15 (7)
      - -5.8, -0.02 (4)
+     - -10.0, -0.05 (4)
    * - global route, hold (ps)
+     - +10.0
      - +10.0
      - +10.0
      - +10.0
@@ -169,12 +176,15 @@ Tree 1, tree 3 with 30 um gate clusters, and tree 3 with 45 um gate clusters and
      - 1,062
      - 863
      - 861
+     - 796
    * - global route wire
      - 1,044,419 um
      - 1,000,920 um
      - 984,089 um
      - 981,149 um
+     - 976,754 um
    * - global route overflow
+     - 0
      - 0
      - 0
      - 0
@@ -184,8 +194,9 @@ Tree 1, tree 3 with 30 um gate clusters, and tree 3 with 45 um gate clusters and
      - 36.6 min
      - 32.1 min
      - 34.2 min
+     - 28.1 min
 
-The worst setup path after both stages of trees 1 and 3 ends at ``u_det/cancel_grid_im[17]`` and is a data path of the detector, where release 1.0's ends at ``u_det/rotate_re[16]`` between the gate tree and the register tree. With 45 um gate clusters the clock tree stage met setup, and the global route ended at -5.8 ps on four endpoints, the worst again at ``u_det/rotate_re[16]``. The stage times ran beside other jobs on the machine, the release flow's global route most of all.
+The worst setup path after both stages of trees 1 and 3 ends at ``u_det/cancel_grid_im[17]`` and is a data path of the detector, where release 1.0's ends at ``u_det/rotate_re[16]`` between the gate tree and the register tree. With 45 um gate clusters the clock tree stage met setup, and the global route ended at -5.8 ps on four endpoints, the worst again at ``u_det/rotate_re[16]``. The flow's tree also met setup at the clock tree stage, with 6,399 hold buffers, and its global route ended at -10.0 ps on four endpoints, the worst at ``u_det/rotated_low[19]``, with 796 hold buffers. Its clock tree stage database clocks the registers exactly as the reading outside the flow gave (349 to 433 ps at SS, one pin over 60 ps). The stage times ran beside other jobs on the machine, the release flow's global route most of all.
 
 What was not done
 -----------------

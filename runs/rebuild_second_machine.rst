@@ -1,7 +1,7 @@
 Release 1.0 rebuilt on other machines
 =====================================
 
-Release 1.0 was built on one machine (A), where two clean clones gave the same databases at every stage but the global route, whose bytes differed while its DEF and route guides were equal (runs/clean_checkout_reproduction.rst). A clean clone of a7aac14, which changes no flow input of 690e2ce, then ran ``make signoff NUM_CORES=8`` on a second machine of the same kind (B, AMD EPYC, 15 cores), from an empty build folder, with a new user and home folder. It did not rebuild the layout. A third machine (C, the one of this record, AMD EPYC family 25 model 1 with AVX2 and FMA and without AVX-512) rebuilt the flow of 47e7ce3, which changes no flow input either, up to the detailed route.
+Release 1.0 was built on one machine (A), where two clean clones gave the same databases at every stage but the global route, whose bytes differed while its DEF and route guides were equal (runs/clean_checkout_reproduction.rst). A clean clone of a7aac14, which changes no flow input of 690e2ce, then ran ``make signoff NUM_CORES=8`` on a second machine of the same kind (B, AMD EPYC, 15 cores), from an empty build folder, with a new user and home folder. It did not rebuild the layout. A third machine (C, the one of this record, AMD EPYC family 25 model 1 with AVX2 and FMA and without AVX-512) rebuilt the flow of 47e7ce3, which changes no flow input either, up to the detailed route, with ``make route NUM_CORES=8`` in a clone with an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ Release 1.0 was built on one machine (A), where two clean clones gave the same d
    * - detailed route wire
      - 805,701 um
      - 805,665 um, 1,513,959 vias
-     - not finished
+     - 805,701 um, 1,514,220 vias, 0 violations
    * - ECO, cells added and changed
      - 6,805 and 71
      - 6,760 and 67
@@ -51,7 +51,7 @@ Release 1.0 was built on one machine (A), where two clean clones gave the same d
      - ``SIGNOFF FAIL``, rebuilt failed on both Liberty views (267 entries at SS and 231 at FF differ), setup +5.5 ps, hold +4.7 ps at FF
      - not run
 
-The first stage whose figures differ is the detailed route. The logs and databases of machines A and B were not kept, so the global route databases of the two could not be compared beyond the figures above, and the figures of that stage do not show every choice of its repair: equal counts allow different cells and places.
+The first stage whose figures differ is the detailed route, and machine C routed the release flow to the same wire length as machine A, so machine B is the one that routed differently. The logs and databases of machines A and B were not kept, so the global route databases of the two could not be compared beyond the figures above, and the figures of that stage do not show every choice of its repair: equal counts allow different cells and places.
 
 Checks of the flow
 ------------------
@@ -70,7 +70,7 @@ The issue trackers of OpenROAD and OpenROAD-flow-scripts report global route dat
 Cause
 -----
 
-No input of the flow was found to differ between the machines, and no stage was found to read anything but its committed inputs and its thread count. The most likely cause lies in the tool: a repair step of the global route stage whose choices depend on the order of objects in memory, which a different process environment or library path can change while the counts stay the same. A host dependence of the detailed router at 8 threads on a design of this size could not be ruled out, because the probes ran at 4 threads on a small design. Neither could be fixed in the flow.
+No input of the flow was found to differ between the machines, and no stage was found to read anything but its committed inputs and its thread count. Machines A and C gave the same detailed route, from clones under the same kind of path and by the same user. The most likely cause lies in the tool, with something particular to machine B's host or process environment that these checks did not vary: a repair step of the global route stage whose choices depend on the order of objects in memory, which a different process environment or library path can change while the counts stay the same. A host dependence of the detailed router at 8 threads on a design of this size could not be ruled out, because the probes ran at 4 threads on a small design. Neither could be fixed in the flow.
 
 What the project does about it
 ------------------------------
