@@ -143,7 +143,7 @@ Leaf buffers and the drivers of levels 2 and 3 are BUFx16f, and those of level 4
 Insertion
 ^^^^^^^^^
 
-The tree has six levels and two levels of repeaters under the root buffer on the placed design, nine cells on every path. At SS a BUFx16f, BUFx24 or ICGx8DC stage takes 30 to 45 ps, and the wires of the upper levels, up to 75 um between repeaters, add a few picoseconds each. Built on the placed design and timed with placement parasitics, the clock reaches the registers from 349 to 433 ps at SS (mean 394 ps, 90% within 375 to 421 ps) and from 199 to 249 ps at FF, and the SRAM clock pins at 349 to 389 ps at SS, 32 ps ahead of the registers on average. One pin of the tree exceeds 60 ps of slew at SS, the input of the top driver (68 ps), 100 um from the root buffer. These figures rest in part on the SRAM's typical-only model and are estimates for the SRAM pins. Release 1.0 had 541.9 to 916.9 ps at SS, with its port registers near 660 ps. The figures of the final layout are given in the integration notes.
+The tree has six levels and two levels of repeaters under the root buffer on the placed design, nine cells on every path. At SS a BUFx16f, BUFx24 or ICGx8DC stage takes 30 to 45 ps, and the wires of the upper levels, up to 75 um between repeaters, add a few picoseconds each. Built on the placed design and timed with placement parasitics, the clock reaches the registers from 349 to 433 ps at SS (mean 394 ps, 90% within 375 to 421 ps) and from 199 to 249 ps at FF, and the SRAM clock pins at 349 to 389 ps at SS, 32 ps ahead of the registers on average. One pin of the tree exceeds 60 ps of slew at SS, the input of the top driver (68 ps), 100 um from the root buffer. These figures rest in part on the SRAM's typical-only model and are estimates for the SRAM pins. Release 1.0's tree, read the same way on the same placement, reached the registers from 617 to 949 ps at SS, and its final layout had 541.9 to 916.9 ps, with its port registers near 660 ps. The figures of the final layout are given in the integration notes.
 
 The port budgets still count from the mean clock arrival of all registers, and the ECO and the hold stage still align the port registers to that mean and delay the clocks of registers that capture paths short of setup, as for release 1.0.
 
