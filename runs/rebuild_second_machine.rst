@@ -37,7 +37,7 @@ Release 1.0 was built on one machine (A), where two clean clones gave the same d
    * - ECO, cells added and changed
      - 6,805 and 71
      - 6,760 and 67
-     - not run
+     - 6,805 and 71 (repair of the ECO stage, from the detailed route above)
    * - hold stage, hold buffers and SLVT swaps
      - 242 and 16
      - 62 and 0
