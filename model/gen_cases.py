@@ -821,13 +821,25 @@ def send_untracked_symbol(case, start, next_config=None):
     return send_repair(case, start, packet, 3, 150, edits={1: drop_bins((144,))}, next_config=next_config)
 
 
+# In HE-LTF 1 the slot of bin 85 carries bin 600, which lies ahead of the packet-start sweep
+# in a unit without pilots.
+def configure_wrong_training_bin(case):
+    configure_repair(case, [(12, 700)], 0x44)
+
+
+def send_wrong_training_bin(case, start):
+    case.rng.seed(18)
+    return send_repair(case, start, still_packet(case), 2, 701, edits={"ltf1": wrong_bin(85, 600)})
+
+
 def case_lost_tones():
     case = Case("lost_tones", 11)
     configure_symbol_start(case)
     start = send_symbol_start(case, 1, lambda: configure_word_validity(case))
     start = send_word_validity(case, start, lambda: configure_untracked_symbol(case))
-    send_untracked_symbol(case, start)
-    case.finish(latency_tail([(44, 144)], 150))
+    start = send_untracked_symbol(case, start, lambda: configure_wrong_training_bin(case))
+    send_wrong_training_bin(case, start)
+    case.finish(latency_tail([(12, 700)], 701))
     return case
 
 

@@ -312,7 +312,6 @@ module mudet
     .tone(tone),
     .symbol_start(symbol_start),
     .packet_start(packet_start),
-    .order_error(order_error),
     .read(qr_read),
     .write(qr_write),
     .address(qr_address),

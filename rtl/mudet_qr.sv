@@ -7,7 +7,6 @@ module mudet_qr
   input  tone_t tone,
   input  logic symbol_start,
   input  logic packet_start,
-  input  logic order_error,
   input  logic read,
   input  logic write,
   input  logic [10:0] address,
@@ -80,11 +79,12 @@ module mudet_qr
 
   // Sweep of the unit after a packet start, one bin in every cycle that no other access takes.
   // It runs ahead of HE-LTF 1 from the bin of the starting tone, so that every note of this
-  // packet is written after the sweep has cleared the bin. The bins below that one and the bins
-  // that a forward jump of HE-LTF 1 passes over while ahead of the sweep get no HE-LTF 1 tone in
-  // this packet. They are not written but count as not swept, which is all that their use needs.
-  // A jump moves the sweep to the bin after it, and should a third jump find both ranges taken,
-  // the sweep carries on in order and may only lose notes.
+  // packet is written after the sweep has cleared the bin. An accepted HE-LTF 1 tone at or
+  // ahead of the sweep moves the sweep to the bin after it, and the bins that it passes over
+  // had no HE-LTF 1 tone accepted in this packet. Those bins and the bins below the starting
+  // one are not written but count as not swept, which is all that their use needs. Should a
+  // third such jump find both ranges taken, the sweep carries on in order and may only lose
+  // notes.
   localparam int RANGES = 2;
 
   logic sweep_arm;
@@ -94,15 +94,17 @@ module mudet_qr
   logic [10:0] sweep_origin;
   logic [10:0] start_bin;
   logic jump;
+  logic jump_gap;
   logic jump_held;
   logic [RANGES-1:0] skip_on;
   logic [10:0] skip_first [RANGES];
   logic [10:0] skip_last [RANGES];
 
   assign sweep_write = sweep_on && sweep_bin <= {1'b0, last_bin} && !read && !write && !note_write && !note_read;
-  assign jump = order_error && !packet_start && after_training && tone.tag == TAG_LTF1 && sweep_on
-                && {1'b0, tone.bin} >= sweep_bin;
-  assign jump_held = jump && skip_on != '1;
+  assign jump = tone.valid && tone.in_unit && tone.tag == TAG_LTF1 && !packet_start && after_training
+                && sweep_on && {1'b0, tone.bin} >= sweep_bin;
+  assign jump_gap = {1'b0, tone.bin} > sweep_bin;
+  assign jump_held = jump && (!jump_gap || skip_on != '1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,7 +120,7 @@ module mudet_qr
       if (sweep_arm) begin
         sweep_on <= 1'b1;
       end
-      if (jump_held) begin
+      if (jump_held && jump_gap) begin
         skip_on[skip_on[0]] <= 1'b1;
       end
     end
@@ -128,9 +130,9 @@ module mudet_qr
     if (packet_start) begin
       start_bin <= tone.bin;
     end
-    if (jump_held) begin
+    if (jump_held && jump_gap) begin
       skip_first[skip_on[0]] <= sweep_bin[10:0];
-      skip_last[skip_on[0]] <= tone.bin;
+      skip_last[skip_on[0]] <= tone.bin - 11'd1;
     end
     if (sweep_arm) begin
       sweep_origin <= (start_bin > first_bin) ? start_bin : first_bin;
