@@ -37,7 +37,7 @@ endef
 flow: final views
 
 synth:
-	$(call run_stage,synth,,design.json $(RTL) constraints/func.sdc flow/config.mk,do-yosys-canonicalize do-yosys do-1_synth)
+	$(call run_stage,synth,,design.json $(RTL) constraints/func.sdc flow/config.mk flow/synth_canonicalize.tcl,do-yosys-canonicalize do-yosys do-1_synth)
 
 floorplan: synth
 	$(call run_stage,floorplan,synth,flow/floorplan.tcl flow/scan_swap.tcl flow/register_file_region.tcl flow/tapcell.tcl flow/pdn.tcl,do-floorplan)
