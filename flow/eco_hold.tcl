@@ -145,7 +145,21 @@ foreach net [$block getNets] {
 utl::report "hold: $split wires with two points in one pin shape removed"
 
 # routing in place
+# the router cuts near a cell cut are cleared with the other nets, and once more should the
+# route make new ones. The obstructions go before the database is written.
+set obstructions [clear_via_corners $block V1 30]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_hold_drc.rpt -verbose 1 -droute_end_iter 64
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+set obstructions [clear_via_corners $block V1 30]
+if {[llength $obstructions]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_hold_drc_corners.rpt -verbose 1 -droute_end_iter 64
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  utl::report "via corners: [expr {[llength [via_corner_nets $block V1 30]] / 2}] nets left after the second route"
+}
 if {![design_is_routed]} {
   error "hold: nets left unrouted"
 }
