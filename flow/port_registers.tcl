@@ -29,10 +29,37 @@ proc ::sta_pattern {name} {
 # port registers of a clock net that are early by more than a margin on average get BUFx12
 # buffers in front of their clock pins, one for each step of delay, so that the other
 # registers of the net keep their clock. A port register late by more than the margin moves
-# to the nearest net of registers within half the margin of the mean.
+# to the nearest net of registers within half the margin of the mean that has the same clock
+# gate or port behind it, so that the register keeps its enable.
 proc ::clock_offset {pin mean corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict get $times [get_name [lindex [get_property $pin clocks] 0]] $corner] * 1e12 - $mean}]
+}
+
+# the clock gate or port that drives a clock net through buffers and inverters, and the
+# parity of the inverters on the way
+proc ::clock_source {net} {
+  set inverted 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      return [list [expr {[llength $bterms] ? [[lindex $bterms 0] getName] : [$net getName]}] $inverted]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)} $master]} { return [list [$inst getName] $inverted] }
+    if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} { return [list [$inst getName] $inverted] }
+    set net $input
+  }
 }
 
 proc ::align_port_clocks {clock corner ports margin step reach} {
@@ -100,15 +127,17 @@ proc ::align_port_clocks {clock corner ports margin step reach} {
       }
       if {$driver eq "" || !$count || abs($sum / $count) > $margin / 2.0} continue
       lassign [$driver getLocation] x y
-      lappend nets [list $net $x $y]
+      lappend nets [list $net $x $y [clock_source $net]]
     }
   }
   foreach pin $late {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     lassign [$inst getLocation] rx ry
+    set source [clock_source [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
     set best ""
     foreach candidate $nets {
-      lassign $candidate net x y
+      lassign $candidate net x y net_source
+      if {$net_source ne $source} continue
       set distance [expr {abs($x - $rx) + abs($y - $ry)}]
       if {$distance <= [ord::microns_to_dbu $reach] && ($best eq "" || $distance < [lindex $best 1])} {
         set best [list $net $distance]
