@@ -4,13 +4,16 @@ set failures {}
 
 # original constraints
 # they are timed first, in a session of their own, because OpenSTA can't remove the input
-# delays with a reference pin that they set, so they can't share one with the view.
+# delays with a reference pin that they set, so they can't share one with the view. That
+# session is openroad's with the LEFs read, as at sign-off: without them the mean clock
+# arrival of the constraints also counts the SRAM clock pins and picks another reference
+# register (1.5 ps at the ports on the layout of 3fe22d4).
 if {[info exists ::env(VIEW_ORIGINAL)]} {
   set sdc $::env(VIEW_ORIGINAL)
 } else {
   set sdc $::env(VIEW_SDC)
   set ::env(VIEW_ORIGINAL) [file normalize [file join [file dirname [info script]] .. constraints $mode.sdc]]
-  set child [open "|[list [info nameofexecutable] -no_init -no_splash -exit -threads [sta::thread_count] [info script]] 2>@1"]
+  set child [open "|[list openroad -no_init -no_splash -exit -threads [sta::thread_count] [info script]] 2>@1"]
   unset ::env(VIEW_ORIGINAL)
   set ports {}
   while {[gets $child line] >= 0} {
@@ -60,6 +63,13 @@ foreach flavour {LVT SLVT} {
   }
 }
 read_liberty [file join $libraries fakeram7_2048x39.lib]
+
+if {[info exists ::env(VIEW_ORIGINAL)]} {
+  set lefs [file join $::env(FLOW_HOME) platforms asap7 lef]
+  foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef} {
+    read_lef [file join $lefs $lef]
+  }
+}
 
 # netlist and parasitics
 # a cell without Liberty only gets a warning and becomes a black box.
