@@ -146,18 +146,28 @@ utl::report "hold: $split wires with two points in one pin shape removed"
 
 # routing in place
 # the router cuts near a cell cut are cleared with the other nets, and once more should the
-# route make new ones. The obstructions go before the database is written.
-set obstructions [clear_via_corners $block V1 30]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_hold_drc.rpt -verbose 1 -droute_end_iter 64
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-set obstructions [clear_via_corners $block V1 30]
-if {[llength $obstructions]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_hold_drc_corners.rpt -verbose 1 -droute_end_iter 64
+# route make new ones. Should an obstruction take a pin's last access point, the router
+# stops before routing, and the nets are then routed without the obstructions. They go
+# before the database is written.
+proc route_around {obstructions report} {
+  if {[catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter 64} message]} {
+    if {![llength $obstructions]} { error $message }
+    utl::report "via corners: the route stopped ($message), routed again without the obstructions"
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 64
+    return
+  }
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
+}
+
+route_around [clear_via_corners $block V1 30] $::env(REPORTS_DIR)/5_hold_drc.rpt
+set obstructions [clear_via_corners $block V1 30]
+if {[llength $obstructions]} {
+  route_around $obstructions $::env(REPORTS_DIR)/5_hold_drc_corners.rpt
   utl::report "via corners: [expr {[llength [via_corner_nets $block V1 30]] / 2}] nets left after the second route"
 }
 if {![design_is_routed]} {
