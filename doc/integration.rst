@@ -36,12 +36,12 @@ Hand-off views
      - stand-alone constraints for each mode and corner
      - no
 
-Each view is checked as it is written. Each Liberty view is timed as the one instance of a wrapper and compared, port by port, with the flat timing of the final layout at its corner. Setup and hold on ``tone_*`` and ``ring_in_*``, clock-to-output on ``llr_*`` and ``ring_out_*`` and the clock insertion of ``clk`` and ``ring_clk`` must agree within 2 ps or 1%. On the layout of c5c4f05 the largest differences were 3.6 ps on ``llr_*`` at SS (limit 7.7 ps) and 4.1 ps at FF (limit 4.6 ps). Each SDC view is read by OpenSTA with the views' netlist and SPEF, must give no warning, and must give the setup and hold slack of every port within 1 ps of the original constraints. After a sign-off run the worst setup and hold of each view are also held within 1 ps of the sign-off figures. On the layout of c5c4f05 the four views gave exactly the sign-off figures (setup +6.216 ps and hold +7.254 ps at SS in function mode).
+Each view is checked as it is written. Each Liberty view is timed as the one instance of a wrapper and compared, port by port, with the flat timing of the final layout at its corner. Setup and hold on ``tone_*`` and ``ring_in_*``, clock-to-output on ``llr_*`` and ``ring_out_*`` and the clock insertion of ``clk`` and ``ring_clk`` must agree within 2 ps or 1%. On the layout of c5c4f05 the largest differences were 3.6 ps on ``llr_*`` at SS (limit 7.7 ps) and 4.1 ps at FF (limit 4.6 ps). Each SDC view is read by OpenSTA with the views' netlist and SPEF, must give no warning, and must give the setup and hold slack of every port within 1 ps of the original constraints, which are timed in OpenROAD with the LEFs read, as in sign-off. After a sign-off run the worst setup and hold of each view are also held within 1 ps of the sign-off figures. On the layout of c5c4f05 the four views gave exactly the sign-off figures (setup +6.216 ps and hold +7.254 ps at SS in function mode).
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~
 
-The block's constraints count each port budget from the mean clock arrival at the port registers of the layout. The SDC views give that arrival as a reference pin, the clock pin of the port register nearest the mean at the view's corner. That register differs between SS and FF, so there is one view per mode and corner.
+The block's constraints count each port budget from the mean clock arrival at the port registers of the layout. The SDC views give that arrival as a reference pin, the clock pin of the port register nearest the mean at the view's corner. That register differs between SS and FF, so there is one view per mode and corner. The block's own constraints find that register when they are read, and give the same figures only in OpenROAD with the LEFs read. In OpenSTA alone they also count the SRAM clock pins into the mean and take another register, which moved port slacks by 1.5 ps on the layout of 3fe22d4, so the top reads the SDC views.
 
 ``write_timing_model`` leaves the derates out, so the Liberty views are nominal. With the 5% OCV of the specification applied on both sides, the flat timing is worse than the view by up to 46 ps of hold and 44 ps of setup on ``tone_*`` at SS (29 and 27 ps at FF) and by up to 26 ps on ``ring_in_*``. The views carry only the late clock-to-output, so hold at the top on ``llr_*`` reads up to 22.6 ps (SS) and 12.2 ps (FF) better than it is. The top must apply its own derate to the block's arcs, or be signed off flat with ``mudet.v`` and ``mudet.spef``.
 
