@@ -602,14 +602,22 @@ synthesis, macros aside.
      - not read
      - not routed
      - 18,413
-   * - repaired RTL at commit 3fe22d4, clean build folder, release 1.1 flow (see *Layout of the repaired RTL*)
-     - global route (detailed route running)
-     - +0.1
+   * - repaired RTL at commit 3fe22d4, clean build folder, release 1.1 flow; sign-off failed on flow defects, power and IR not run (see *Layout of the repaired RTL*)
+     - sign-off
+     - +20.7
      - 0.0
-     - +10.0
+     - +15.1
      - 0
-     - not routed
+     - 1 (V1.S.2)
      - 18,926
+   * - present RTL and flow at commit dcb9516, clean build folder (see *Layout of the repaired RTL*)
+     - placement (clock tree running)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - 18,905
 
 Runs outside the flow
 ---------------------

@@ -63,9 +63,70 @@ placed netlist, each from three random starts and from all ones: 24 of 24 items 
 every run printed ``tone_cycles 7.00`` (0.00 in ``reset_port``, whose resets cut its symbols
 short), ``first_llr_cycles 41``, or 48 in ``pilot_last`` and ``modulations``.
 
-Not done
---------
+Final layout and sign-off of 3fe22d4
+------------------------------------
 
-The detailed route, the ECO, the hold stage, the final stages, the views, the project's own
-scripts of the final layout and the sign-off run had not ended when this was written. Every
-layout figure of the README's table is therefore still that of release 1.0.
+The run went on through the detailed route, the ECO, the hold stage and the final stages,
+and the sign-off command was run on its final layout. The stage figures of those later
+stages were not kept. Sign-off failed on flow defects, and the run was stopped before the
+power and IR checks ended. Its timing checks passed (36 of 36 slack items: setup +20.7 ps at
+SS and hold +15.1 ps at FF in function mode), and its electrical check had no miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+     - cause
+     - fix
+   * - equiv, rtl, gatesim on the final netlist
+     - fail
+     - the ECO's port register alignment moved three ``tone_bin`` port registers of
+       ``u_tone_in`` onto clock nets of ``u_train``'s clock gates, so they were clocked only
+       while training was enabled
+     - a late port register moves only to a clock net with the same clock gate or port behind
+       it (``flow/port_registers.tcl``, commit 7fdcd67)
+   * - rtl on every netlist
+     - fail
+     - Yosys recoded the two-bit ``u_det.chain`` state to one-hot flip-flops, and 35 register
+       bits are removed by synthesis as constant, unread or equal to another bit
+       (``u_seq.sample_hold[23:0]``, ``u_seq.scalar_inverse_width[3]``,
+       ``u_seq.scalar_r11_sum[17]``, ``u_det.u_llr.g_unit[0].distance_1[17:9]``)
+     - synthesis keeps every state encoding (``flow/synth_canonicalize.tcl``, commit
+       04ccfaa); the removed bits are listed under ``[[retimed]]`` in ``signoff/mudet.toml``
+       with their reason
+   * - drc
+     - one V1.S.2 marker at (129.34, 196.73)
+     - a router VIA12 corner to corner with a V1 inside an ICGx8DC; the router keeps only the
+       side spacing of the technology LEF on V1
+     - the hold stage clears and reroutes every net with a router V1 diagonally within 30 nm
+       of a cell's V1, with a V1 obstruction over the old cut (commits 5821bf6 and dcb9516)
+   * - project's SDC view check
+     - port slacks of the original constraints 1.5 ps off the views
+     - ``at_mean_arrival`` in sta without LEFs counts the SRAM clock pins and picks another
+       reference register than sign-off's openroad session
+     - the original constraints are timed in openroad with the LEFs read (commit 12e6d66)
+
+Release 1.0 passed the rtl check without a ``[[retimed]]`` entry on registers of the same
+kind. Why this version of the check lists them was not looked into.
+
+Layout of the present RTL
+-------------------------
+
+The RTL then gained the mend of the packet-start sweep (commit bc085d0), under which only an
+accepted HE-LTF 1 tone moves the sweep. The block is laid out again from synthesis with all
+the fixes above, by ``make signoff NUM_CORES=8`` in an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time on 8 threads
+   * - synthesis
+     - 153,891 cells, 18,905 um2 of standard cells (52.7% synthesized against 52% planned)
+     - 10.5 min
+   * - floorplan and placement
+     - 53.8% placed, 30,653 of 147,342 cells SLVT (20.8%); every item of the floorplan check
+       passes
+     - 0.6 and 14.3 min
