@@ -37,7 +37,8 @@ proc ::clock_offset {pin mean corner} {
 }
 
 # the clock gate or port that drives a clock net through buffers and inverters, and the
-# parity of the inverters on the way
+# parity of the inverters on the way. A clock gate is named by its enables and its own
+# source, so that the clones of one gate count as one.
 proc ::clock_source {net} {
   set inverted 0
   while {1} {
@@ -51,6 +52,14 @@ proc ::clock_source {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set enables {}
+      foreach pin {ENA SE} {
+        set enable [[$inst findITerm $pin] getNet]
+        lappend enables [expr {$enable eq "NULL" ? "" : [$enable getName]}]
+      }
+      return [list $enables [clock_source [[$inst findITerm CLK] getNet]] $inverted]
+    }
     if {![regexp {^(BUF|INV)} $master]} { return [list [$inst getName] $inverted] }
     if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
     set input ""
