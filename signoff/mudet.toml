@@ -50,6 +50,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
 
+# register bits that synthesis removes as unread, constant or equal to another bit. Bit 3 of
+# scalar_inverse_width, for one, is always set, since the width runs from 10 to 13.
+[[retimed]]
+registers = [
+  "u_seq.sample_hold[23]",
+  "u_seq.sample_hold[22]",
+  "u_seq.sample_hold[21]",
+  "u_seq.sample_hold[20]",
+  "u_seq.sample_hold[19]",
+  "u_seq.sample_hold[18]",
+  "u_seq.sample_hold[17]",
+  "u_seq.sample_hold[16]",
+  "u_seq.sample_hold[15]",
+  "u_seq.sample_hold[14]",
+  "u_seq.sample_hold[13]",
+  "u_seq.sample_hold[12]",
+  "u_seq.sample_hold[11]",
+  "u_seq.sample_hold[10]",
+  "u_seq.sample_hold[9]",
+  "u_seq.sample_hold[8]",
+  "u_seq.sample_hold[7]",
+  "u_seq.sample_hold[6]",
+  "u_seq.sample_hold[5]",
+  "u_seq.sample_hold[4]",
+  "u_seq.sample_hold[3]",
+  "u_seq.sample_hold[2]",
+  "u_seq.sample_hold[1]",
+  "u_seq.sample_hold[0]",
+  "u_seq.scalar_inverse_width[3]",
+  "u_seq.scalar_r11_sum[17]",
+  "u_det.u_llr.g_unit[0].distance_1[17]",
+  "u_det.u_llr.g_unit[0].distance_1[16]",
+  "u_det.u_llr.g_unit[0].distance_1[15]",
+  "u_det.u_llr.g_unit[0].distance_1[14]",
+  "u_det.u_llr.g_unit[0].distance_1[13]",
+  "u_det.u_llr.g_unit[0].distance_1[12]",
+  "u_det.u_llr.g_unit[0].distance_1[11]",
+  "u_det.u_llr.g_unit[0].distance_1[10]",
+  "u_det.u_llr.g_unit[0].distance_1[9]",
+]
+reason = "Yosys removes these bits as unread, constant or equal to another bit of the register, so the registers they feed are compared by the random runs"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
