@@ -611,11 +611,11 @@ synthesis, macros aside.
      - 1 (V1.S.2)
      - 18,926
    * - present RTL and flow at commit dcb9516, clean build folder (see *Layout of the repaired RTL*)
-     - placement (clock tree running)
-     - not read
-     - not read
-     - not read
-     - not read
+     - global route (detailed route running)
+     - +0.8
+     - 0.0
+     - +10.0
+     - 0
      - not routed
      - 18,905
 

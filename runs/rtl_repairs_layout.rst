@@ -130,3 +130,30 @@ the fixes above, by ``make signoff NUM_CORES=8`` in an empty build folder.
      - 53.8% placed, 30,653 of 147,342 cells SLVT (20.8%); every item of the floorplan check
        passes
      - 0.6 and 14.3 min
+   * - clock tree
+     - setup +0.2 ps after repair (``u_lane[2].u_lane/x_q[2][6]``, an operand register of the
+       lanes) with 114 resized cells and 32 buffers; 6,812 hold buffers
+     - 10.1 min
+   * - global route
+     - 1,018,352 um of global route wire, no overflow; the repair ended at +0.8 ps of setup
+       (``u_det/weight_full[24]``) after 141 resized cells and 36 buffers, and at +10.0 ps of
+       hold with 997 hold buffers, both on global route parasitics
+     - 37.7 min, 12.5 of them in hold repair and 13.2 in pin access
+   * - detailed route
+     - running
+     -
+
+Checks on the placed database of dcb9516
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` from a clean clone of commit 12e6d66, whose flow up to placement equals that of
+dcb9516, passed: design, bench, coverage and mutants (28 of 30 and 19 of 20 caught, the
+survivors 3, 11 and 96 of the README), the four-state reset check, the lane runs, the
+floorplan check, ``signoff run --early`` (placement, exceptions, constrained, sdc), the scan
+flush and the goals (``bench_tone_cycles`` 7, ``bench_first_llr_cycles`` 41, die area
+96,576 um2). Its placed database has the same hash as that of the layout run. On the layout
+run's placed database, sign-off's equiv passed (6 of 6), rtl passed (7 of 7, 66 of 46,485
+compare points on the random runs), and gatesim passed 24 of 24: on the synthesized and the
+placed netlist every run printed ``tone_cycles 7.00`` (0.00 in the 8 runs of ``reset_port``,
+whose resets cut its symbols short) and ``first_llr_cycles 41``, or 48 in the 16 runs of
+``pilot_last`` and ``modulations``.
