@@ -27,9 +27,9 @@ Targets against measured results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_max_tone_cycles`) | sign-off function checks on RTL, commit 9ec61c8 |
-| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) on RTL, and the same in all 96 gate-level runs of sign-off on the synthesized netlist and on the placed netlist of the new layout (twelve runs, each at three seeds and all ones); the final netlist of the present RTL is not built yet | sign-off function checks on RTL, commit 9ec61c8; sign-off gatesim on the placed database of the run in runs/rtl_repairs_layout.rst, commit 3fe22d4 |
-| results | bit-exact against the model | every LLR word of the twelve runs matches at LANES = 3, of the workload at LANES = 4, and of the workload and the three defect runs at LANES = 6 | sign-off function checks and `make test-lanes`, commit 9ec61c8 |
+| throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_max_tone_cycles`) | sign-off function checks on RTL in `make ci`, commit 12e6d66 |
+| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) on RTL, and the same in all 96 gate-level runs of sign-off on the synthesized netlist and on the placed netlist of the new layout (twelve runs, each at three seeds and all ones); the final netlist of the present RTL is not built yet | sign-off function checks on RTL in `make ci`, commit 12e6d66; sign-off gatesim on the placed database of the layout in runs/rtl_repairs_layout.rst, commit dcb9516 |
+| results | bit-exact against the model | every LLR word of the twelve runs matches at LANES = 3, of the workload at LANES = 4, and of the workload and the three defect runs at LANES = 6 | sign-off function checks and `make test-lanes` in `make ci`, commit 12e6d66 |
 | main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +6.2 ps at SS in function mode (routed, extracted); +742.2 ps in shift mode | release run, commit 690e2ce |
 | hold | met at SS and FF | +7.3 ps at SS, +9.5 ps at TT, +9.5 ps at FF, in both modes | release run, commit 690e2ce |
 | size | about 50,000 placed cells (the requirements' estimate); planned size corrected to 150,000 synthesized cells in the locked limits | present RTL: 153,891 cells after synthesis at LANES = 3, 2.6% over the planned 150,000, which is a miss against the plan (sign-off's size check allows up to 1.5 times the plan), and 147,342 placed before the clock tree; its final layout is not built yet. Release 1.0: 147,533 after synthesis (`synth_cells`) and 180,705 in the final layout, with the clock tree and repair buffers (`placed_cells`) | synthesis and floorplan check of the layout in runs/rtl_repairs_layout.rst, commit dcb9516; release run, commit 690e2ce |
@@ -39,8 +39,8 @@ Targets against measured results
 | edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | floorplan check, commit 4a77df7 |
 | scan | full scan, eight chains, no chain across a domain | all eight chains flush: seven of 2,111 or 2,112 `clk` flops and one of 127 `ring_clk` flops | `make test-scan` of the release run, commit 690e2ce |
 | reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset` of the release run, commit 690e2ce |
-| mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20 | sign-off function checks, commit 9ec61c8 |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches | sign-off function checks, commit 9ec61c8 |
+| mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20 | sign-off function checks in `make ci`, commit 12e6d66 |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.3% of branches | sign-off function checks in `make ci`, commit 12e6d66 |
 | static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.64% on VDD, 1.59% on VSS, at 55.8 mW on the workload (estimates: SRAM power from its typical model) | release run, commit 690e2ce |
 | slew | 320 ps data, 60 ps clock at TT | data 319.4 ps at worst (SS, `u_seq/u_r11_round`), none over; clock pins 50.6 ps at worst at TT, none of 14,908 over | release run, commit 690e2ce |
 | clock skew at port registers | within the port skew limit of sign-off (44.65 ps) | 38.0 ps at SS, 24.1 ps at TT, 18.9 ps at FF, none of 257 registers over; tone and LLR port registers spread over 41.3 and 36.3 ps at SS | release run and its `make report-port-clocks`, commit 690e2ce |
@@ -91,4 +91,4 @@ Use
 | `make compare-eco-routes` | the routes of the nets that the ECO left alone, compared before and after its routing |
 | `make signoff` | the flow, the project's own scripts and the sign-off command, which writes its figures to runs/signoff.csv (`SIGNOFF_CORES` sets its cores) |
 
-Every result goes under `build/`, which is not committed and may be a link to a folder on a larger disk, and a stage of the flow reruns only when the content of its inputs changes. The key of a stage also holds the thread count (`NUM_CORES`), so a stage built at another count is built again. Sign-off and CI use 8 for the flow, and no layout in runs/ was built at another count. `make ci` (through `.ci/run`) runs its function checks on 6 threads beside synthesis and placement on 8, and then the four checks of the placed database side by side (floorplan check, early sign-off, scan flush, goals). From a clean clone of commit 48d6ba5, with an empty home folder and nothing else running on the machine, it took 15.3 minutes (916 s) and passed. Synthesis and placement took 12.5 minutes of that and the checks of the placed database 2.7. Before the floorplan check joined the others and the scan flush model was compiled without optimization, those checks took 9.4 minutes.
+Every result goes under `build/`, which is not committed and may be a link to a folder on a larger disk, and a stage of the flow reruns only when the content of its inputs changes. The key of a stage also holds the thread count (`NUM_CORES`), so a stage built at another count is built again. Sign-off and CI use 8 for the flow, and no layout in runs/ was built at another count. `make ci` (through `.ci/run`) runs its function checks on 6 threads beside synthesis and placement on 8, and then the four checks of the placed database side by side (floorplan check, early sign-off, scan flush, goals). From a clean clone of commit 48d6ba5, with an empty home folder and nothing else running on the machine, it took 15.3 minutes (916 s) and passed. Synthesis and placement took 12.5 minutes of that and the checks of the placed database 2.7. Before the floorplan check joined the others and the scan flush model was compiled without optimization, those checks took 9.4 minutes. From a clean clone of commit 12e6d66, with an empty home folder and the 8-thread layout run beside it, it took 33.8 minutes and passed.
