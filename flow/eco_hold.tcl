@@ -164,11 +164,11 @@ proc route_around {obstructions report} {
   }
 }
 
-route_around [clear_via_corners $block V1 30] $::env(REPORTS_DIR)/5_hold_drc.rpt
-set obstructions [clear_via_corners $block V1 30]
+route_around [clear_via_corners $block V1 23] $::env(REPORTS_DIR)/5_hold_drc.rpt
+set obstructions [clear_via_corners $block V1 23]
 if {[llength $obstructions]} {
   route_around $obstructions $::env(REPORTS_DIR)/5_hold_drc_corners.rpt
-  utl::report "via corners: [expr {[llength [via_corner_nets $block V1 30]] / 2}] nets left after the second route"
+  utl::report "via corners: [expr {[llength [via_corner_nets $block V1 23]] / 2}] nets left after the second route"
 }
 if {![design_is_routed]} {
   error "hold: nets left unrouted"

@@ -611,12 +611,12 @@ synthesis, macros aside.
      - 1 (V1.S.2)
      - 18,926
    * - present RTL and flow at commit dcb9516, clean build folder (see *Layout of the repaired RTL*)
-     - global route (detailed route running)
-     - +0.8
-     - 0.0
-     - +10.0
+     - detailed route (ECO running)
+     - -0.4
+     - -0.0004
+     - -1.7
      - 0
-     - not routed
+     - 0
      - 18,905
 
 Runs outside the flow

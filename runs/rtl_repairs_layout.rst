@@ -140,6 +140,11 @@ the fixes above, by ``make signoff NUM_CORES=8`` in an empty build folder.
        hold with 997 hold buffers, both on global route parasitics
      - 37.7 min, 12.5 of them in hold repair and 13.2 in pin access
    * - detailed route
+     - 776,877 um of wire and 1,443,699 vias, 0 violations after the stubborn tiles iteration;
+       on its extracted parasitics the ECO read setup -0.4 ps and hold -1.7 ps; peak memory
+       36.8 GB
+     - 127.6 min
+   * - ECO
      - running
      -
 
