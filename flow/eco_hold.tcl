@@ -146,7 +146,9 @@ utl::report "hold: $split wires with two points in one pin shape removed"
 
 # routing in place
 # the router cuts near a cell cut are cleared with the other nets, and once more should the
-# route make new ones. Should an obstruction take a pin's last access point, the router
+# route make new ones. The limit is that of V1.S.2, for two cuts with M2 end caps. On the
+# routed database of dcb9516 one net had a router cut within 23 nm of a cell cut and 898 nets
+# within 27 nm, which sign-off's DRC does not mark. Should an obstruction take a pin's last access point, the router
 # stops before routing, and the nets are then routed without the obstructions. They go
 # before the database is written.
 proc route_around {obstructions report} {

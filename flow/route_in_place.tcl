@@ -72,10 +72,9 @@ proc split_at_pin {net wire} {
 
 # router cuts near the corner of a cell's own cut
 # the router keeps only the side spacing of the technology LEF on V1, while the DRC deck also
-# asks 23 nm between the corners of two cuts with M2 end caps (V1.S.2). On the final layout of
-# 3fe22d4 one router V1 stood that close to a cut inside an ICGx8DC, the only such marker of
-# sign-off. Such wires are removed, and a V1 obstruction over each old cut makes the router
-# take another access.
+# asks 23 to 30 nm between the corners of two cuts (V1.S.2 to V1.S.4). On the final layout of
+# 3fe22d4 one router V1 stood that close to a cut inside an ICGx8DC. Such wires are removed,
+# and a V1 obstruction over each old cut makes the router take another access.
 proc cell_cut_rects {block layer_name} {
   set shapes [dict create]
   set rects {}
