@@ -145,8 +145,12 @@ the fixes above, by ``make signoff NUM_CORES=8`` in an empty build folder.
        36.8 GB
      - 127.6 min
    * - ECO
-     - running
-     -
+     - five groups of early port registers got one clock buffer each, and four late
+       ``u_llr_out/llr_data`` registers moved to nets with the same clock gate behind them;
+       slew repair (7 buffers), setup repair (4 buffers, 14 resized) and 52 hold buffers; on
+       estimates for the changed nets it ends at setup +25.6 ps and hold +3.9 ps; 10,845 cells
+       added, 147,652 routed nets kept and 10,911 routed again in place
+     - repair about 10 min; routing in place running
 
 Checks on the placed database of dcb9516
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
