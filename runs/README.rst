@@ -610,7 +610,7 @@ synthesis, macros aside.
      - 0
      - 1 (V1.S.2)
      - 18,926
-   * - present RTL and flow at commit dcb9516, clean build folder (see *Layout of the repaired RTL*)
+   * - present RTL and flow at commit 30335a0, clean build folder (see *Layout of the repaired RTL*)
      - detailed route (the ECO's routing in place running)
      - -0.4
      - -0.0004

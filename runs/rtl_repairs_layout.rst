@@ -85,7 +85,8 @@ SS and hold +15.1 ps at FF in function mode), and its electrical check had no mi
        ``u_tone_in`` onto clock nets of ``u_train``'s clock gates, so they were clocked only
        while training was enabled
      - a late port register moves only to a clock net with the same clock gate or port behind
-       it (``flow/port_registers.tcl``, commit 7fdcd67)
+       it, the clones of one gate counting as one (``flow/port_registers.tcl``, commits 7fdcd67
+       and 5320308)
    * - rtl on every netlist
      - fail
      - Yosys recoded the two-bit ``u_det.chain`` state to one-hot flip-flops, and 35 register
@@ -99,8 +100,8 @@ SS and hold +15.1 ps at FF in function mode), and its electrical check had no mi
      - one V1.S.2 marker at (129.34, 196.73)
      - a router VIA12 corner to corner with a V1 inside an ICGx8DC; the router keeps only the
        side spacing of the technology LEF on V1
-     - the hold stage clears and reroutes every net with a router V1 diagonally within 30 nm
-       of a cell's V1, with a V1 obstruction over the old cut (commits 5821bf6 and dcb9516)
+     - the hold stage clears and reroutes every net with a router V1 diagonally within 23 nm
+       of a cell's V1, with a V1 obstruction over the old cut (commits 5821bf6, dcb9516 and b54514c)
    * - project's SDC view check
      - port slacks of the original constraints 1.5 ps off the views
      - ``at_mean_arrival`` in sta without LEFs counts the SRAM clock pins and picks another
@@ -115,7 +116,10 @@ Layout of the present RTL
 
 The RTL then gained the mend of the packet-start sweep (commit bc085d0), under which only an
 accepted HE-LTF 1 tone moves the sweep. The block is laid out again from synthesis with all
-the fixes above, by ``make signoff NUM_CORES=8`` in an empty build folder.
+the fixes above, by ``make signoff NUM_CORES=8`` in an empty build folder. The inputs of
+synthesis to the detailed route are those of commit dcb9516, the ECO runs the port register
+script of commit 5320308 and the hold stage the via scan limit of commit b54514c, so the
+layout is that of commit 30335a0, whose stage inputs equal all of these.
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +156,11 @@ the fixes above, by ``make signoff NUM_CORES=8`` in an empty build folder.
        added, 147,652 routed nets kept and 10,911 routed again in place
      - repair about 10 min; routing in place running
 
-Checks on the placed database of dcb9516
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Checks on the placed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make ci`` from a clean clone of commit 12e6d66, whose flow up to placement equals that of
-dcb9516, passed: design, bench, coverage and mutants (28 of 30 and 19 of 20 caught, the
+30335a0, passed: design, bench, coverage and mutants (28 of 30 and 19 of 20 caught, the
 survivors 3, 11 and 96 of the README), the four-state reset check, the lane runs, the
 floorplan check, ``signoff run --early`` (placement, exceptions, constrained, sdc), the scan
 flush and the goals (``bench_tone_cycles`` 7, ``bench_first_llr_cycles`` 41, die area

@@ -28,11 +28,11 @@ Targets against measured results
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_max_tone_cycles`) | sign-off function checks on RTL in `make ci`, commit 12e6d66 |
-| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) on RTL, and the same in all 96 gate-level runs of sign-off on the synthesized netlist and on the placed netlist of the new layout (twelve runs, each at three seeds and all ones); the final netlist of the present RTL is not built yet | sign-off function checks on RTL in `make ci`, commit 12e6d66; sign-off gatesim on the placed database of the layout in runs/rtl_repairs_layout.rst, commit dcb9516 |
+| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) on RTL, and the same in all 96 gate-level runs of sign-off on the synthesized netlist and on the placed netlist of the new layout (twelve runs, each at three seeds and all ones); the final netlist of the present RTL is not built yet | sign-off function checks on RTL in `make ci`, commit 12e6d66; sign-off gatesim on the placed database of the layout in runs/rtl_repairs_layout.rst, commit 30335a0 |
 | results | bit-exact against the model | every LLR word of the twelve runs matches at LANES = 3, of the workload at LANES = 4, and of the workload and the three defect runs at LANES = 6 | sign-off function checks and `make test-lanes` in `make ci`, commit 12e6d66 |
 | main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +6.2 ps at SS in function mode (routed, extracted); +742.2 ps in shift mode | release run, commit 690e2ce |
 | hold | met at SS and FF | +7.3 ps at SS, +9.5 ps at TT, +9.5 ps at FF, in both modes | release run, commit 690e2ce |
-| size | about 50,000 placed cells (the requirements' estimate); planned size corrected to 150,000 synthesized cells in the locked limits | present RTL: 153,891 cells after synthesis at LANES = 3, 2.6% over the planned 150,000, which is a miss against the plan (sign-off's size check allows up to 1.5 times the plan), and 147,342 placed before the clock tree; its final layout is not built yet. Release 1.0: 147,533 after synthesis (`synth_cells`) and 180,705 in the final layout, with the clock tree and repair buffers (`placed_cells`) | synthesis and floorplan check of the layout in runs/rtl_repairs_layout.rst, commit dcb9516; release run, commit 690e2ce |
+| size | about 50,000 placed cells (the requirements' estimate); planned size corrected to 150,000 synthesized cells in the locked limits | present RTL: 153,891 cells after synthesis at LANES = 3, 2.6% over the planned 150,000, which is a miss against the plan (sign-off's size check allows up to 1.5 times the plan), and 147,342 placed before the clock tree; its final layout is not built yet. Release 1.0: 147,533 after synthesis (`synth_cells`) and 180,705 in the final layout, with the clock tree and repair buffers (`placed_cells`) | synthesis and floorplan check of the layout in runs/rtl_repairs_layout.rst, commit 30335a0; release run, commit 690e2ce |
 | SLVT share | at most 35% of cells | 20.2% placed, 16.7% in the final layout | `make place` floorplan check, commit 4a77df7; `make check-final` of the release run |
 | starting utilization | 52% | 51.8% synthesized, 53.0% placed, 56.5% in the final layout | floorplan checks, commit 4a77df7 and release run |
 | outline | about 1.3:1, wide east-west, macros unrotated; die area at most 96,577 um2, fixed at RTL freeze | die 353.5 x 273.2 um (1.29 : 1), 96,576.2 um2 (`die_area_um2`); SRAMs MY and R0 in one row | release run, commit 690e2ce; floorplan check, commit 4a77df7 |
