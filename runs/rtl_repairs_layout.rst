@@ -156,8 +156,8 @@ layout is that of commit 30335a0, whose stage inputs equal all of these.
        added, 147,652 routed nets kept and 10,911 routed again in place
      - repair about 10 min; routing in place running
 
-Checks on the placed database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Checks on its placed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make ci`` from a clean clone of commit 12e6d66, whose flow up to placement equals that of
 30335a0, passed: design, bench, coverage and mutants (28 of 30 and 19 of 20 caught, the
@@ -170,3 +170,11 @@ compare points on the random runs), and gatesim passed 24 of 24: on the synthesi
 placed netlist every run printed ``tone_cycles 7.00`` (0.00 in the 8 runs of ``reset_port``,
 whose resets cut its symbols short) and ``first_llr_cycles 41``, or 48 in the 16 runs of
 ``pilot_last`` and ``modulations``.
+
+Not done
+~~~~~~~~
+
+The ECO's routing in place, the hold stage with its V1 scan and rerouting, the final
+stages, the views, the project's own scripts of the final layout and the sign-off run had not
+ended when this was written. Every layout figure of the README's table is therefore still
+that of release 1.0, and signoff/pending keeps the misses of the 3fe22d4 sign-off.
