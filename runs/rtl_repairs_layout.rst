@@ -154,7 +154,8 @@ layout is that of commit 30335a0, whose stage inputs equal all of these.
        slew repair (7 buffers), setup repair (4 buffers, 14 resized) and 52 hold buffers; on
        estimates for the changed nets it ends at setup +25.6 ps and hold +3.9 ps; 10,845 cells
        added, 147,652 routed nets kept and 10,911 routed again in place
-     - repair about 10 min; routing in place running
+     - repair about 10 min; the routing in place had 10,521 violations after its first pass and
+       811 after the second, about 90 min in, and was still running
 
 Checks on its placed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
