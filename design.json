@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/mem_2048x39.sv",
     "rtl/mudet.sv",
+    "rtl/mudet_group_flags.sv",
     "rtl/mudet_cfg.sv",
     "rtl/mudet_det.sv",
     "rtl/mudet_lane.sv",

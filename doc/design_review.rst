@@ -200,8 +200,8 @@ The plan for word validity, symbol start and the LLR port in reset, the third ch
    * - WV-4
      - The plan did not say what a reset of the ``clk`` domain does in mid-packet. The rest of the packet still arrives after the reset, and bins whose QR words and records the packet wrote before it would give LLRs if they were still taken as a channel. The model left the case open.
      - serious
-     - A reset of the ``clk`` domain ends the packet and any detection in progress, and no LLRs leave until the next packet start (interface, Resets). ``rst`` stops the packet-start sweep of ``u_qr`` and the read sequence of ``u_det``, so every record written before the next packet start is invalid (specification, Configuration ring and resets, Resets). The model gives no LLRs there.
-     - ``reset_port``: a reset in each of two packets cuts the detection of data symbol 0 short. After the second, a data symbol on the reset configuration's 2x996 unit passes bins 126 to 226, which still hold the QR words and records of the packet before, and no word may leave. With the sweep kept through ``rst`` the run fails with 101 words.
+     - A reset of the ``clk`` domain ends the packet and any detection in progress, and no LLRs leave until the next packet start (interface, Resets). ``rst`` clears the group flags of ``u_qr`` and stops the read sequence of ``u_det``, so every record written before the next packet start is invalid (specification, Configuration ring and resets, Resets). The model gives no LLRs there.
+     - ``reset_port``: a reset in each of two packets cuts the detection of data symbol 0 short. After the second, a data symbol on the reset configuration's 2x996 unit passes bins 126 to 226, which still hold the QR words and records of the packet before, and no word may leave. With the group flags kept through ``rst`` the run fails with 101 words.
    * - WV-5
      - The plan said that full symbols at the shortest symbol period meet both short-symbol conditions, without giving the period or a minimum gap between data symbols. Back-to-back full symbols (14,336 cycles) on a unit of bins 1 to 2047 (L = 14,363) miss the first condition by 27 cycles.
      - minor

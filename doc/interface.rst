@@ -221,8 +221,6 @@ Bit u of ``llr_valid`` is high for a bin when all of the following hold:
 
 The front end fetches the channel of the next bin ahead of each accepted tone. The first tone accepted after an order drop, inside the unit or not, therefore finds no channel fetched, and it is not processed when it is a data tone, while the tone after it is processed as usual. A training tone needs no fetch and is processed as usual. A missing data tone therefore costs three LLR words: the missing bin, the bin dropped with the order error, and the next bin. A missing HE-LTF 1 or HE-LTF 2 tone costs two LLR words in every data symbol of the packet: the missing bin and the bin dropped with the order error. A pilot that is not processed, or whose tones in HE-LTF 1 and HE-LTF 2 of this packet were not both accepted, is not used for tracking. A symbol whose last tone inside the unit is dropped is neither tracked nor detected and produces no LLRs, and its pilots are not used for the next symbol.
 
-One outcome departs from the rules above. When a third forward bin jump in one HE-LTF 1 (an on-grid tone whose bin is above the previous bin plus one) lands ahead of the packet-start sweep (specification, Factorization and data path, Despreading), the bins after it whose HE-LTF 1 tone arrives before the sweep reaches them have no channel in that packet, although both their training tones were accepted. They give no LLRs in any data symbol of the packet, and a pilot among them is not used for tracking. A jump lands ahead of the sweep only when the bins of HE-LTF 1 advance faster than one per slot, so lost tones alone never cause it.
-
 In every cycle where ``llr_valid`` is zero, ``llr_data`` and ``llr_bin`` are zero. When only one user is valid, the LLRs of the other user are zero. While the ``clk`` domain is in reset, ``llr_valid``, ``llr_data`` and ``llr_bin`` are zero. LLRs are produced for data symbols only. HE-LTF 1 and HE-LTF 2 produce none.
 
 Configuration ring

@@ -5,7 +5,7 @@ mudet is the uplink MU-MIMO detector of the access-point baseband. It receives t
 
 The block is hardened flat as one level, ``mudet``, with the top module of the same name. The ports, the configuration registers and the behaviour seen at them are specified in the interface document (mudet interface, all sections). This document gives the internal organization that the RTL, the reference model and the layout follow.
 
-The RTL is frozen at commit c9edc36, with ``LANES`` = 3, and the outline is fixed from its synthesis (`Floorplan and clocking`_). A later change to ``rtl/`` must name the report, review finding or failing test that calls for it. Four changes have been made since. In the first, the sign-off rtl comparison found 786 registers whose next states differed, because ``sum_p1`` and ``carry_p1`` in the lanes and ``difference`` and ``total`` in the training front end were unpacked arrays, which synthesis mapped as memories. It dropped the constant low bits of ``carry_p1`` and packed four ``difference`` words into one, and renumbered the flip-flops by their place in the new words. The four arrays are now packed, with the same function. In the second, the random runs of the rtl comparison found 104 differences in cycle 0. They came from 57 flip-flops without reset whose input is a constant that arrives through a port of another module, so that hierarchical synthesis keeps them and they start at random, while the comparison reads the RTL flat and makes them constant. The constant bits were masked or left out where they are registered: the then unused top write-data bits of tone buffer macro 2 and QR macro 5 (``ZERO_BITS`` of ``mem_2048x39``), bit 8 of the held LLR gains, the low carries of the phase sum in the detector, the upper addend bits of the sequencer's three multipliers (``ADDEND_WIDTH``) and the accumulate mode of the lanes after the first two (``ACCUMULATE``), with the same function. The third, called for by the runs ``lost_tones``, ``pilot_errors`` and ``reset_port`` (mudet verification, Runs), brings the rules of symbol start, bin order, word validity, pilot values, weighted sums, the weaker user's pilot error and the LLR port in reset that this specification and the interface document state. Among them, a tone that follows its bin order but comes one slot or more late is out of order. The review of the word validity plan (Design review, Word validity plan, WV-3) then found that one tone with a wrong bin in mid-symbol split the symbol, so a tone now starts a symbol only when bin 0 of its own symbol was due after the previous tone. The top bits of both macros now hold the next and valid bits of a record and the channel bit of a QR word (`Memory words`_), so ``ZERO_BITS`` has been removed from ``mem_2048x39``. The fourth, called for by the wrong-bin part of ``lost_tones`` (mudet verification, Runs), lets only an accepted HE-LTF 1 tone move the packet-start sweep (`Factorization and data path`_, Despreading).
+The RTL is frozen at commit c9edc36, with ``LANES`` = 3, and the outline is fixed from its synthesis (`Floorplan and clocking`_). A later change to ``rtl/`` must name the report, review finding or failing test that calls for it. Five changes have been made since. In the first, the sign-off rtl comparison found 786 registers whose next states differed, because ``sum_p1`` and ``carry_p1`` in the lanes and ``difference`` and ``total`` in the training front end were unpacked arrays, which synthesis mapped as memories. It dropped the constant low bits of ``carry_p1`` and packed four ``difference`` words into one, and renumbered the flip-flops by their place in the new words. The four arrays are now packed, with the same function. In the second, the random runs of the rtl comparison found 104 differences in cycle 0. They came from 57 flip-flops without reset whose input is a constant that arrives through a port of another module, so that hierarchical synthesis keeps them and they start at random, while the comparison reads the RTL flat and makes them constant. The constant bits were masked or left out where they are registered: the then unused top write-data bits of tone buffer macro 2 and QR macro 5 (``ZERO_BITS`` of ``mem_2048x39``), bit 8 of the held LLR gains, the low carries of the phase sum in the detector, the upper addend bits of the sequencer's three multipliers (``ADDEND_WIDTH``) and the accumulate mode of the lanes after the first two (``ACCUMULATE``), with the same function. The third, called for by the runs ``lost_tones``, ``pilot_errors`` and ``reset_port`` (mudet verification, Runs), brings the rules of symbol start, bin order, word validity, pilot values, weighted sums, the weaker user's pilot error and the LLR port in reset that this specification and the interface document state. Among them, a tone that follows its bin order but comes one slot or more late is out of order. The review of the word validity plan (Design review, Word validity plan, WV-3) then found that one tone with a wrong bin in mid-symbol split the symbol, so a tone now starts a symbol only when bin 0 of its own symbol was due after the previous tone. The top bits of both macros now hold the next and valid bits of a record and the channel bit of a QR word (`Memory words`_), so ``ZERO_BITS`` has been removed from ``mem_2048x39``. The fourth, called for by the wrong-bin part of ``lost_tones`` (mudet verification, Runs), let only an accepted HE-LTF 1 tone move the packet-start sweep of the QR store. The fifth, called for by the training-run part of ``lost_tones``, replaces that sweep by a flag for each group of four bins, so that every HE-LTF 1 note of the packet counts in whatever bin order it arrives (`Factorization and data path`_, Despreading).
 
 .. contents::
    :local:
@@ -39,7 +39,7 @@ Units
      - the 7-cycle slot schedule of the lanes, register file entries, scalar unit
    * - QR store
      - ``u_qr``
-     - six SRAMs, the 232-bit QR word of each bin
+     - six SRAMs, the 232-bit QR word of each bin, and a flag for each group of four bins written in this packet
    * - tone buffer
      - ``u_tbuf``
      - three SRAMs, HE-LTF 1 in training and one symbol of normalized records in data
@@ -132,7 +132,7 @@ QR word, six macros in order from bit 0:
    * - 233
      - channel of this packet
 
-The last macro (bits 233:195) also takes two words of its own, whose bits 231:195 have no meaning. The sweep word of a packet start has bits 232 and 233 clear, and the HE-LTF 1 note has bit 232 set and bit 233 clear (`Factorization and data path`_, Despreading).
+The last macro (bits 233:195) also takes two words of its own, whose bits 231:195 have no meaning. The clear word of a group has bits 232 and 233 clear, and the HE-LTF 1 note has bit 232 set and bit 233 clear (`Factorization and data path`_, Despreading).
 
 Tone buffer word, three macros. During training it holds HE-LTF 1 as received in bits 95:0 (the layout of ``tone_data``), with bits 116:96 zero. During data it holds the record of a data tone inside the unit (``mudet_pkg::record_t``) or a marker. A record:
 

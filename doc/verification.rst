@@ -93,13 +93,14 @@ Each run is started with ``+test=NAME``.
      - ``rst_n``, ``ring_rst_n`` and both together at their minimum length, each from a random start state (random tones and a random pilot table write), around a configuration write. ``rst_n`` alone and both together are asserted in every ``clk`` cycle from 4 cycles before to 80 cycles after the header is taken, and ``ring_rst_n`` alone, which only ``ring_clk`` samples, once in every ``ring_clk`` cycle of that span. After ``rst_n`` every register read holds its reset value and STATUS is clear. After ``ring_rst_n`` alone the written register holds the new value exactly when the write came back served with its data flit. Every trial ends with a write and two reads, so that a stale handshake shows. A packet through the whole block follows.
      - DR-4, DR-5, SR-4
    * - ``lost_tones``
-     - Four parts, played one after another, the first three with both users at 256-QAM. Each part draws from its own seed, and its configuration is written during the last packet of the part before.
+     - Five parts, played one after another, the first three with both users at 256-QAM. Each part draws from its own seed, and its configuration is written during the last packet of the part before.
 
        * Symbol and packet start. Bins 41 to 141 with twelve pilots, and HE-LTF 1, HE-LTF 2 and four data symbols of bins 0 to 149, on a channel whose phase walks by 0.7 degree per symbol and steps by 3.6 degrees in data symbol 3. In data symbol 1 the tone of bin 101 carries bin 1500. It does not start a symbol, so bins 101 to 103 give no LLRs and the later data symbols keep their numbers. Bin 0 of data symbol 2 is not sent, so bin 1 starts the symbol and is dropped for its order, and bin 41 gives LLRs after bins 2 to 40 outside the unit. A second packet with the same configuration and one data symbol loses bin 0 of HE-LTF 1, so bin 1 starts the packet. Every other word of the unit must leave, with the pilot values, loop state and configuration of its own symbol and packet.
        * Word validity. Units without pilots. On bins 89 to 289, bin 274 is lost in data symbol 0, so bin 276 is written without being computed, and bin 276 is lost in data symbol 1. On bins 56 to 156, the tone of bin 100 in data symbol 1 comes one slot late, in the slot of bin 101, which is not sent, and bin 122 is lost in data symbols 2 and 3. The late tone is out of order, so bins 100 to 103 give no LLRs. On bins 42 to 142, a packet with a new channel loses bin 117 of HE-LTF 1 and bin 56 of HE-LTF 2, and the packet after it loses bin 136 in HE-LTF 1 and again in data symbol 0. No bin may give LLRs from a record of another symbol or packet, from a record that was not computed, or from a channel that was not measured in its packet, and every other word must leave.
        * Untracked symbol. Bins 44 to 144 with twelve pilots and three data symbols. Both users' phase steps by 3.6 degrees in data symbol 1, and that symbol's last unit tone (bin 144) is not sent. The symbol gives no LLRs and leaves the loop and the weighted sums as they were, and data symbol 2 is tracked from its own pilots.
-       * Wrong bin in HE-LTF 1. Bins 12 to 700 without pilots, both users at 64-QAM, and two data symbols of bins 0 to 700. In HE-LTF 1 the slot of bin 85 carries bin 600, which lies ahead of the packet-start sweep. That tone and bin 86 are dropped for order, and every other bin of the unit must give LLRs in both data symbols.
-     - symbol and packet start, word validity, lost, late and wrong data tones, lost training tones, weighted sums per data symbol, WV-2, WV-3
+       * Wrong bin in HE-LTF 1. Bins 12 to 700 without pilots, both users at 64-QAM, and two data symbols of bins 0 to 700. In HE-LTF 1 the slot of bin 85 carries bin 600, far ahead of its own slot. That tone and bin 86 are dropped for order, and every other bin of the unit must give LLRs in both data symbols.
+       * Runs of training tones ahead of their slots. Bins 12 to 1900 without pilots, both users at 64-QAM, and two packets of two data symbols of bins 0 to 1900, each with a new channel and started late enough after the data symbol before that its early HE-LTF 1 tones meet the second stream condition. In the first packet the slots of bins 85 and 86 of HE-LTF 1 carry the tones of bins 1430 and 1431, and the stream then returns to its slots, so that bin 1430 and bin 87 are dropped for order and only bins 85 to 87 lack an accepted HE-LTF 1 tone. In the second, HE-LTF 1 jumps three times, from the slots of bins 29, 51 and 73 to bins 364, 625 and 913, and carries on in order up to bin 1900, so that bins 29 to 364, 386 to 625 and 647 to 913 lack it. Every other bin of the unit must give LLRs in both data symbols of each packet. The part fails on the RTL of commit 7184dcd with 2,042 words missing, bins 454 to 1430 of the first packet and 914 to 957 of the second.
+     - symbol and packet start, word validity, lost, late and wrong data tones, lost training tones, training tones ahead of their slots, weighted sums per data symbol, WV-2, WV-3
    * - ``pilot_errors``
      - Three parts, played one after another, each from its own seed.
 
@@ -163,7 +164,7 @@ The draw at commit 6fc00b5 leaves these two and two more. One is printed as bit 
    * - ``u_lane[2].mode_p2[0]`` stuck at 1
      - Lane 2 is never given the accumulate mode, and its ``out_valid`` is not used. The mutant only writes lane 2's accumulator after each rounded operation. The only read of that accumulator is the scaling of chain 0 in cycle 29, which takes the projection written at the end of cycle 28, and no operation ends in that cycle (LANES = 4).
    * - ``u_tone_in.accept``, ``grid_start`` stuck at 0
-     - The tone that sets the grid has bin 0, which no enabled range may hold, so dropping it has one effect only: the QR read of bin 1 that its acceptance starts in cycle 3 is not made. The packet-start sweep then takes one more bin in the first slot and stays one bin ahead of the design's. An accepted HE-LTF 1 tone one bin ahead of the design's sweep takes one of the two skip ranges of ``u_qr`` in the design, but lands on the mutant's sweep and takes none, so a third jump ahead of the sweep still finds a free range in the mutant. This shows at the ports only in the outcome that departs from the rules (mudet interface, LLR stream). The model follows the rules and has no sweep, so it expects the mutant's words, not the design's. No case can catch this mutant until the model predicts the departure, and the departure itself is checked by no run.
+     - The tone that sets the grid has bin 0, which no enabled range may hold, so dropping it has one effect only: the QR read of bin 1 that its acceptance starts in cycle 3 is not made. That tone is the first tone after a reset, so no packet has started and no fetched word is a channel. A training tone needs no fetch, and a data tone before the first packet start is never detected, so the fetched word reaches no output.
 
 All nine runs together reach 99.5 % of the lines and 98.8 % of the branches (963 of 975), in the sign-off coverage check of commit 77c5ad4. The branches below are not reached.
 

@@ -821,15 +821,52 @@ def send_untracked_symbol(case, start, next_config=None):
     return send_repair(case, start, packet, 3, 150, edits={1: drop_bins((144,))}, next_config=next_config)
 
 
-# In HE-LTF 1 the slot of bin 85 carries bin 600, which lies ahead of the packet-start sweep
-# in a unit without pilots.
+# In HE-LTF 1 the slot of bin 85 carries bin 600, far ahead of its own slot, in a unit without
+# pilots.
 def configure_wrong_training_bin(case):
     configure_repair(case, [(12, 700)], 0x44)
 
 
-def send_wrong_training_bin(case, start):
+def send_wrong_training_bin(case, start, next_config):
     case.rng.seed(18)
-    return send_repair(case, start, still_packet(case), 2, 701, edits={"ltf1": wrong_bin(85, 600)})
+    return send_repair(case, start, still_packet(case), 2, 701, edits={"ltf1": wrong_bin(85, 600)},
+                       next_config=next_config)
+
+
+def slot_bins(points):
+    """From each (slot, bin) of points on, the slots carry that bin and the bins after it, with their samples."""
+    def edit(schedule):
+        samples = {tone_bin: data for cycle, tag, tone_bin, data in schedule}
+        edited = []
+        for slot, (cycle, tag, tone_bin, data) in enumerate(schedule):
+            for first_slot, first_bin in points:
+                if slot >= first_slot:
+                    tone_bin = first_bin + slot - first_slot
+            if tone_bin in samples:
+                edited.append((cycle, tag, tone_bin, samples[tone_bin]))
+        return edited
+    return edit
+
+
+# Runs of HE-LTF 1 tones in order, ahead of their slots, on bins 12 to 1900. In the first
+# packet the slots of bins 85 and 86 carry bins 1430 and 1431, and the stream then returns to
+# its slots, so that bins 85 to 87 alone lack HE-LTF 1. In the second, three forward jumps
+# leave bins 29 to 364, 386 to 625 and 647 to 913 without HE-LTF 1. Each packet starts late
+# enough after the data symbol before that its early tones meet the second stream condition.
+TRAINING_RUN_RANGES = [(12, 1900)]
+TRAINING_RUN_BINS = 1901
+
+
+def configure_training_runs(case):
+    configure_repair(case, TRAINING_RUN_RANGES, 0x44)
+
+
+def send_training_runs(case, start):
+    case.rng.seed(19)
+    start = send_repair(case, start + mudet.SLOT_CYCLES * 2860, still_packet(case), 2, TRAINING_RUN_BINS,
+                        edits={"ltf1": slot_bins([(85, 1430), (87, 87)])})
+    return send_repair(case, start + mudet.SLOT_CYCLES * 860, still_packet(case), 2, TRAINING_RUN_BINS,
+                       edits={"ltf1": slot_bins([(29, 364), (51, 625), (73, 913)])})
 
 
 def case_lost_tones():
@@ -838,8 +875,9 @@ def case_lost_tones():
     start = send_symbol_start(case, 1, lambda: configure_word_validity(case))
     start = send_word_validity(case, start, lambda: configure_untracked_symbol(case))
     start = send_untracked_symbol(case, start, lambda: configure_wrong_training_bin(case))
-    send_wrong_training_bin(case, start)
-    case.finish(latency_tail([(12, 700)], 701))
+    start = send_wrong_training_bin(case, start, lambda: configure_training_runs(case))
+    send_training_runs(case, start)
+    case.finish(latency_tail(TRAINING_RUN_RANGES, TRAINING_RUN_BINS))
     return case
 
 

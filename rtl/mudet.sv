@@ -308,7 +308,6 @@ module mudet
   mudet_qr u_qr (
     .clk(clk),
     .rst(rst),
-    .ranges(cfg.ranges),
     .tone(tone),
     .symbol_start(symbol_start),
     .packet_start(packet_start),

@@ -3,7 +3,6 @@ module mudet_qr
 (
   input  logic clk,
   input  logic rst,
-  input  range_t [3:0] ranges,
   input  tone_t tone,
   input  logic symbol_start,
   input  logic packet_start,
@@ -19,24 +18,9 @@ module mudet_qr
 
   // Bit 233 of a word marks a channel of this packet and bit 232 (the order bit of a channel)
   // marks a word that only notes an HE-LTF 1 tone of this packet. Both are in the last macro,
-  // which alone takes the sweep, the notes and their reads.
+  // which alone takes the notes, their reads and the group clears.
   localparam int CHANNEL_BIT = 233;
   localparam int NOTE_BIT = 232;
-
-  // unit bounds
-  logic [10:0] first_bin;
-  logic [10:0] last_bin;
-
-  always_comb begin
-    first_bin = ranges[3].first;
-    for (int r = 2; r >= 0; r--) begin
-      if (ranges[r].enable) first_bin = ranges[r].first;
-    end
-    last_bin = ranges[0].last;
-    for (int r = 1; r < 4; r++) begin
-      if (ranges[r].enable) last_bin = ranges[r].last;
-    end
-  end
 
   // symbol after HE-LTF 1
   logic after_training;
@@ -77,70 +61,52 @@ module mudet_qr
     end
   end
 
-  // Sweep of the unit after a packet start, one bin in every cycle that no other access takes.
-  // It runs ahead of HE-LTF 1 from the bin of the starting tone, so that every note of this
-  // packet is written after the sweep has cleared the bin. An accepted HE-LTF 1 tone at or
-  // ahead of the sweep moves the sweep to the bin after it, and the bins that it passes over
-  // had no HE-LTF 1 tone accepted in this packet. Those bins and the bins below the starting
-  // one are not written but count as not swept, which is all that their use needs. Should a
-  // third such jump find both ranges taken, the sweep carries on in order and may only lose
-  // notes.
-  localparam int RANGES = 2;
+  // One flag per group of four bins marks a group whose words were all written since the
+  // packet start. The first note in a group clears the group's other three words in the
+  // free cycles of its slot, ahead of any later note, so that a word of a flagged group is
+  // always of this packet and the store needs no clearing of its own.
+  logic [10:0] flag_bin;
+  logic flag;
 
-  logic sweep_arm;
-  logic sweep_on;
-  logic sweep_write;
-  logic [11:0] sweep_bin;
-  logic [10:0] sweep_origin;
-  logic [10:0] start_bin;
-  logic jump;
-  logic jump_gap;
-  logic jump_held;
-  logic [RANGES-1:0] skip_on;
-  logic [10:0] skip_first [RANGES];
-  logic [10:0] skip_last [RANGES];
+  assign flag_bin = (note_write || note_read) ? note_bin : address;
 
-  assign sweep_write = sweep_on && sweep_bin <= {1'b0, last_bin} && !read && !write && !note_write && !note_read;
-  assign jump = tone.valid && tone.in_unit && tone.tag == TAG_LTF1 && !packet_start && after_training
-                && sweep_on && {1'b0, tone.bin} >= sweep_bin;
-  assign jump_gap = {1'b0, tone.bin} > sweep_bin;
-  assign jump_held = jump && (!jump_gap || skip_on != '1);
+  mudet_group_flags u_flags (
+    .clk(clk),
+    .clear(rst || packet_start),
+    .set(note_write),
+    .set_group(note_bin[10:2]),
+    .group(flag_bin[10:2]),
+    .flag(flag),
+    .test_enable(test_enable)
+  );
+
+  logic [8:0] clear_group;
+  logic [3:0] clear_pending;
+  logic [1:0] clear_offset;
+  logic clear_write;
+
+  always_comb begin
+    clear_offset = 2'd0;
+    for (int b = 3; b >= 0; b--) begin
+      if (clear_pending[b]) clear_offset = 2'(b);
+    end
+  end
+
+  assign clear_write = clear_pending != '0 && !read && !write && !note_write && !note_read;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sweep_arm <= 1'b0;
-      sweep_on <= 1'b0;
-      skip_on <= '0;
-    end else if (packet_start) begin
-      sweep_arm <= 1'b1;
-      sweep_on <= 1'b0;
-      skip_on <= '0;
-    end else begin
-      sweep_arm <= 1'b0;
-      if (sweep_arm) begin
-        sweep_on <= 1'b1;
-      end
-      if (jump_held && jump_gap) begin
-        skip_on[skip_on[0]] <= 1'b1;
-      end
+    if (rst || packet_start) begin
+      clear_pending <= '0;
+    end else if (note_write && !flag) begin
+      clear_pending <= ~(4'b0001 << note_bin[1:0]);
+    end else if (clear_write) begin
+      clear_pending[clear_offset] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (packet_start) begin
-      start_bin <= tone.bin;
-    end
-    if (jump_held && jump_gap) begin
-      skip_first[skip_on[0]] <= sweep_bin[10:0];
-      skip_last[skip_on[0]] <= tone.bin - 11'd1;
-    end
-    if (sweep_arm) begin
-      sweep_origin <= (start_bin > first_bin) ? start_bin : first_bin;
-      sweep_bin <= {1'b0, (start_bin > first_bin) ? start_bin : first_bin};
-    end else if (jump_held) begin
-      sweep_bin <= {1'b0, tone.bin} + 12'd1;
-    end else if (sweep_write) begin
-      sweep_bin <= sweep_bin + 12'd1;
+    if (note_write && !flag) begin
+      clear_group <= note_bin[10:2];
     end
   end
 
@@ -155,8 +121,8 @@ module mudet_qr
     macro_data = write_data;
     if (note_write || note_read) begin
       macro_address = note_bin;
-    end else if (sweep_write) begin
-      macro_address = sweep_bin[10:0];
+    end else if (clear_write) begin
+      macro_address = {clear_group, clear_offset};
     end
     if (!write) begin
       macro_data[CHANNEL_BIT] = 1'b0;
@@ -164,8 +130,8 @@ module mudet_qr
     end
   end
 
-  assign last_enable = read || write || note_write || note_read || sweep_write;
-  assign last_write = write || note_write || sweep_write;
+  assign last_enable = read || write || note_write || note_read || clear_write;
+  assign last_write = write || note_write || clear_write;
 
   for (genvar m = 0; m < 6; m++) begin : g_macro
     mem_2048x39 u_mem (
@@ -179,19 +145,8 @@ module mudet_qr
     );
   end
 
-  // The bin of a read counts as swept once the sweep has issued its write. Note reads and
-  // fetches have phases of their own, so one check on the macro address serves both.
-  logic swept;
-
-  always_comb begin
-    swept = sweep_on && macro_address >= sweep_origin && {1'b0, macro_address} < sweep_bin;
-    for (int r = 0; r < RANGES; r++) begin
-      if (skip_on[r] && macro_address >= skip_first[r] && macro_address <= skip_last[r]) swept = 1'b0;
-    end
-  end
-
   // HE-LTF 1 of the bin was taken in this packet, for the HE-LTF 2 tone read in cycle 1
-  logic note_swept;
+  logic note_flag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,17 +158,17 @@ module mudet_qr
 
   always_ff @(posedge clk) begin
     if (note_read) begin
-      note_swept <= swept && second_symbol;
+      note_flag <= flag && second_symbol;
     end
     if (note_pipe[4]) begin
-      measured <= note_swept && read_data[NOTE_BIT] && !read_data[CHANNEL_BIT];
+      measured <= note_flag && read_data[NOTE_BIT] && !read_data[CHANNEL_BIT];
     end
   end
 
-  // the fetched word can only be of this packet once its bin has been swept
+  // the fetched word can only be of this packet when its group is flagged
   always_ff @(posedge clk) begin
     if (read) begin
-      fresh <= swept;
+      fresh <= flag;
     end
   end
 

@@ -154,7 +154,7 @@ Resets
      - ``ring_rst_n`` in ``ring_clk``
      - the pass register valid, the node flags, ``request``, ``holding_valid``
 
-A reset of the ``clk`` domain ends the packet and any detection in progress (mudet interface, Resets). ``rst`` stops the read sequence of ``u_det`` and the packet-start sweep of ``u_qr`` with the other control registers, while the SRAMs keep their contents. Until the next packet start no fetched QR word is therefore a channel of the packet (Factorization and data path, Despreading), and every record of a data tone is written invalid.
+A reset of the ``clk`` domain ends the packet and any detection in progress (mudet interface, Resets). ``rst`` stops the read sequence of ``u_det`` with the other control registers and clears the group flags of ``u_qr``, while the SRAMs keep their contents. Until the next packet start no fetched QR word is therefore a channel of the packet (Factorization and data path, Despreading), and every record of a data tone is written invalid.
 
 The delay of ``rst`` is a line of 40 flip-flops, each the previous one and the synchronized reset. It fills one stage per cycle while ``rst_n`` is seen low and clears at once when ``rst_n`` is seen high. A line is used rather than a counter so that it is fully known 40 cycles into a reset from an unknown state, as a four-state simulation of power-up needs. With ``scan_mode`` high, ``rst``, ``core_in_reset`` and ``ring_rst`` are the inverted pins.
 

@@ -242,7 +242,7 @@ def build(lanes, folder, models):
     rtl = os.path.join(ROOT, "rtl")
     sources = [os.path.join(rtl, name) for name in (
         "mudet_pkg.sv", "mudet_schedule_pkg.sv", "mudet_round_shift.sv", "mudet_multiply.sv", "mudet_lane.sv",
-        "mudet_rf.sv", "mudet_ltf_table.sv", "mudet_train.sv", "mudet_tbuf.sv", "mudet_qr.sv", "mudet_seq.sv",
+        "mudet_rf.sv", "mudet_ltf_table.sv", "mudet_train.sv", "mudet_tbuf.sv", "mudet_qr.sv", "mudet_group_flags.sv", "mudet_seq.sv",
         "mudet_rsqrt.sv", "mudet_rsqrt_table.sv", "mem_2048x39.sv", "clock_gate.sv")]
     sources += [os.path.join(models, name) for name in sorted(os.listdir(models)) if name.endswith(".v")]
     sources.append(os.path.join(ROOT, "tests", "unit", "front_tb.sv"))

@@ -132,8 +132,7 @@ module front_tb;
   );
 
   mudet_qr u_qr (
-    .clk(clk), .rst(rst), .ranges(ranges), .tone(tone), .symbol_start(symbol_start), .packet_start(packet_start),
-    .order_error(order_error), .read(qr_read), .write(qr_write), .address(qr_address), .write_data(qr_write_data),
+    .clk(clk), .rst(rst), .tone(tone), .symbol_start(symbol_start), .packet_start(packet_start), .read(qr_read), .write(qr_write), .address(qr_address), .write_data(qr_write_data),
     .read_data(qr_read_data), .fresh(qr_fresh), .measured(qr_measured), .test_enable(1'b0)
   );
 
