@@ -93,13 +93,14 @@ Each run is started with ``+test=NAME``.
      - ``rst_n``, ``ring_rst_n`` and both together at their minimum length, each from a random start state (random tones and a random pilot table write), around a configuration write. ``rst_n`` alone and both together are asserted in every ``clk`` cycle from 4 cycles before to 80 cycles after the header is taken, and ``ring_rst_n`` alone, which only ``ring_clk`` samples, once in every ``ring_clk`` cycle of that span. After ``rst_n`` every register read holds its reset value and STATUS is clear. After ``ring_rst_n`` alone the written register holds the new value exactly when the write came back served with its data flit. Every trial ends with a write and two reads, so that a stale handshake shows. A packet through the whole block follows.
      - DR-4, DR-5, SR-4
    * - ``lost_tones``
-     - Five parts, played one after another, the first three with both users at 256-QAM. Each part draws from its own seed, and its configuration is written during the last packet of the part before.
+     - Six parts, played one after another, the first three with both users at 256-QAM. Each part draws from its own seed, and its configuration is written during the last packet of the part before.
 
        * Symbol and packet start. Bins 41 to 141 with twelve pilots, and HE-LTF 1, HE-LTF 2 and four data symbols of bins 0 to 149, on a channel whose phase walks by 0.7 degree per symbol and steps by 3.6 degrees in data symbol 3. In data symbol 1 the tone of bin 101 carries bin 1500. It does not start a symbol, so bins 101 to 103 give no LLRs and the later data symbols keep their numbers. Bin 0 of data symbol 2 is not sent, so bin 1 starts the symbol and is dropped for its order, and bin 41 gives LLRs after bins 2 to 40 outside the unit. A second packet with the same configuration and one data symbol loses bin 0 of HE-LTF 1, so bin 1 starts the packet. Every other word of the unit must leave, with the pilot values, loop state and configuration of its own symbol and packet.
        * Word validity. Units without pilots. On bins 89 to 289, bin 274 is lost in data symbol 0, so bin 276 is written without being computed, and bin 276 is lost in data symbol 1. On bins 56 to 156, the tone of bin 100 in data symbol 1 comes one slot late, in the slot of bin 101, which is not sent, and bin 122 is lost in data symbols 2 and 3. The late tone is out of order, so bins 100 to 103 give no LLRs. On bins 42 to 142, a packet with a new channel loses bin 117 of HE-LTF 1 and bin 56 of HE-LTF 2, and the packet after it loses bin 136 in HE-LTF 1 and again in data symbol 0. No bin may give LLRs from a record of another symbol or packet, from a record that was not computed, or from a channel that was not measured in its packet, and every other word must leave.
        * Untracked symbol. Bins 44 to 144 with twelve pilots and three data symbols. Both users' phase steps by 3.6 degrees in data symbol 1, and that symbol's last unit tone (bin 144) is not sent. The symbol gives no LLRs and leaves the loop and the weighted sums as they were, and data symbol 2 is tracked from its own pilots.
        * Wrong bin in HE-LTF 1. Bins 12 to 700 without pilots, both users at 64-QAM, and two data symbols of bins 0 to 700. In HE-LTF 1 the slot of bin 85 carries bin 600, far ahead of its own slot. That tone and bin 86 are dropped for order, and every other bin of the unit must give LLRs in both data symbols.
        * Runs of training tones ahead of their slots. Bins 12 to 1900 without pilots, both users at 64-QAM, and two packets of two data symbols of bins 0 to 1900, each with a new channel and started late enough after the data symbol before that its early HE-LTF 1 tones meet the second stream condition. In the first packet the slots of bins 85 and 86 of HE-LTF 1 carry the tones of bins 1430 and 1431, and the stream then returns to its slots, so that bin 1430 and bin 87 are dropped for order and only bins 85 to 87 lack an accepted HE-LTF 1 tone. In the second, HE-LTF 1 jumps three times, from the slots of bins 29, 51 and 73 to bins 364, 625 and 913, and carries on in order up to bin 1900, so that bins 29 to 364, 386 to 625 and 647 to 913 lack it. Every other bin of the unit must give LLRs in both data symbols of each packet. The part fails on the RTL of commit 7184dcd with 2,042 words missing, bins 454 to 1430 of the first packet and 914 to 957 of the second.
+       * Lost training tones in every flag word. Bins 12 to 2036 without pilots, both users at 64-QAM. A packet of HE-LTF 1 and HE-LTF 2 measures every bin, and in the next packet the HE-LTF 1 and HE-LTF 2 tones of bin 128w + 70 are lost for w from 0 to 15, one bin in each word of 32 group flags. The slots of bins 5 and 6 of that HE-LTF 1 carry bins 1347 and 1348, so that group 337 is flagged before group 17. The lost bins and the bins after them must give no LLRs in its data symbol, although their words still hold the channel of the packet before, and every other bin must give LLRs. A flag word clocked by the notes of every word, built for words 0, 8 and 15, fails this part.
      - symbol and packet start, word validity, lost, late and wrong data tones, lost training tones, training tones ahead of their slots, weighted sums per data symbol, WV-2, WV-3
    * - ``pilot_errors``
      - Three parts, played one after another, each from its own seed.
@@ -147,7 +148,9 @@ Before the short packets and the scan reset check were added, the sign-off mutan
 
 The draws at commits 6cb3452 and 77c5ad4 leave two survivors, the first two rows of the table below. The sign-off names a mutant by the Yosys cell that it changes, and for these two the name can mislead. The ``in_unit`` survivor is printed as ``ranges[r]`` but is the copy for r = 0. The same change built for r = 1, 2 or 3 makes ``workload``, ``modulations`` and ``core_reset`` fail. The gain survivor is printed as bit 9 of the constant ``14'd13371`` at line 15 of ``mudet_scale.sv``, which is only the source line of the first case of its ``$pmux``. The change is on pin A, the default arm. Yosys drops gain bit 8, which is zero for every code, and ties bits 10 and 13 to bits 1 and 3, so bit 9 of the 11-bit pin is gain bit 11 and the mutant gives user 0 a gain of 2048 for codes 0 and 7. Built as a source change, that mutant passes all nine runs. A flip of bit 9 of 13371 itself (13883) makes ``workload``, ``modulations``, ``tone_errors`` and ``core_reset`` fail.
 
-The draw at commit 6fc00b5 leaves these two and two more. One is printed as bit 4 of a constant inverted in the last row of ``u_track.weak_rows``. That pin of the ``$or`` is ``weak_negate[6]`` at bit 13 over constant zeros, so the mutant adds 16 to the rows in both cycles of a pilot, and 32 to the weaker user's error before its rounding by 2^19. It does not depend on ``weak_negate[6]`` or on the sign of c. The rounded error changes only when the error lies less than 32 below a rounding step or at a tie below zero. Of the other 644 pilot errors in the cases, one in ``modulations`` meets this, and its change of one LSB reaches no LLR. The tie part of ``pilot_errors`` catches it. The mutated netlist of the sign-off and the same change made in the source both change nine LLR words of its data symbol, the first at bin 29, and every run passes without the mutant. The other is the last row of the table below.
+The draw at commit 6fc00b5 leaves these two and two more. One is printed as bit 4 of a constant inverted in the last row of ``u_track.weak_rows``. That pin of the ``$or`` is ``weak_negate[6]`` at bit 13 over constant zeros, so the mutant adds 16 to the rows in both cycles of a pilot, and 32 to the weaker user's error before its rounding by 2^19. It does not depend on ``weak_negate[6]`` or on the sign of c. The rounded error changes only when the error lies less than 32 below a rounding step or at a tie below zero. Of the other 644 pilot errors in the cases, one in ``modulations`` meets this, and its change of one LSB reaches no LLR. The tie part of ``pilot_errors`` catches it. The mutated netlist of the sign-off and the same change made in the source both change nine LLR words of its data symbol, the first at bin 29, and every run passes without the mutant. The other is the fifth row of the table below.
+
+The draw at commit 5a9d478, whose QR store has group flags in place of the packet-start sweep, leaves the first two and the fifth row and two more, both in ``u_qr``. One clocks a word of 32 group flags (word 8) with every note, so that a note in another word flags a group there before its own first note and its words are never cleared. The part of ``lost_tones`` on lost training tones in every flag word catches it for words 0, 8 and 15, each built as a source change. The other is the last row of the table below.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +168,8 @@ The draw at commit 6fc00b5 leaves these two and two more. One is printed as bit 
      - Lane 2 is never given the accumulate mode, and its ``out_valid`` is not used. The mutant only writes lane 2's accumulator after each rounded operation. The only read of that accumulator is the scaling of chain 0 in cycle 29, which takes the projection written at the end of cycle 28, and no operation ends in that cycle (LANES = 4).
    * - ``u_tone_in.accept``, ``grid_start`` stuck at 0
      - The tone that sets the grid has bin 0, which no enabled range may hold, so dropping it has one effect only: the QR read of bin 1 that its acceptance starts in cycle 3 is not made. That tone is the first tone after a reset, so no packet has started and no fetched word is a channel. A training tone needs no fetch, and a data tone before the first packet start is never detected, so the fetched word reaches no output.
+   * - ``u_qr.clear_write``, ``!read`` stuck at 1
+     - The group clears follow an HE-LTF 1 note and end within its slot. The only read in that slot is the fetch of the next bin in cycle 3, which the mutant turns into a clear when one is pending, so the clears are the same and end earlier. The fetch of an HE-LTF 1 tone is never used: the next accepted tone is an HE-LTF 1 tone, which needs no fetch, and a tone with another tag after it is dropped for its order or starts a symbol at a bin that was not fetched.
 
 All nine runs together reach 99.5 % of the lines and 98.8 % of the branches (963 of 975), in the sign-off coverage check of commit 77c5ad4. The branches below are not reached.
 

@@ -861,12 +861,33 @@ def configure_training_runs(case):
     configure_repair(case, TRAINING_RUN_RANGES, 0x44)
 
 
-def send_training_runs(case, start):
+def send_training_runs(case, start, next_config):
     case.rng.seed(19)
     start = send_repair(case, start + mudet.SLOT_CYCLES * 2860, still_packet(case), 2, TRAINING_RUN_BINS,
                         edits={"ltf1": slot_bins([(85, 1430), (87, 87)])})
     return send_repair(case, start + mudet.SLOT_CYCLES * 860, still_packet(case), 2, TRAINING_RUN_BINS,
-                       edits={"ltf1": slot_bins([(29, 364), (51, 625), (73, 913)])})
+                       edits={"ltf1": slot_bins([(29, 364), (51, 625), (73, 913)])}, next_config=next_config)
+
+
+# A packet measures every bin of bins 12 to 2036. In the next, the HE-LTF 1 and HE-LTF 2 tones
+# of one bin in every 128 are lost, so that the channel of the packet before stays in their
+# words, and the slots of bins 5 and 6 of HE-LTF 1 carry bins 1347 and 1348, whose group has
+# the same place in its 32 groups as those bins.
+WORD_RANGES = [(12, 2036)]
+WORD_BINS = 2037
+WORD_LOST = [128 * word + 70 for word in range(16)]
+
+
+def configure_word_bins(case):
+    configure_repair(case, WORD_RANGES, 0x44)
+
+
+def send_word_bins(case, start):
+    case.rng.seed(20)
+    start = send_repair(case, start, still_packet(case), 0, WORD_BINS)
+    lost = drop_bins(WORD_LOST)
+    return send_repair(case, start, still_packet(case), 1, WORD_BINS,
+                       edits={"ltf1": lambda schedule: lost(slot_bins([(5, 1347), (7, 7)])(schedule)), "ltf2": lost})
 
 
 def case_lost_tones():
@@ -876,8 +897,9 @@ def case_lost_tones():
     start = send_word_validity(case, start, lambda: configure_untracked_symbol(case))
     start = send_untracked_symbol(case, start, lambda: configure_wrong_training_bin(case))
     start = send_wrong_training_bin(case, start, lambda: configure_training_runs(case))
-    send_training_runs(case, start)
-    case.finish(latency_tail(TRAINING_RUN_RANGES, TRAINING_RUN_BINS))
+    start = send_training_runs(case, start, lambda: configure_word_bins(case))
+    send_word_bins(case, start)
+    case.finish(latency_tail(WORD_RANGES, WORD_BINS))
     return case
 
 
