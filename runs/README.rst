@@ -610,14 +610,22 @@ synthesis, macros aside.
      - 0
      - 1 (V1.S.2)
      - 18,926
-   * - present RTL and flow at commit 30335a0, clean build folder (see *Layout of the repaired RTL*)
-     - detailed route (the ECO's routing in place running)
+   * - RTL and flow of commit 30335a0, clean build folder; ended in the ECO's routing in place, build folder not kept (see *Layout of the repaired RTL*)
+     - detailed route
      - -0.4
      - -0.0004
      - -1.7
      - 0
      - 0
      - 18,905
+   * - RTL with group flags at commit fad756b, clean build folder (see *Layout of the repaired RTL*)
+     - detailed route (the ECO's routing in place running)
+     - -14.1
+     - -0.030
+     - -7.2
+     - 0
+     - 0
+     - 19,108
 
 Runs outside the flow
 ---------------------

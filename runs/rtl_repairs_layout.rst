@@ -111,8 +111,8 @@ SS and hold +15.1 ps at FF in function mode), and its electrical check had no mi
 Release 1.0 passed the rtl check without a ``[[retimed]]`` entry on registers of the same
 kind. Why this version of the check lists them was not looked into.
 
-Layout of the present RTL
--------------------------
+Layout of the RTL of commit 30335a0
+---------------------------------------
 
 The RTL then gained the mend of the packet-start sweep (commit bc085d0), under which only an
 accepted HE-LTF 1 tone moves the sweep. The block is laid out again from synthesis with all
@@ -175,7 +175,68 @@ whose resets cut its symbols short) and ``first_llr_cycles 41``, or 48 in the 16
 Not done
 ~~~~~~~~
 
-The ECO's routing in place, the hold stage with its V1 scan and rerouting, the final
-stages, the views, the project's own scripts of the final layout and the sign-off run had not
-ended when this was written. Every layout figure of the README's table is therefore still
-that of release 1.0, and signoff/pending keeps the misses of the 3fe22d4 sign-off.
+The run ended in the ECO's routing in place, and its build folder was not kept, so its hold
+stage, final stages, views, project scripts and sign-off never ran.
+
+Layout of the RTL with group flags
+----------------------------------
+
+The RTL then replaced the packet-start sweep of the QR store by a flag for each group of four
+bins (commit 5a9d478), because runs of HE-LTF 1 tones ahead of their slots lost the channels
+of hundreds of bins under the sweep, and gained a sixth part of ``lost_tones`` (commit
+fad756b). Synthesis grew by 1,217 cells and 253 um2 (512 flags, 16 clock gates and the read
+multiplexer, less the sweep). The flow inputs are otherwise those of 30335a0. The block is
+laid out again from synthesis by ``make signoff NUM_CORES=8`` in an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time on 8 threads
+   * - synthesis
+     - 155,108 cells, 19,108 um2 of standard cells (52.9% synthesized against 52% planned)
+     - 6.0 min
+   * - floorplan and placement
+     - 54.1% placed, 30,754 of 148,917 cells SLVT (20.7%); every item of the floorplan check
+       passes
+     - 0.3 and 8.4 min
+   * - clock tree
+     - setup +0.2 ps after repair (``u_det/cancel_rotated[32]``) with 167 resized cells and 27
+       buffers; 8,015 hold buffers
+     - 7.5 min
+   * - global route
+     - 1,029,421 um of global route wire, no overflow; the repair ended at +0.009 ps of setup
+       (``u_lane[2].u_lane/x_q[3][7]``) after 117 resized cells and 27 buffers, and at +10.0 ps
+       of hold with 974 hold buffers, both on global route parasitics
+     - 29.0 min
+   * - detailed route
+     - 785,228 um of wire and 1,460,204 vias, 0 violations after four iterations (40, 1, 1
+       and 0 left); on its extracted parasitics the ECO read setup -14.1 ps (TNS -30.0 ps) and
+       hold -7.2 ps (TNS -132.9 ps); peak memory 37.6 GB
+     - 69.7 min
+   * - ECO
+     - eleven groups of early port registers (21 to 34 ps early) got one clock buffer each,
+       and ten ``u_tone_in`` port registers that were late moved to other nets of their own
+       clock source; slew repair (7 buffers), setup repair (2 buffers, 67 resized) and 38 hold
+       buffers; on estimates for the changed nets it ends at setup +25.2 ps and hold +3.5 ps;
+       11,195 cells added, 150,069 routed nets kept and 11,353 routed again in place
+     - repair about 15 min; the routing in place had 6,801 violations halfway through its
+       first pass, about 17 min in, and was still running
+
+Checks on its placed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` from a clean clone of commit fad756b, with an empty home folder and the layout run
+beside it, passed in 21.4 minutes: design, bench, coverage and mutants, the four-state reset
+check, the lane runs, the floorplan check, ``signoff run --early`` (placement, exceptions,
+constrained, sdc), the scan flush (eight chains of 2,189 or 2,190 ``clk`` flops and one of 127
+``ring_clk`` flops) and the goals (``bench_tone_cycles`` 7, ``bench_first_llr_cycles`` 41,
+die area 96,576 um2). The mutant draw of commit 5a9d478 left survivors 3, 11 and 97 of the
+earlier draws and two in ``u_qr``, of which one is caught by the sixth part of
+``lost_tones`` and one is reached by no legal input (doc/verification.rst). On the layout run's
+placed database, sign-off's equiv passed (6 of 6), rtl passed (7 of 7, 65 of 47,814 compare
+points on the random runs), and gatesim passed 24 of 24: on the synthesized and the placed
+netlist every run printed ``tone_cycles 7.00`` (0.00 in the 8 runs of ``reset_port``) and
+``first_llr_cycles 41``, or 48 in the 16 runs of ``pilot_last`` and ``modulations``. Each
+check also reported its pending row as stale, because the rows name the final netlist.
