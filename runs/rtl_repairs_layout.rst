@@ -227,8 +227,7 @@ laid out again from synthesis by ``make signoff NUM_CORES=8`` in an empty build 
 .. image:: rtl_group_flags_route.png
 
 The picture is the detailed route of this run, drawn by ``flow/picture.py`` (the script of
-``make place-picture``) from a DEF of ``5_route.odb``. The 512 group flags of ``u_qr`` sit in
-the channel between QR5 and TB0 and north of the macro row, beside the last QR macro.
+``make place-picture``) from a DEF of ``5_route.odb``.
 
 Checks on its placed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
