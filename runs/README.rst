@@ -619,10 +619,10 @@ synthesis, macros aside.
      - 0
      - 18,905
    * - RTL with group flags at commit fad756b, clean build folder (see *Layout of the repaired RTL*)
-     - detailed route (the ECO's routing in place running)
-     - -14.1
-     - -0.030
-     - -7.2
+     - ECO (the hold stage running)
+     - +6.4
+     - 0.0
+     - -3.0
      - 0
      - 0
      - 19,108

@@ -221,8 +221,18 @@ laid out again from synthesis by ``make signoff NUM_CORES=8`` in an empty build 
        clock source; slew repair (7 buffers), setup repair (2 buffers, 67 resized) and 38 hold
        buffers; on estimates for the changed nets it ends at setup +25.2 ps and hold +3.5 ps;
        11,195 cells added, 150,069 routed nets kept and 11,353 routed again in place
-     - repair about 15 min; the routing in place had 6,801 violations halfway through its
-       first pass, about 17 min in, and was still running
+     - repair about 10 min
+   * - ECO routing in place
+     - 12,327 violations after the first pass, 911 after the second, then 692, 14, 3, 2, 2
+       and 0; 815,337 um of wire; on its extracted parasitics setup +6.4 ps (TNS 0) and hold
+       -3.0 ps (TNS -5.6 ps); peak memory 36.8 GB
+     - 57 min, 43.8 of them in the router
+   * - hold stage
+     - 79 cells to SLVT (setup +25.1 ps on estimates), 74 hold buffers on the 72 endpoints
+       under 15 ps; the V1 scan found one router cut within 23 nm of a cell's V1, on
+       ``clock_l2_10_clk`` at (6.732, 121.842)
+     - the routing in place of its buffers and of that net was running when this was
+       written
 
 .. image:: rtl_group_flags_route.png
 
