@@ -619,10 +619,10 @@ synthesis, macros aside.
      - 0
      - 18,905
    * - RTL with group flags at commit fad756b, clean build folder (see *Layout of the repaired RTL*)
-     - ECO (the hold stage running)
-     - +6.4
+     - hold stage (the final stage running)
+     - +25.1
      - 0.0
-     - -3.0
+     - +8.9
      - 0
      - 0
      - 19,108

@@ -231,8 +231,11 @@ laid out again from synthesis by ``make signoff NUM_CORES=8`` in an empty build 
      - 79 cells to SLVT (setup +25.1 ps on estimates), 74 hold buffers on the 72 endpoints
        under 15 ps; the V1 scan found one router cut within 23 nm of a cell's V1, on
        ``clock_l2_10_clk`` at (6.732, 121.842)
-     - the routing in place of its buffers and of that net was running when this was
-       written
+   * - hold stage routing in place
+     - that net routed around an obstruction over the old cut; 466, 106, 59, 3, 3 and 0
+       violations; 815,490 um of wire; the V1 scan then found no cut within 23 nm; the stage
+       printed setup +25.1 ps and hold +8.9 ps after its buffers; peak memory 43.0 GB
+     - about 60 min for the whole stage, 36.9 of them in the router
 
 .. image:: rtl_group_flags_route.png
 
