@@ -60,7 +60,7 @@ Open items
 - The specification and the RTL saturate the weighted pilot sums at each addition, the model only at the update; no case reaches a sum where the two differ.
 - The `modulations` case plays short packets closer together than the 896 cycles that the interface now requires between packets; its expected words rest on the model, which does not depend on that spacing.
 - The rtl check of sign-off lists 35 register bits that synthesis removes as constant, unread or equal to another bit under `[[retimed]]` in signoff/mudet.toml, so what they feed rests on its random runs. Release 1.0 passed that check without such an entry on registers of the same kind; why was not looked into.
-- The hold stage's repair of router vias near a cell's own V1 has rerouted nets on the flow's gcd example only. On the layout of commit fad756b its scan found one such via within 23 nm, on a clock net, and after the net was routed again around an obstruction it found none; DRC on that layout has not run yet.
+- The hold stage's repair of router vias near a cell's own V1 (V1.S.2) has rerouted one net of the design so far. On the layout of commit fad756b its scan found one such via within 23 nm, on a clock net, and after the net was routed again around an obstruction it found none; DRC on that layout has not run yet.
 - Estimates, because they rest on the SRAM's typical-only model: every timing figure on a path through an SRAM, the power of 55.8 mW, the IR drop and the SRAM arcs of the Liberty views.
 - The thinnest margins of the signed-off layout: setup +6.2 ps at SS (`u_seq/read_address[25]` to an operand register of lane 2), hold +7.3 ps at SS, data slew 319.4 ps against 320 ps on the nets of `u_seq/u_r11_round`, port register skew 38.0 ps against 44.65 ps at SS, and the check of the FF Liberty view on `llr_*`, 4.1 ps against its 4.6 ps limit.
 - The data slew margin of 0.6 ps is on nets that never switch. Inside `u_seq/u_r11_round`, a rounder with a constant shift, an inverter of a tie cell (`_1348_`, INVx2) drives 55 loads, and its own output slew is 271 ps of the 319.4 ps. Placement removes the buffers that gave each constant load its own tie cell, and the ECO's design repair leaves nets with a constant driver alone, so only the far-load step acts on them, and only down to the limit. Folding such gates into tie cells and splitting the tie fanout again in the ECO would leave 259 ps on a net that switches, by a reading of the final layout. That change was not tried.
