@@ -619,7 +619,7 @@ synthesis, macros aside.
      - 0
      - 18,905
    * - RTL with group flags at commit fad756b, clean build folder (see *Layout of the repaired RTL*)
-     - hold stage (the final stage running)
+     - hold stage (figures); final built, its SS Liberty view check failed, sign-off not run
      - +25.1
      - 0.0
      - +8.9

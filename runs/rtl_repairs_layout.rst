@@ -236,11 +236,37 @@ laid out again from synthesis by ``make signoff NUM_CORES=8`` in an empty build 
        violations; 815,490 um of wire; the V1 scan then found no cut within 23 nm; the stage
        printed setup +25.1 ps and hold +8.9 ps after its buffers; peak memory 43.0 GB
      - about 60 min for the whole stage, 36.9 of them in the router
+   * - final stage
+     - 172,215 cells, 31,015 SLVT (18.0%), 56.6% placed; every item of the floorplan check
+       (``make check-final``) passes, and the scan flush passes on all eight chains (2,189
+       or 2,190 ``clk`` flops and 127 ``ring_clk`` flops, 0 errors); the four-state reset
+       check passes
+     - about 15 min
+   * - hand-off views
+     - the project's check of the SS Liberty view failed on four figures (below), so the
+       FF view, the pin table, the SDC views and the sign-off run of ``make signoff`` were
+       not reached
+     - 
 
 .. image:: rtl_group_flags_route.png
 
 The picture is the detailed route of this run, drawn by ``flow/picture.py`` (the script of
 ``make place-picture``) from a DEF of ``5_route.odb``.
+
+The Liberty view check times the SS view as one instance against the flat layout at SS
+and allows 2 ps or 1% at each interface. Its lines for the final layout::
+
+    interface check      ports     worst   limit  port
+    tone      setup        110     -3.11    2.00  tone_valid  FAIL
+    tone      hold         110      3.53    2.00  tone_valid  FAIL
+    llr       setup        133      1.82    4.57  llr_data[22]  pass
+    ring_in   setup         38     -2.72    2.00  ring_id[0]  FAIL
+    ring_in   hold          38      3.01    2.00  ring_in_valid  FAIL
+    ring_out  setup         34      1.08    2.27  ring_out_data[20]  pass
+
+The clock insertion of the view matches the flat timing within 0.01 ps at both clocks, and
+the failing figures are the input constraints of ``tone_*`` and ``ring_in_*``. Its cause was not
+looked into, and the miss stands in signoff/pending under ``views``.
 
 Checks on its placed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
