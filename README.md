@@ -28,7 +28,7 @@ Targets against measured results
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_max_tone_cycles`) | sign-off function checks on RTL in `make ci`, commit fad756b |
-| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) on RTL, and the same in all 96 gate-level runs of sign-off on the synthesized netlist and on the placed netlist of the new layout (twelve runs, each at three seeds and all ones); the final netlist of the present RTL is not built yet | sign-off function checks on RTL in `make ci`, commit fad756b; sign-off gatesim on the placed database of the layout of commit fad756b in runs/rtl_repairs_layout.rst |
+| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) on RTL. On the netlists of the layout of commit fad756b, sign-off's gatesim passed its twelve runs (each at three seeds and all ones) on the synthesized and the placed netlist, and on the synthesized and the final netlist in a sign-off run started by hand on the final layout, which was not recorded and had not ended its other checks, so it is not a recorded sign-off | sign-off function checks on RTL in `make ci`, commit fad756b; sign-off gatesim on the placed database and on the final layout of commit fad756b, runs/rtl_repairs_layout.rst |
 | results | bit-exact against the model | every LLR word of the twelve runs matches at LANES = 3, of the workload at LANES = 4, and of the workload and the three defect runs at LANES = 6 | sign-off function checks and `make test-lanes` in `make ci`, commit fad756b |
 | main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +6.2 ps at SS in function mode (routed, extracted); +742.2 ps in shift mode | release run, commit 690e2ce |
 | hold | met at SS and FF | +7.3 ps at SS, +9.5 ps at TT, +9.5 ps at FF, in both modes | release run, commit 690e2ce |
