@@ -60,13 +60,27 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] port_registers.tcl]
+
+# input buffers at the pins
+# on the final layout of fad756b the SS Liberty view read tone_valid 3.1 ps late for setup
+# and 3.5 ps for hold, and ring_in_valid and ring_id[0] up to 3.0 ps, all behind buffers
+# 40 to 50 um from their pins. With every buffer within 10 um, no input differs by more than
+# 1 ps on the clock tree database.
+set port_inputs {}
+foreach bterm [$block getBTerms] {
+  foreach pattern {tone_valid tone_tag* tone_bin* tone_data* ring_in_valid ring_in_head ring_in_data* ring_id*} {
+    if {[string match $pattern [$bterm getName]]} { lappend port_inputs [$bterm getName] }
+  }
+}
+port_buffers_at_pins $port_inputs 10.0
+
 # port register clocks
 # on the routed layout of 8131aaf the port registers sat 94 ps before to 42 ps after the
 # mean clock arrival at SS, and 161 of 257 missed the 44.65 ps allowed, because the late
 # branches of the register file and lanes raise the mean. They are aligned to the mean on
 # the extracted wires, in steps of a BUFx12 (about 25 ps).
-source /opt/signoff/sdc.tcl
-source [file join [file dirname [info script]] port_registers.tcl]
 align_port_clocks clk slow {
   input {tone_valid tone_tag[*] tone_bin[*] tone_data[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
   output {llr_valid[*] llr_bin[*] llr_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}

@@ -162,3 +162,39 @@ proc ::align_port_clocks {clock corner ports margin step reach} {
     utl::report "port clocks: [get_full_name $pin] late, to [[lindex $best 0] getName]"
   }
 }
+
+# input buffers beside their pins
+# a port buffer placed tens of um from its pin leaves a long resistive port net, which the
+# Liberty view carries only as a lumped pin capacitance, so the level above times its driver
+# into that pin up to 4 ps slower than the flat timing does. The first cell of each input is
+# a buffer, which moves beside the pin when it is further away than the reach; an input
+# without one gets a new buffer there. Returns the names of the cells moved or added.
+proc ::port_buffers_at_pins {ports reach} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set changed {}
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found px py
+    set x [expr {min(max($px, [$core xMin]), [$core xMax] - 2 * $height)}]
+    set y [expr {min(max($py, [$core yMin]), [$core yMax] - $height)}]
+    set loads [$net getITerms]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match BUF* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] ix iy
+      if {abs($ix - $px) + abs($iy - $py) <= [ord::microns_to_dbu $reach]} continue
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend changed [$inst getName]
+    } else {
+      set pins [lmap iterm $loads { get_pins [sta_pattern [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] }]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [sta_pattern [$net getName]]] -load_pins $pins \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_buffer -net_name port_buffer_net
+      lappend changed [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]
+    }
+  }
+  utl::report "port buffers: [llength $changed] input buffers moved or added beside their pins"
+  return $changed
+}
