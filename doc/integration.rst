@@ -45,7 +45,7 @@ The block's constraints count each port budget from the mean clock arrival at th
 
 ``write_timing_model`` leaves the derates out, so the Liberty views are nominal. With the 5% OCV of the specification applied on both sides, the flat timing is worse than the view by up to 46 ps of hold and 44 ps of setup on ``tone_*`` at SS (29 and 27 ps at FF) and by up to 26 ps on ``ring_in_*``. The views carry only the late clock-to-output, so hold at the top on ``llr_*`` reads up to 22.6 ps (SS) and 12.2 ps (FF) better than it is. The top must apply its own derate to the block's arcs, or be signed off flat with ``mudet.v`` and ``mudet.spef``.
 
-The views were written without a driving cell on any input. A driving cell counts once more into every arc of its port (25 ps on ASAP7 for the clocks), so each data input keeps only the slew that a BUFx2 would give it, as an input transition. The top drives the pins with its own cells. ``scan_en`` and ``scan_mode`` are held low in function mode, so they have no arcs in the Liberty views.
+The views were written without a driving cell on any input. A driving cell counts once more into every arc of its port (25 ps on ASAP7 for the clocks), so each data input keeps only the slew that a BUFx2 would give it, as an input transition. The top drives the pins with its own cells. The pin capacitance of an input is that of its whole port net, which is short, because the first buffer of each ``tone_*``, ``ring_in_*`` and ``ring_id`` input stands within 10 um of its pin. ``scan_en`` and ``scan_mode`` are held low in function mode, so they have no arcs in the Liberty views.
 
 The SRAM has a typical-only timing model, derated by 10% where it is timed, so every figure on a path through an SRAM is an estimate.
 

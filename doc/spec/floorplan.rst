@@ -55,6 +55,8 @@ Pins
      - M5
      - ``scan_in``, ``scan_en``, ``scan_mode``, ``rst_n``, then ``clk`` at the centre, then ``ring_clk``, ``ring_rst_n``, ``ring_id``, ``ring_in_*``, ``ring_out_*``, ``scan_out``, at a 1.5 um pitch
 
+Every input of the tone and ring interfaces drives one buffer, which the ECO places within 10 um of the pin. The Liberty view can give a port net only as a lumped pin capacitance, so a long net before the first buffer would make the top time its driver slower than the flat layout does.
+
 Power grid
 ~~~~~~~~~~
 
