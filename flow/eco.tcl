@@ -117,12 +117,12 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 report_slack "repaired, new nets estimated"
 
-# placement of new and resized cells
+# placement of new, resized and moved cells
 # every other cell is locked, so that the guides of its nets stay valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
