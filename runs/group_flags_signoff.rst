@@ -1,0 +1,99 @@
+Input buffers at the pins and sign-off of the group-flag RTL
+============================================================
+
+The final layout of commit fad756b (runs/rtl_repairs_layout.rst) stopped ``make signoff`` at
+the project's check of its SS Liberty view, which read four input figures beyond the check's
+limit of 2 ps or 1% of the arc::
+
+    tone      setup        110     -3.11    2.00  tone_valid  FAIL
+    tone      hold         110      3.53    2.00  tone_valid  FAIL
+    ring_in   setup         38     -2.72    2.00  ring_id[0]  FAIL
+    ring_in   hold          38      3.01    2.00  ring_in_valid  FAIL
+
+Its build folder was not kept, so the same RTL was laid out again from an empty build folder
+with ``make final NUM_CORES=8``. Synthesis, placement, the clock tree, the global route and
+the detailed route repeated the figures of that run exactly (155,108 cells, setup +0.009 ps
+and 974 hold buffers at the global route, 0 routing violations).
+
+Cause
+-----
+
+In both failing interfaces the view was late by about 3 ps for setup and for hold alike, so
+the data arrived later in the wrapper than in the flat timing. ``write_timing_model`` gives an
+input pin the capacitance of its whole port net. The wrapper's BUFx2 driver sees it as one
+lumped load, while in the flat timing the same driver sees the reduced RC net, whose far part
+is shielded by the wire's resistance. The difference grows with the length of the port net.
+On the placed database every input of the tone and ring interfaces drives one buffer from
+``buffer_ports``, or the hold or wire buffer that later replaced it, and 53 of the 148 stood
+more than 10 um from their pins, ``tone_valid`` 47.5 um, ``ring_id[0]`` 44.9 um and
+``ring_in_valid`` 44.4 um. The check passed on release 1.0 because its clock insertion of
+about 550 ps made the 1% limit of the ``tone_*`` arcs 4.5 ps, against 2.0 ps with the tree of
+release 1.1, and its ``ring_in_*`` buffers were close to their pins.
+
+The view and its check were run on the clock tree database of this build with placement
+parasitics in place of the SPEF (copies of the two scripts outside the repository), which
+showed the same misses, and again after every buffer further than 10 um had been moved to
+its pin and legalized. The outputs read about 14 ps off on placement parasitics in both runs
+and were not judged there. The worst input figures, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - distance to its buffer
+     - setup, hold as placed
+     - setup, hold with the buffer at the pin
+   * - ``tone_valid``
+     - 47.5 um
+     - -4.14, +4.44
+     - -0.09, +0.92
+   * - ``ring_id[0]``
+     - 44.9 um
+     - -2.48, +2.59
+     - -0.04, +0.38
+   * - ``ring_in_valid``
+     - 44.4 um
+     - -1.80, +2.63
+     - -0.04, +0.38
+   * - ``ring_in_head``
+     - 41.6 um
+     - -2.19, +2.27
+     - -0.04, +0.38
+
+Across all 148 inputs the mean difference of hold was 0.44 ps for buffers within 10 um of
+their pins and 2.98 ps for the four beyond 40 um.
+
+Fix
+---
+
+The ECO now moves the first buffer of each ``tone_*``, ``ring_in_*`` and ``ring_id`` input
+beside its pin when it stands further than 10 um away, or adds one there when the input has
+none (``port_buffers_at_pins`` in ``flow/port_registers.tcl``), before it aligns the port
+register clocks and repairs timing. Its legalization first locked the moved buffers, because
+they kept their master, and stopped on DPL-0033 with 22 cells off the site grid. It now
+leaves every cell free whose master or place changed. In this run it moved 23 buffers
+(commits e98e6a5 and 0955888).
+
+Result
+------
+
+With the fix, the hold stage ended at setup +25.0 ps and hold +8.8 ps with no routing
+violation, and the final layout passed the floorplan check (172,224 cells, 18.0% SLVT, 56.6%
+placed), the scan flush, the four-state reset check and both Liberty view checks. The SS view
+check now reads::
+
+    tone      setup        110     -0.16    2.00  tone_data[41]  pass
+    tone      hold         110      0.91    2.00  tone_valid  pass
+    llr       setup        133      1.82    4.57  llr_data[22]  pass
+    ring_in   setup         38     -0.07    2.00  ring_in_data[29]  pass
+    ring_in   hold          38      0.41    2.00  ring_in_data[12]  pass
+    ring_out  setup         34      1.08    2.27  ring_out_data[20]  pass
+
+The recorded sign-off run on this build gave::
+
+    SIGNOFF FAIL mudet (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+Every check passed but ``rebuilt``, which failed only because signoff/pending still held the
+row ``mudet:rebuilt`` of the earlier run (``nothing fails under the pending row mudet:rebuilt:
+remove the row``). The built LEF and pin table equal the committed ones. The rows were
+removed and the sign-off run again on the same build.

@@ -12,6 +12,8 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integ
 Status
 ------
 
+The present RTL (commit fad756b) was laid out again from an empty build folder with the flow of commit 0955888, whose ECO now moves the first buffer of each tone and ring input beside its pin. Its SS and FF Liberty views pass the project's view check, and its recorded sign-off passed every check but `rebuilt`, which failed only on a stale row of signoff/pending; that row is removed and the sign-off is running again on the same build (runs/group_flags_signoff.rst). Until it passes, the last signed-off layout is release 1.0.
+
 Release 1.0 is built by commit 690e2ce, and that build is signed off. A clean clone of that commit with an empty build folder rebuilt every stage with `make signoff NUM_CORES=8`, in which the project's own scripts passed and sign-off gave `SIGNOFF PASS mudet: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record`. `signoff run signoff/mudet.toml --release` on the same build then gave `SIGNOFF PASS mudet: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1_0.rst). These two runs are the release run that the table below cites. The lock check of the first had nothing to compare, because the clone's parent folder held no copy of the locked limits, and passed in the second. The rebuilt layout equals the layout of commit c5c4f05 byte for byte, bar the dates in the GDS and SPEF and the bytes of the global route database (same DEF and guides), so the figures of the earlier sign-off of c5c4f05, which took its stages to the ECO from the build cache, are the same (runs/clean_checkout_reproduction.rst). The margins of release 1.0 are thin (6.2 ps of setup and 7.3 ps of hold at SS, 0.6 ps of data slew), so a change upstream of the hold stage needs a whole sign-off again. The flow on main differs from that of 690e2ce in 17 files of flow/, signoff/ and the Makefile, among them the clk tree builder, tie cells, routing in place, new ECO repair margins, the removal of the gated-clock and SRAM-clock scripts, and two Liberty entries taken out of the rebuilt check. That flow has not passed sign-off: its electrical check failed on two slews at SRAM hold buffers, 377 and 359 ps against the limit of 320 ps.
 
 The RTL on main is no longer that of release 1.0. Six defects seen at the ports were mended (commits 514afd1 to 3fe22d4): a symbol or packet now starts at any first tone on the grid, so a lost bin 0 costs bins 0 and 1 only; the detector follows each data symbol's own records through a chain of next bits and markers in the tone buffer, and a QR word carries a bit for a channel measured in this packet, so no word of an earlier symbol or packet is flagged valid; each pilot takes the value of its own data symbol; the weighted sums restart at every data symbol; the weaker user's pilot error removes the stronger row as received; and the LLR port is zero from the first cycle of a reset. A tone that follows its bin order one slot late is now out of order. The QR store has no packet-start sweep any more: a flag for each group of four bins marks the groups whose words were all written since the packet start, so every accepted HE-LTF 1 tone of the packet counts in whatever bin order HE-LTF 1 arrives, and a wrong bin or a run of wrong bins in HE-LTF 1 costs only the tones that the tone stream gives. Each defect has a part of the bench runs `lost_tones`, `pilot_errors` and `reset_port` that fails on the RTL of commit 577966b and passes now, the wrong-bin part of `lost_tones` fails on the RTL of commit ebce2fb, and its part with runs of training tones ahead of their slots fails on the RTL of commit 7184dcd (doc/verification.rst, Runs). The function checks of sign-off pass on this RTL (commit fad756b). The first layout of the repaired RTL, of commit 3fe22d4, reached sign-off, which failed on defects of the flow: the ECO moved three port registers onto another clock gate's nets, synthesis recoded a state register, one router via stood too close to a via inside a clock gate cell, and the SDC view check timed the original constraints without the LEFs. Each is mended, and a layout of the RTL of commit 30335a0 with those mends reached the ECO's routing in place, but its build folder was not kept. The present RTL (commit fad756b) is being laid out again from synthesis with the same flow: it passed the global route with no overflow, routed with no violation, ended its ECO at +6.4 ps of setup and -3.0 ps of hold with no routing violation, and its hold stage at +25.1 ps and +8.9 ps with no routing violation and no router via within 23 nm of a cell's V1. Its final layout has 172,215 cells and passes the floorplan check, the scan flush and the four-state reset check, but the project's check of its SS Liberty view failed on the input constraints of `tone_*` and `ring_in_*` (3.11, 3.53, 2.72 and 3.01 ps against 2.00 ps), so `make signoff` stopped before the sign-off command; that miss is listed in signoff/pending. The sign-off command, started by hand on that build, passed equiv, rtl, gatesim, DRC and LVS on the final layout among its first checks, which mends the misses of the 3fe22d4 sign-off; its timing, power and IR checks had not ended when this was written (runs/rtl_repairs_layout.rst). Until that layout has passed sign-off, every layout figure below is that of release 1.0 unless the row says otherwise. The new layout drops no ECO or metal-change script: the ECO and hold stages run in it in their present form, and the only flow scripts removed since release 1.0, the clock tree hooks `flow/gated_clocks.tcl` and `flow/sram_clocks.tcl` that the release 1.1 tree replaced, run at commit 690e2ce.
