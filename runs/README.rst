@@ -626,6 +626,14 @@ synthesis, macros aside.
      - 0
      - 0
      - 19,108
+   * - the same RTL with the flow of commit 0955888 (input buffers beside their pins), clean build folder (see *Input buffers at the pins and sign-off of the group-flag RTL*)
+     - sign-off; the first recorded run failed only on a stale pending row (rebuilt)
+     - +25.0
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 19,108
 
 Runs outside the flow
 ---------------------
@@ -641,3 +649,8 @@ The hand-off views were written from the signed-off layout of c5c4f05 and checke
 its own timing: the Liberty views within 2 ps or 1% of the flat timing at each port, the
 stand-alone SDC views within 0.03 ps of the original constraints and equal to the sign-off
 figures (see *Hand-off views of the layout of c5c4f05*).
+
+The SS Liberty view of the group-flag RTL and its check were run on the clock tree database
+of its layout with placement parasitics, once as placed and once with the 24 input buffers
+further than 10 um from their pins moved beside them, to find the cause of the view check's
+miss (see *Input buffers at the pins and sign-off of the group-flag RTL*).

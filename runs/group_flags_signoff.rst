@@ -23,12 +23,14 @@ the data arrived later in the wrapper than in the flat timing. ``write_timing_mo
 input pin the capacitance of its whole port net. The wrapper's BUFx2 driver sees it as one
 lumped load, while in the flat timing the same driver sees the reduced RC net, whose far part
 is shielded by the wire's resistance. The difference grows with the length of the port net.
-On the placed database every input of the tone and ring interfaces drives one buffer from
-``buffer_ports``, or the hold or wire buffer that later replaced it, and 53 of the 148 stood
-more than 10 um from their pins, ``tone_valid`` 47.5 um, ``ring_id[0]`` 44.9 um and
-``ring_in_valid`` 44.4 um. The check passed on release 1.0 because its clock insertion of
-about 550 ps made the 1% limit of the ``tone_*`` arcs 4.5 ps, against 2.0 ps with the tree of
-release 1.1, and its ``ring_in_*`` buffers were close to their pins.
+On the placed database every input of the tone and ring interfaces drives one buffer, from
+``buffer_ports`` or from the placement's wire repair, and 53 of the 148 stood more than 10 um
+from their pins. On the clock tree database, where hold buffers stand in front of some, 24 did,
+among them ``tone_valid`` at 47.5 um, ``ring_id[0]`` at 44.9 um and ``ring_in_valid`` at
+44.4 um. On release 1.0 the check read -2.16 and +3.13 ps on ``tone_*`` and passed, because
+its clock insertion of about 550 ps made the 1% limit of those arcs 4.5 ps, against 2.0 ps
+with the present tree (about 380 ps), and it read -0.17 and +0.50 ps on ``ring_in_*``
+(runs/hand_off_views.rst).
 
 The view and its check were run on the clock tree database of this build with placement
 parasitics in place of the SPEF (copies of the two scripts outside the repository), which
@@ -73,6 +75,42 @@ register clocks and repairs timing. Its legalization first locked the moved buff
 they kept their master, and stopped on DPL-0033 with 22 cells off the site grid. It now
 leaves every cell free whose master or place changed. In this run it moved 23 buffers
 (commits e98e6a5 and 0955888).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - time on 8 threads
+   * - synthesis, floorplan, placement
+     - 155,108 cells; 148,917 placed, 20.7% SLVT, 54.1% placed utilization
+     - 16 min
+   * - clock tree, global route
+     - no overflow; setup +0.009 ps and 974 hold buffers after the global route's repair
+     - 31 min
+   * - detailed route
+     - 0 violations
+     - 62 min
+   * - ECO
+     - 23 input buffers moved beside their pins, port register clocks aligned, 11,203 cells added and 88 resized or moved; 11,380 nets rerouted in place, 0 violations, 815,497 um of wire; setup +6.6 ps and hold -2.6 ps on extraction
+     - 66 min, after a first start that stopped on DPL-0033
+   * - hold stage
+     - 79 cells to SLVT, 90 hold buffers on the 74 endpoints under 15 ps; one router cut within 23 nm of a cell's V1, on ``clock_l2_10_clk``, rerouted; 0 violations; setup +25.0 ps and hold +8.8 ps
+     - 51 min
+   * - final stage and GDS
+     - 172,224 cells, 18.0% SLVT, 56.6% placed
+     - 8 min
+   * - views and own scripts
+     - both Liberty views, the four SDC views, the pin table, ``make check-final``, the scan flush, the four-state reset check and the port clock report, beside the sign-off command
+     - 20 min for the views
+
+Until the global route, every figure equals that of the earlier run of the same RTL
+(runs/rtl_repairs_layout.rst); from the ECO on the moved buffers change the layout.
+
+.. image:: group_flags_final.png
 
 Result
 ------
