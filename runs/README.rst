@@ -627,7 +627,7 @@ synthesis, macros aside.
      - 0
      - 19,108
    * - the same RTL with the flow of commit 0955888 (input buffers beside their pins), clean build folder (see *Input buffers at the pins and sign-off of the group-flag RTL*)
-     - sign-off; the first recorded run failed only on a stale pending row (rebuilt)
+     - sign-off, SIGNOFF PASS in its second recorded run; the first failed only on a stale pending row (rebuilt)
      - +25.0
      - 0.0
      - +8.8

@@ -135,3 +135,23 @@ Every check passed but ``rebuilt``, which failed only because signoff/pending st
 row ``mudet:rebuilt`` of the earlier run (``nothing fails under the pending row mudet:rebuilt:
 remove the row``). The built LEF and pin table equal the committed ones. The rows were
 removed and the sign-off run again on the same build.
+
+The second recorded run, ``signoff run signoff/mudet.toml -j 8 --record --out
+build/signoff/mudet2`` on the same build with signoff/pending empty, gave::
+
+    SIGNOFF PASS mudet: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal those of the first run. Among them: setup +25.0 ps at SS in function mode
+(``u_det/u_cancel_re/sum[5]`` to ``u_det/cancel_grid_re[17]``) and +740.7 ps in shift mode,
+hold +32.4 ps at SS, +19.8 ps at TT and +8.8 ps at FF, 55.7 mW on the workload at TT, static
+IR drop 1.69% on VDD and 1.61% on VSS, data slew 252 ps at worst, clock slew 50.2 ps at TT,
+port register skew 21.4 ps at SS, no DRC marker outside the stock classes on 202 of 1,008
+windows, and LVS with no short or open. Gatesim passed its twelve runs on the synthesized and
+the final netlist, each at three seeds and all ones, and every run printed ``tone_cycles 7.00``
+(0.00 in ``reset_port``) and ``first_llr_cycles`` 41, or 48 in ``pilot_last`` and
+``modulations``. The power, IR and SRAM path figures rest on the SRAM's typical-only model and
+are estimates.
+
+The views, the project's own scripts and the sign-off command were started by hand in the
+order of ``make signoff``, with the sign-off command beside the views once the SS view check
+had started, so no single ``make signoff`` invocation ran them.
