@@ -36,7 +36,7 @@ Hand-off views
      - stand-alone constraints for each mode and corner
      - no
 
-Each view is checked as it is written. Each Liberty view is timed as the one instance of a wrapper and compared, port by port, with the flat timing of the final layout at its corner. Setup and hold on ``tone_*`` and ``ring_in_*``, clock-to-output on ``llr_*`` and ``ring_out_*`` and the clock insertion of ``clk`` and ``ring_clk`` must agree within 2 ps or 1%. On the present layout the largest differences were 1.8 ps on ``llr_*`` at SS (limit 4.6 ps), 1.5 ps at FF (limit 2.9 ps) and 1.1 ps on ``ring_out_*`` at FF (limit 2.0 ps). Each SDC view is read by OpenSTA with the views' netlist and SPEF, must give no warning, and must give the setup and hold slack of every port within 1 ps of the original constraints, which are timed in OpenROAD with the LEFs read, as in sign-off. After a sign-off run the worst setup and hold of each view are also held within 1 ps of the sign-off figures. On the layout of c5c4f05 the four views gave exactly the sign-off figures (setup +6.216 ps and hold +7.254 ps at SS in function mode).
+Each view is checked as it is written. Each Liberty view is timed as the one instance of a wrapper and compared, port by port, with the flat timing of the final layout at its corner. Setup and hold on ``tone_*`` and ``ring_in_*``, clock-to-output on ``llr_*`` and ``ring_out_*`` and the clock insertion of ``clk`` and ``ring_clk`` must agree within 2 ps or 1%. On the present layout the largest differences were 1.8 ps on ``llr_*`` at SS (limit 4.6 ps), 1.5 ps at FF (limit 2.9 ps) and 1.1 ps on ``ring_out_*`` at FF (limit 2.0 ps). Each SDC view is read by OpenSTA with the views' netlist and SPEF, must give no warning, and must give the setup and hold slack of every port within 1 ps of the original constraints, which are timed in OpenROAD with the LEFs read, as in sign-off. After a sign-off run the worst setup and hold of each view are also held within 1 ps of the sign-off figures. On the present layout the four views gave exactly the sign-off figures (setup +24.966 ps at SS and hold +8.840 ps at FF in function mode).
 
 Limits of the views
 ~~~~~~~~~~~~~~~~~~~

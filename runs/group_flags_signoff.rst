@@ -155,3 +155,14 @@ are estimates.
 The views, the project's own scripts and the sign-off command were started by hand in the
 order of ``make signoff``, with the sign-off command beside the views once the SS view check
 had started, so no single ``make signoff`` invocation ran them.
+
+``make check-sdc-views`` then held the four SDC views to the figures of that run, and each
+gave them exactly::
+
+    signoff   func   SS         24.966     32.438
+    signoff   func   FF        246.465      8.840
+    signoff   shift  SS        740.694     32.438
+    signoff   shift  FF        815.837      8.840
+
+``make ci`` from a clean clone of commit 9b2adc3, with an empty home folder and this layout's
+detailed route running beside it, passed in 19.3 minutes.
