@@ -165,4 +165,4 @@ gave them exactly::
     signoff   shift  FF        815.837      8.840
 
 ``make ci`` from a clean clone of commit 9b2adc3, with an empty home folder and this layout's
-detailed route running beside it, passed in 19.3 minutes.
+global and detailed route running beside it, passed in 19.3 minutes.
