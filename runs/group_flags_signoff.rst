@@ -167,4 +167,4 @@ gave them exactly::
 ``make ci`` from a clean clone of commit 9b2adc3, with an empty home folder and this layout's
 global and detailed route running beside it, passed in 19.3 minutes.
 From a clean clone of commit 8487555, which holds the passing sign-off's records, it passed in
-17.1 minutes with nothing else running.
+17.1 minutes, with the SDC view checks running beside it for its first minutes.
