@@ -211,4 +211,4 @@ The plan for word validity, symbol start and the LLR port in reset, the third ch
      - The plan did not say how round(v_w (256 i_w - i_c), 19) takes a tie away from zero, since the rows carry the error plus 2^18, which takes a tie upwards.
      - minor
      - The tracker schedule gives the correction of cycle 3: the floor of the rows' sum over 2^19, less one where its lower 19 bits are zero and the floor is not above zero (specification, Pilot tracker and detector, Tracker schedule). The RTL already did this.
-     - ``pilot_errors``, whose last part moves one pilot sample so that the weaker user's error is an exact tie below zero (mudet verification, Runs).
+     - ``pilot_errors``, whose tie part moves one pilot sample so that the weaker user's error is an exact tie below zero (mudet verification, Runs).

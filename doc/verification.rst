@@ -103,12 +103,13 @@ Each run is started with ``+test=NAME``.
        * Lost training tones in every flag word. Bins 12 to 2036 without pilots, both users at 64-QAM. A packet of HE-LTF 1 and HE-LTF 2 measures every bin, and in the next packet the HE-LTF 1 and HE-LTF 2 tones of bin 128w + 70 are lost for w from 0 to 15, one bin in each word of 32 group flags. The slots of bins 5 and 6 of that HE-LTF 1 carry bins 1347 and 1348, so that group 337 is flagged before group 17. The lost bins and the bins after them must give no LLRs in its data symbol, although their words still hold the channel of the packet before, and every other bin must give LLRs. A flag word clocked by the notes of every word, built for words 0, 8 and 15, fails this part.
      - symbol and packet start, word validity, lost, late and wrong data tones, lost training tones, training tones ahead of their slots, weighted sums per data symbol, WV-2, WV-3
    * - ``pilot_errors``
-     - Three parts, played one after another, each from its own seed.
+     - Four parts, played one after another, each from its own seed.
 
        * Late pilot record. Bins 35 to 98 at 256-QAM with pilots on bin 56 and on the last bin, and three data symbols of bins 0 to 98 back to back, so that the next symbol starts one slot after the pilot on the last bin and before that pilot's record reaches the tracker. The pilot sequence changes the pilot values from symbol to symbol, and every pilot must take the value of its own symbol.
        * Tie of the weaker user's error. Bins 20 to 99 with both users at 1024-QAM, one pilot on bin 60 with phase and slope weights of 2047, and one data symbol. Data symbol 0 is derotated by phase 0, so the weaker user's error before its rounding by 2^19 is a multiple of 2048. Chain 0 of the pilot sample is moved by the smallest step (here one LSB in I and one in Q) that makes that error an exact tie below zero, which must round away from zero.
        * Weaker user's error. Bins 300 to 700 with twelve pilots of one sign for both users, and one data symbol. User 1's column is 0.9 times user 0's plus a quarter of its own, with user 0 at QPSK and user 1 at 256-QAM, and only user 0's phase is off, by 4.3 degrees. The weaker user's pilot error must not carry the stronger user's prediction error.
-     - pilot values of a late record, pilot error of the weaker user and its rounding
+       * Phase index one below a rounding step. Bins 400 to 700 with twelve pilots, both users at 1024-QAM, and one data symbol of bins 0 to 709 on a channel with a timing slope. The detector's phase of user u at bin k is theta = 256 phase + slope (k - 1024), 2^24 to a turn, and its table index is theta rounded up from half a step of 2^14. Chain 0 of the sample of the first pilot (bin 402) is moved by the smallest step (here 6 LSB in Q) that puts theta of a data bin one LSB below a rounding step, which is user 1 at bin 603. Its index must not step there.
+     - pilot values of a late record, pilot error of the weaker user and its rounding, rounding of the phase index
    * - ``reset_port``
      - A unit of bins 126 to 226 at 1024-QAM and two packets of one data symbol. In each, ``rst_n`` falls while the words of data symbol 0 leave, so that the reset takes hold at the edge that drives the word of bin 136 in the first packet and one edge earlier in the second. The unit is written again after each reset. ``llr_data`` and ``llr_bin`` must be zero in every cycle of the reset. One more data symbol follows the second reset with no packet start, so the reset configuration is active, with its 2x996 unit. It carries bins 0 to 226, whose QR words and records still hold the packet before, and then bins 2035 and 2036, so that the unit's last tone is accepted. No word may leave, and the run ends once the words of bins 126 to 226 would have left.
      - LLR port in reset, WV-4
@@ -148,9 +149,11 @@ Before the short packets and the scan reset check were added, the sign-off mutan
 
 The draws at commits 6cb3452 and 77c5ad4 leave two survivors, the first two rows of the table below. The sign-off names a mutant by the Yosys cell that it changes, and for these two the name can mislead. The ``in_unit`` survivor is printed as ``ranges[r]`` but is the copy for r = 0. The same change built for r = 1, 2 or 3 makes ``workload``, ``modulations`` and ``core_reset`` fail. The gain survivor is printed as bit 9 of the constant ``14'd13371`` at line 15 of ``mudet_scale.sv``, which is only the source line of the first case of its ``$pmux``. The change is on pin A, the default arm. Yosys drops gain bit 8, which is zero for every code, and ties bits 10 and 13 to bits 1 and 3, so bit 9 of the 11-bit pin is gain bit 11 and the mutant gives user 0 a gain of 2048 for codes 0 and 7. Built as a source change, that mutant passes all nine runs. A flip of bit 9 of 13371 itself (13883) makes ``workload``, ``modulations``, ``tone_errors`` and ``core_reset`` fail.
 
-The draw at commit 6fc00b5 leaves these two and two more. One is printed as bit 4 of a constant inverted in the last row of ``u_track.weak_rows``. That pin of the ``$or`` is ``weak_negate[6]`` at bit 13 over constant zeros, so the mutant adds 16 to the rows in both cycles of a pilot, and 32 to the weaker user's error before its rounding by 2^19. It does not depend on ``weak_negate[6]`` or on the sign of c. The rounded error changes only when the error lies less than 32 below a rounding step or at a tie below zero. Of the other 644 pilot errors in the cases, one in ``modulations`` meets this, and its change of one LSB reaches no LLR. The tie part of ``pilot_errors`` catches it. The mutated netlist of the sign-off and the same change made in the source both change nine LLR words of its data symbol, the first at bin 29, and every run passes without the mutant. The other is the fifth row of the table below.
+The draw at commit 6fc00b5 leaves these two and two more. One is printed as bit 4 of a constant inverted in the last row of ``u_track.weak_rows``. That pin of the ``$or`` is ``weak_negate[6]`` at bit 13 over constant zeros, so the mutant adds 16 to the rows in both cycles of a pilot, and 32 to the weaker user's error before its rounding by 2^19. It does not depend on ``weak_negate[6]`` or on the sign of c. The rounded error changes only when the error lies less than 32 below a rounding step or at a tie below zero. Of the other 656 pilot errors in the cases, one in ``modulations`` meets this, and its change of one LSB reaches no LLR. The tie part of ``pilot_errors`` catches it. The mutated netlist of the sign-off and the same change made in the source both change nine LLR words of its data symbol, the first at bin 29, and every run passes without the mutant. The other is the fifth row of the table below.
 
 The draw at commit 5a9d478, whose QR store has group flags in place of the packet-start sweep, leaves the first two and the fifth row and two more, both in ``u_qr``. One clocks a word of 32 group flags (word 8) with every note, so that a note in another word flags a group there before its own first note and its words are never cleared. The part of ``lost_tones`` on lost training tones in every flag word catches it for words 0, 8 and 15, each built as a source change. The other is the last row of the table below.
+
+An offset of one in the rounding constant of theta in ``u_det`` (8193 for 8192 in ``phase_row``) is caught only by the phase index part of ``pilot_errors``. For a unit whose first bin is even, the low bit of the slope's product with the first bin's offset is zero, so that theta is one above the model's at every bin, and the index changes only where theta lies one LSB below a rounding step. No data bin of the other runs has such a theta. Built as a source change, the offset fails that run with one error, the word of bin 603, and every run passes without it.
 
 .. list-table::
    :header-rows: 1

@@ -90,9 +90,14 @@ def phase_index(theta):
     return ((theta + PHASE_ROUND) & PHASE_MASK) >> 14
 
 
+def bin_theta(phase, slope, k):
+    """Phase of one user at bin k, 2^24 to a turn."""
+    return (phase * 256 + slope * (k - REFERENCE_BIN)) & PHASE_MASK
+
+
 def bin_phases(phase, slope, k):
     """Phase indices of both users and of their difference at bin k."""
-    theta = [(phase[u] * 256 + slope[u] * (k - REFERENCE_BIN)) & PHASE_MASK for u in range(2)]
+    theta = [bin_theta(phase[u], slope[u], k) for u in range(2)]
     return phase_index(theta[0]), phase_index(theta[1]), phase_index(theta[1] - theta[0])
 
 

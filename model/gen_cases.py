@@ -2,6 +2,7 @@
 """Writes the testbench cases under tests/cases (python3 model/gen_cases.py)."""
 
 import cmath
+import copy
 import math
 import os
 import random
@@ -943,23 +944,28 @@ def weak_error_tie(record, negative):
     return -(4095 << 19) < error < 0 and error % (1 << 19) == 1 << 18
 
 
+def pilot_moves(schedule, pilot_bin):
+    """The schedule with chain 0 of the pilot sample moved, by steps of growing size."""
+    position = next(index for index, item in enumerate(schedule) if item[2] == pilot_bin)
+    cycle, tag, tone_bin, data = schedule[position]
+    samples = mudet.split_chains(data)
+    steps = [(real, imag) for real in range(-24, 25) for imag in range(-24, 25)]
+    for real, imag in sorted(steps, key=lambda step: (abs(step[0]) + abs(step[1]), step)):
+        moved = [(samples[0][0] + real, samples[0][1] + imag)] + samples[1:]
+        if max(abs(part) for part in moved[0]) > SAMPLE_LIMIT:
+            continue
+        yield moved, schedule[:position] + [(cycle, tag, tone_bin, pack_tone(moved))] + schedule[position + 1:]
+
+
 def tie_pilot(case, pilot_bin):
     """Moves chain 0 of the pilot sample by the smallest step that makes the weaker user's error a tie."""
     def edit(schedule):
         cfg = case.block.cfg
         qr = case.block.qr[pilot_bin]
         negative = pilot_value(cfg, mudet.pilot_index(cfg, pilot_bin), 1 - qr["order"], 0) < 0
-        position = next(index for index, item in enumerate(schedule) if item[2] == pilot_bin)
-        cycle, tag, tone_bin, data = schedule[position]
-        samples = mudet.split_chains(data)
-        steps = [(real, imag) for real in range(-24, 25) for imag in range(-24, 25)]
-        for real, imag in sorted(steps, key=lambda step: (abs(step[0]) + abs(step[1]), step)):
-            moved = [(samples[0][0] + real, samples[0][1] + imag)] + samples[1:]
-            if max(abs(part) for part in moved[0]) > SAMPLE_LIMIT:
-                continue
+        for moved, moved_schedule in pilot_moves(schedule, pilot_bin):
             if weak_error_tie(front.normalize(qr, moved), negative):
-                schedule[position] = (cycle, tag, tone_bin, pack_tone(moved))
-                return schedule
+                return moved_schedule
         raise ValueError("no pilot sample of bin %d gives a tie" % pilot_bin)
     return edit
 
@@ -984,13 +990,60 @@ def send_weak_user_error(case, start, next_config=None):
     return send_repair(case, start, packet, 1, 710, next_config=next_config)
 
 
+# The phase table index of a user at a bin is theta, 2^24 to a turn, rounded up from half a
+# step. Chain 0 of the first pilot sample is moved by the smallest step that puts theta one LSB
+# below a rounding step at some data bin of data symbol 0, with both users at 1024-QAM.
+INDEX_RANGES = [(400, 700)]
+INDEX_PILOTS = spread_pilots(402, 698)
+
+
+def configure_index_rounding(case):
+    configure_repair(case, INDEX_RANGES, 0x66, INDEX_PILOTS)
+
+
+def below_index_step(block):
+    """Data bins and users of the symbol just detected whose theta lies one LSB below a rounding step."""
+    cfg = block.cfg
+    phase, slope = block.tracker.track
+    first, last = mudet.unit_bounds(cfg)
+    found = []
+    for tone_bin in range(first, last + 1):
+        if not mudet.in_unit(cfg, tone_bin) or mudet.pilot_index(cfg, tone_bin) is not None:
+            continue
+        for user in range(2):
+            theta = back.bin_theta(phase[user], slope[user], tone_bin)
+            if (theta + back.PHASE_ROUND + 1) % (1 << 14) == 0:
+                found.append((tone_bin, user))
+    return found
+
+
+def index_step_pilot(case, pilot_bin):
+    """Moves chain 0 of the pilot sample by the smallest step that puts a data bin below an index step."""
+    def edit(schedule):
+        for _, moved_schedule in pilot_moves(schedule, pilot_bin):
+            block = copy.deepcopy(case.block)
+            for cycle, tag, tone_bin, data in sorted(moved_schedule, key=lambda item: item[0]):
+                block.tone(cycle, 0, tag, tone_bin, data)
+            if below_index_step(block):
+                return moved_schedule
+        raise ValueError("no pilot sample of bin %d puts a data bin below an index step" % pilot_bin)
+    return edit
+
+
+def send_index_rounding(case, start):
+    case.rng.seed(21)
+    packet = Packet(case, gains=(300.0, 200.0))
+    return send_repair(case, start, packet, 1, 710, edits={0: index_step_pilot(case, INDEX_PILOTS[0])})
+
+
 def case_pilot_errors():
     case = Case("pilot_errors", 13)
     configure_pilot_unit_end(case)
     start = send_pilot_unit_end(case, 1, lambda: configure_weak_tie(case))
     start = send_weak_tie(case, start, lambda: configure_weak_user_error(case))
-    send_weak_user_error(case, start)
-    case.finish(latency_tail([(300, 700)], 710))
+    start = send_weak_user_error(case, start, lambda: configure_index_rounding(case))
+    send_index_rounding(case, start)
+    case.finish(latency_tail(INDEX_RANGES, 710))
     return case
 
 
