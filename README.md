@@ -12,7 +12,7 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integ
 Status
 ------
 
-The present RTL (commit fad756b) was laid out from an empty build folder with the flow of commit 0955888: `make final NUM_CORES=8`, then the hand-off views, the project's own scripts and `signoff run signoff/mudet.toml --record`, the steps of `make signoff`, with the sign-off command started beside the views (runs/group_flags_signoff.rst). That layout is signed off: the recorded run gave `SIGNOFF PASS mudet: 29 passed; not applicable: frozen, antenna, levels, faults, record`. The project's own scripts passed: the four-state reset check, the scan flush of all eight chains on the final netlist, `make check-final`, the clock arrival at the port registers at SS, TT and FF, both Liberty views and the four SDC views against the layout's own timing. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode and corner, and the pin table) are written to `build/views/` by `make views`, and the LEF and the pin table equal those committed in `views/`. The table below gives this layout.
+The present RTL (commit fad756b) was laid out from an empty build folder with the flow of commit 0955888: `make final NUM_CORES=8`, then the hand-off views, the project's own scripts and `signoff run signoff/mudet.toml --record`, the steps of `make signoff`, with the sign-off command started beside the views (runs/group_flags_signoff.rst). That layout is signed off: the recorded run gave `SIGNOFF PASS mudet: 29 passed; not applicable: frozen, antenna, levels, faults, record`. The project's own scripts passed: the four-state reset check, the scan flush of all eight chains on the final netlist, `make check-final`, the clock arrival at the port registers at SS, TT and FF, both Liberty views and the four SDC views against the layout's own timing. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode and corner, and the pin table) are written to `build/views/` by `make views`, and the LEF and the pin table equal those committed in `views/`. The table below gives this layout. The bench run `pilot_errors` has had a fourth part since commit 870e0b1, whose data bin lies one LSB below a rounding step of the detector's phase index (doc/verification.rst, Runs). It passes on RTL, but sign-off's gate-level runs of that part on the netlists of this layout have not been made.
 
 The RTL is no longer that of release 1.0. Six defects seen at the ports were mended (commits 514afd1 to 3fe22d4): a symbol or packet now starts at any first tone on the grid, so a lost bin 0 costs bins 0 and 1 only; the detector follows each data symbol's own records through a chain of next bits and markers in the tone buffer, and a QR word carries a bit for a channel measured in this packet, so no word of an earlier symbol or packet is flagged valid; each pilot takes the value of its own data symbol; the weighted sums restart at every data symbol; the weaker user's pilot error removes the stronger row as received; and the LLR port is zero from the first cycle of a reset. A tone that follows its bin order one slot late is out of order. A flag for each group of four bins in the QR store marks the groups whose words were all written since the packet start, so every accepted HE-LTF 1 tone of the packet counts in whatever bin order HE-LTF 1 arrives, and a wrong bin or a run of wrong bins in HE-LTF 1 costs only the tones that the tone stream gives (commit 5a9d478). Each defect has a part of the bench runs `lost_tones`, `pilot_errors` and `reset_port` that fails on the RTL of commit 577966b and passes now, the wrong-bin part of `lost_tones` fails on the RTL of commit ebce2fb, and its part with runs of training tones ahead of their slots fails on the RTL of commit 7184dcd (doc/verification.rst, Runs).
 
@@ -25,9 +25,9 @@ Targets against measured results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_max_tone_cycles`) | sign-off function checks on RTL in `make ci`, commit fad756b |
-| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) on RTL, and the same in all 96 gate-level runs of sign-off's gatesim (twelve runs, each at three seeds and all ones) on the synthesized and on the final netlist | sign-off function checks on RTL in `make ci`, commit fad756b; gatesim of the recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
-| results | bit-exact against the model | every LLR word of the twelve runs matches at LANES = 3, of the workload at LANES = 4, and of the workload and the three defect runs at LANES = 6 | sign-off function checks and `make test-lanes` in `make ci`, commit fad756b |
+| throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_max_tone_cycles`) | sign-off function checks on RTL (`make signoff-function`), commit 870e0b1 |
+| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) on RTL, and the same in all 96 gate-level runs of sign-off's gatesim (twelve runs, each at three seeds and all ones) on the synthesized and on the final netlist | sign-off function checks on RTL (`make signoff-function`), commit 870e0b1; gatesim, with `pilot_errors` of three parts, of the recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
+| results | bit-exact against the model | every LLR word of the twelve runs matches at LANES = 3, of the workload at LANES = 4, and of the workload and the three defect runs at LANES = 6 | sign-off function checks (`make signoff-function`) and `make test-lanes`, commit 870e0b1 |
 | main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +25.0 ps at SS in function mode (routed, extracted); +740.7 ps in shift mode | recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
 | hold | met at SS and FF | +32.4 ps at SS, +19.8 ps at TT, +8.8 ps at FF, in both modes | recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
 | size | about 50,000 placed cells (the requirements' estimate); planned size corrected to 150,000 synthesized cells in the locked limits | 155,108 cells after synthesis at LANES = 3 (155,099 by sign-off's `synth_cells`), 3.4% over the planned 150,000, which is a miss against the plan (sign-off's size check allows up to 1.5 times the plan); 148,917 placed before the clock tree; 172,224 in the final layout with the clock tree and repair buffers (`placed_cells`) | synthesis, floorplan check, `make check-final` and the recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
@@ -37,8 +37,8 @@ Targets against measured results
 | edges and layers | tones west, LLRs east, the rest north; signals on M1 to M7 | as required | `make check-final` of the same run |
 | scan | full scan, eight chains, no chain across a domain | all eight chains flush on the final netlist: seven of 2,189 or 2,190 `clk` flops and one of 127 `ring_clk` flops | `make test-scan` of the same run |
 | reset | no output unknown after reset | no unknown output bit after both resets at rst_n's minimum length | `make test-xreset` of the same run |
-| mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | sign-off function checks in `make ci`, commit fad756b |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off function checks in `make ci`, commit fad756b |
+| mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | sign-off function checks (`make signoff-function`), commit 870e0b1 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | sign-off function checks (`make signoff-function`), commit 870e0b1 |
 | static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.69% on VDD, 1.61% on VSS, at 55.7 mW on the workload (estimates: SRAM power from its typical model) | recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
 | slew | 320 ps data, 60 ps clock at TT | data 252 ps at worst (SS, `u_seq/place14980/A`), none over; clock pins 50.2 ps at worst at TT, none of 15,455 over | recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
 | clock skew at port registers | within the port skew limit of sign-off (44.65 ps) | `clk` 21.4 ps at SS, 18.1 ps at TT, 16.1 ps at FF, none of 257 registers over; `ring_clk` 29.0 ps at SS against 500 ps | recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
