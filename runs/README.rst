@@ -634,6 +634,14 @@ synthesis, macros aside.
      - 0
      - 0
      - 19,108
+   * - RTL of fad756b, flow of 0955888 and the four-part ``pilot_errors``, ``make signoff`` of commit 58f01e4 from a clean build folder (see *Input buffers at the pins and sign-off of the group-flag RTL*)
+     - sign-off, SIGNOFF PASS in one ``make signoff`` invocation
+     - +25.0
+     - 0.0
+     - +8.8
+     - 0
+     - 0
+     - 19,108
 
 Runs outside the flow
 ---------------------

@@ -168,3 +168,16 @@ gave them exactly::
 global and detailed route running beside it, passed in 19.3 minutes.
 From a clean clone of commit 8487555, which holds the passing sign-off's records, it passed in
 17.1 minutes, with the SDC view checks running beside it for its first minutes.
+
+The bench run ``pilot_errors`` then gained a fourth part, on a data bin one LSB below a rounding
+step of the detector's phase index (commit 870e0b1). ``make signoff NUM_CORES=8`` of commit
+58f01e4 ran as one invocation from an empty build folder, with ``make ci`` of a clean clone
+beside it for its first 20 minutes, and took 359 minutes. It rebuilt the layout with the
+same ECO and hold stage counts (11,203 cells added, 75 hold buffers, setup +25.0 ps and hold
++8.8 ps after the hold buffers) and gave::
+
+    PASS  gatesim      24 of 24 items passed, 872 s
+    SIGNOFF PASS mudet: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures equal those above (setup +24.966 ps at SS, hold +8.84 ps at FF, 55.7 mW, IR drop
+1.69%, 172,224 placed cells), and ``make check-sdc-views`` passed all four views.

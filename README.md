@@ -12,7 +12,7 @@ Documents: [specification](doc/spec.rst), [interface](doc/interface.rst), [integ
 Status
 ------
 
-The present RTL (commit fad756b) was laid out from an empty build folder with the flow of commit 0955888: `make final NUM_CORES=8`, then the hand-off views, the project's own scripts and `signoff run signoff/mudet.toml --record`, the steps of `make signoff`, with the sign-off command started beside the views (runs/group_flags_signoff.rst). That layout is signed off: the recorded run gave `SIGNOFF PASS mudet: 29 passed; not applicable: frozen, antenna, levels, faults, record`. The project's own scripts passed: the four-state reset check, the scan flush of all eight chains on the final netlist, `make check-final`, the clock arrival at the port registers at SS, TT and FF, both Liberty views and the four SDC views against the layout's own timing. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode and corner, and the pin table) are written to `build/views/` by `make views`, and the LEF and the pin table equal those committed in `views/`. The table below gives this layout. The bench run `pilot_errors` has had a fourth part since commit 870e0b1, whose data bin lies one LSB below a rounding step of the detector's phase index (doc/verification.rst, Runs). It passes on RTL, but sign-off's gate-level runs of that part on the netlists of this layout have not been made.
+The present RTL (commit fad756b) was laid out from an empty build folder with the flow of commit 0955888: `make final NUM_CORES=8`, then the hand-off views, the project's own scripts and `signoff run signoff/mudet.toml --record`, the steps of `make signoff`, with the sign-off command started beside the views (runs/group_flags_signoff.rst). That layout is signed off: the recorded run gave `SIGNOFF PASS mudet: 29 passed; not applicable: frozen, antenna, levels, faults, record`. The project's own scripts passed: the four-state reset check, the scan flush of all eight chains on the final netlist, `make check-final`, the clock arrival at the port registers at SS, TT and FF, both Liberty views and the four SDC views against the layout's own timing. The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode and corner, and the pin table) are written to `build/views/` by `make views`, and the LEF and the pin table equal those committed in `views/`. The table below gives this layout. The bench run `pilot_errors` has had a fourth part since commit 870e0b1, whose data bin lies one LSB below a rounding step of the detector's phase index (doc/verification.rst, Runs). One `make signoff NUM_CORES=8` from an empty build folder at commit 58f01e4 rebuilt this layout with the same figures and passed (`SIGNOFF PASS mudet: 29 passed`, recorded in `build/signoff/mudet`), with gatesim of all twelve runs, that part included, on the synthesized and the final netlist (runs/group_flags_signoff.rst).
 
 The RTL is no longer that of release 1.0. Six defects seen at the ports were mended (commits 514afd1 to 3fe22d4): a symbol or packet now starts at any first tone on the grid, so a lost bin 0 costs bins 0 and 1 only; the detector follows each data symbol's own records through a chain of next bits and markers in the tone buffer, and a QR word carries a bit for a channel measured in this packet, so no word of an earlier symbol or packet is flagged valid; each pilot takes the value of its own data symbol; the weighted sums restart at every data symbol; the weaker user's pilot error removes the stronger row as received; and the LLR port is zero from the first cycle of a reset. A tone that follows its bin order one slot late is out of order. A flag for each group of four bins in the QR store marks the groups whose words were all written since the packet start, so every accepted HE-LTF 1 tone of the packet counts in whatever bin order HE-LTF 1 arrives, and a wrong bin or a run of wrong bins in HE-LTF 1 costs only the tones that the tone stream gives (commit 5a9d478). Each defect has a part of the bench runs `lost_tones`, `pilot_errors` and `reset_port` that fails on the RTL of commit 577966b and passes now, the wrong-bin part of `lost_tones` fails on the RTL of commit ebce2fb, and its part with runs of training tones ahead of their slots fails on the RTL of commit 7184dcd (doc/verification.rst, Runs).
 
@@ -26,7 +26,7 @@ Targets against measured results
 | target | requirement | measured | run |
 |---|---|---|---|
 | throughput | one tone every 7 cycles | 7.0 cycles per bin (`bench_max_tone_cycles`) | sign-off function checks on RTL (`make signoff-function`), commit 870e0b1 |
-| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) on RTL, and the same in all 96 gate-level runs of sign-off's gatesim (twelve runs, each at three seeds and all ones) on the synthesized and on the final netlist | sign-off function checks on RTL (`make signoff-function`), commit 870e0b1; gatesim, with `pilot_errors` of three parts, of the recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
+| latency | first LLR of a symbol at most 48 cycles after its last tone, on RTL and netlist | D = 41 cycles; 48 where the unit's first bin is a pilot (`bench_max_first_llr_cycles`) on RTL, and the same in all 96 gate-level runs of sign-off's gatesim (twelve runs, each at three seeds and all ones) on the synthesized and on the final netlist | sign-off function checks on RTL (`make signoff-function`), commit 870e0b1; gatesim of the recorded `make signoff` of commit 58f01e4 (`build/signoff/mudet`, runs/group_flags_signoff.rst) |
 | results | bit-exact against the model | every LLR word of the twelve runs matches at LANES = 3, of the workload at LANES = 4, and of the workload and the three defect runs at LANES = 6 | sign-off function checks (`make signoff-function`) and `make test-lanes`, commit 870e0b1 |
 | main clock | 0.893 ns at SS with 5% OCV and 27 ps uncertainty | setup WNS +25.0 ps at SS in function mode (routed, extracted); +740.7 ps in shift mode | recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
 | hold | met at SS and FF | +32.4 ps at SS, +19.8 ps at TT, +8.8 ps at FF, in both modes | recorded sign-off of the layout of commit 0955888 (`build/signoff/mudet2`, runs/group_flags_signoff.rst) |
